@@ -17,7 +17,7 @@ GRID = 0.001
 
 # SRAM placement grid and the gap inside a back-to-back SRAM pair
 SRAM_Y_GRID = 2.16
-SRAM_PAIR_GAP = 0.05
+SRAM_PAIR_GAP = 0.073
 
 # Slice M6 supply straps of flow/pdn.tcl: first strap's y in the die, pitch,
 # and the span of one VDD and VSS pair (2 x 0.288 um straps, 0.096 um apart)
@@ -114,7 +114,9 @@ def plan_slice(args, sizes):
         {"master": "fakeram_256x64", "index": 0, "x": seam, "y": south_y, "orient": "MY"},
     ]
     # The west SRAM of each back-to-back pair steps west by more than the M4
-    # wide-metal spacing (0.072 um), which the two obstructions would break.
+    # wide-metal spacing (0.072 um), which the two obstructions would break;
+    # the step is taken before snapping down to the site grid, so the gap
+    # that is left is never below it.
     for place in placement:
         step = SRAM_PAIR_GAP if place["orient"] == "R0" else 0.0
         place["x"] = round(snap_down(place["x"] - step, SITE_WIDTH), 3)
@@ -172,6 +174,8 @@ LANE_STAGE = re.compile(r"gen_lane\[(\d)\]\.gen_stage\[(\d)\]\.")
 WRITE_BYTE = re.compile(r"(?:data_q|word_q|wr_data|e1_data)\[(\d+)\]\$")
 WRITE_STROBE = re.compile(r"(?:strb_q|wr_strb|e1_strb|m_strb)\[(\d+)\]\$")
 MERGE_WORD = re.compile(r"gen_merge_word\[(\d+)\]\.word_q\[(\d+)\]\$")
+GATED_BYTE = re.compile(r"gen_(?:capture_|out_)?word\[(\d+)\]\.data_q\[(\d+)\]\$")
+GATED_STROBE = re.compile(r"gen_(?:capture_|out_)?word\[(\d+)\]\.strb_q\[(\d+)\]\$")
 WEST_CONTROL = ("u_job_control/", "u_bist_ctrl/", "u_chain_head/", "u_apb_regs.", "u_cdc.", "u_reset.",
                 "u_apb_clock_mux")
 
@@ -248,6 +252,12 @@ def write_port_group(name):
     if MERGE_WORD.search(local):
         word, bit = (int(v) for v in MERGE_WORD.search(local).groups())
         byte = (64 * word + bit) // 8
+    elif GATED_BYTE.search(local):
+        word, bit = (int(v) for v in GATED_BYTE.search(local).groups())
+        byte = 8 * word + bit // 8
+    elif GATED_STROBE.search(local):
+        word, bit = (int(v) for v in GATED_STROBE.search(local).groups())
+        byte = 8 * word + bit
     elif WRITE_BYTE.search(local):
         byte = int(WRITE_BYTE.search(local)[1]) // 8
     elif WRITE_STROBE.search(local):
