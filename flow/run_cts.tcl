@@ -54,9 +54,10 @@ puts "scan enable tree: $kept cells kept"
 # The SRAMs belong on the register tree, not on a macro tree of their own
 # that the tree builder would clock apart from the registers. Their clock
 # pins are taken off the clock for the build and hung on the tree afterwards.
+# The top's slices stay sinks, balanced by the insertion delay in their views.
 set sram_pins {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {[string match fakeram* [[$inst getMaster] getName]]} {
     set pin [$inst findITerm clk]
     lappend sram_pins $pin
     $pin disconnect
@@ -72,8 +73,15 @@ foreach pin [[$block findNet clk] getITerms] {
   }
 }
 
+# At the top, test_mode is held high while the tree is built, so that the
+# clock mux puts the APB registers on clk and they are balanced with every
+# other register for the scan shift. The functional constraints hold it low
+# again once they are read after the tree.
+if {$::env(CTS_TEST_MODE) ne ""} {
+  set_case_analysis $::env(CTS_TEST_MODE) [get_ports test_mode]
+}
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
-  -max_skew $::env(CTS_MAX_SKEW)
+  -max_skew $::env(CTS_MAX_SKEW) {*}$::env(CTS_ARGS)
 
 # Each SRAM gets a buffer of its own, of the same cell as the leaf buffer that
 # clocks the nearest free register and fed from the same net, so it samples

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# run_eco.tcl  Timing ECO on the routed slice
+# run_eco.tcl  Timing ECO on the routed database
 # ----------------------------------------------------------------------------
 
 source flow/corners.tcl

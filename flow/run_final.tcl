@@ -5,6 +5,7 @@
 source flow/corners.tcl
 source flow/checks.tcl
 set out $::env(STAGE_DIR)
+set design $::env(DESIGN)
 
 read_db $::env(ECO_DB)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -20,10 +21,10 @@ report_design_area
 
 # The database and the DEF are written before extraction, which drops the
 # router's patches.
-write_db $out/junco_slice.odb
-write_def $out/junco_slice.def
+write_db $out/$design.odb
+write_def $out/$design.def
 set physical_only [list $::env(TAP_CELL_NAME) {*}$::env(FILL_CELLS)]
-write_verilog -remove_cells $physical_only $out/junco_slice.v
+write_verilog -remove_cells $physical_only $out/$design.v
 
 # ----------------------------------------------------------------------------
 # Parasitics
@@ -33,9 +34,9 @@ write_verilog -remove_cells $physical_only $out/junco_slice.v
 # hold a few ps off.
 define_process_corner -ext_model_index 0 $::env(RCX_RULES)
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out/junco_slice.spef
-read_spef -corner slow $out/junco_slice.spef
-read_spef -corner fast $out/junco_slice.spef
+write_spef $out/$design.spef
+read_spef -corner slow $out/$design.spef
+read_spef -corner fast $out/$design.spef
 
 # ----------------------------------------------------------------------------
 # Timing in both modes at both corners

@@ -21,8 +21,15 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 # The constraints are read again on the routes' wires, which move the
 # register that the ports refer to.
+# ROUTE_ALLOW_CONGESTION lets a level that still overflows go on to a dirty
+# detailed route, so that every check downstream can be run and its misses
+# listed. The summary below counts the overflow either way.
+set allow_congestion {}
+if {$::env(ROUTE_ALLOW_CONGESTION) eq "1"} {
+  set allow_congestion -allow_congestion
+}
 file delete $out/congestion.rpt $out/congestion_repaired.rpt
-global_route -congestion_report_file $out/congestion.rpt -verbose
+global_route -congestion_report_file $out/congestion.rpt -verbose {*}$allow_congestion
 estimate_parasitics -global_routing
 read_sdc_strict $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -77,7 +84,7 @@ if {$slack < $::env(ROUTE_GATE)} {
 # Detailed route
 # ----------------------------------------------------------------------------
 detailed_route -output_drc $out/drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 set handle [open $out/drc.rpt]
 set violations [llength [regexp -all -inline -line {^violation type} [read $handle]]]
 close $handle

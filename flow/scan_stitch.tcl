@@ -18,6 +18,27 @@ set middle [expr {([$die yMin] + [$die yMax]) / 2}]
 set column_width [ord::microns_to_dbu 5.0]
 set columns [expr {[$die xMax] / $column_width + 1}]
 
+# The clock port or cell at the root of a flop's clock, through clock gates
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    if {![string match ICG* [[$cell getMaster] getName]]} {
+      return [$cell getName]
+    }
+    set net [[$cell findITerm CLK] getNet]
+  }
+  error "scan: no clock root for [$inst getName]"
+}
+
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
@@ -47,9 +68,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend names [lindex $flops $index 0]
   }
 
-  # A chain must not end on the first stage of a synchroniser.
+  # A chain must not end on the first stage of a synchroniser, nor on a flop
+  # clocked from anywhere but the clk port, such as the APB registers behind
+  # the clock mux: the scan output is timed against clk in every mode.
   set end [expr {[llength $names] - 1}]
-  while {$end > 0 && [string match *${sync_first}* [lindex $names $end]]} {
+  while {$end > 0 && ([string match *${sync_first}* [lindex $names $end]]
+                      || [clock_root [$block findInst [lindex $names $end]]] ne "clk")} {
     incr end -1
   }
   if {$end < [llength $names] - 1} {
@@ -57,8 +81,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set names [lreplace $names $end $end]
     lappend names $keep
   }
-  if {[string match *${sync_first}* [lindex $names end]]} {
-    error "scan: chain $chain can only end on a synchroniser"
+  set last [lindex $names end]
+  if {[string match *${sync_first}* $last] || [clock_root [$block findInst $last]] ne "clk"} {
+    error "scan: chain $chain has no flop on clk to end on"
   }
   lappend order $names
 }

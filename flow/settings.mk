@@ -24,6 +24,7 @@ STDCELL_LIBS_SS          := $(foreach vt,$(VT_TAGS), \
                               $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
                               $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)
 STDCELL_LIBS_FF          := $(subst _SS_,_FF_,$(STDCELL_LIBS_SS))
+STDCELL_LIBS_TT          := $(subst _SS_,_TT_,$(STDCELL_LIBS_SS))
 SRAM_MASTERS             := fakeram_256x128 fakeram_256x64 fakeram7_256x32
 SRAM_LIBS                := $(foreach m,$(SRAM_MASTERS),$(LIB_DIR)/$(m).lib)
 SRAM_LEFS                := $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
@@ -107,6 +108,7 @@ export PLACE_DENSITY     := 0.62
 # ----------------------------------------------------------------------------
 SLICE_SLOW_LIBS          := $(STDCELL_LIBS_SS) $(SRAM_LIBS)
 SLICE_FAST_LIBS          := $(STDCELL_LIBS_FF) $(SRAM_LIBS)
+SLICE_TYPICAL_LIBS       := $(STDCELL_LIBS_TT) $(SRAM_LIBS)
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -135,6 +137,8 @@ SLICE_CLOCK_MIN_LAYER    := M4
 # Detailed routing starts only if setup on the global routes misses by no
 # more than this (ps) at the slow corner.
 SLICE_ROUTE_GATE         := -20
+SLICE_ROUTE_ALLOW_CONGESTION := 0
+SLICE_ROUTE_ITERATIONS   := 64
 
 # ----------------------------------------------------------------------------
 # Fill and stream
@@ -143,3 +147,42 @@ SLICE_FILL_CELLS         := $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLE
 SLICE_GDS_FILES          := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 SLICE_GDS_ALLOW_EMPTY    := fakeram.*
 SLICE_KLAYOUT_TECH       := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+# ============================================================================
+# Top clock tree, routing and final stages
+# ============================================================================
+# The top is laid out on the routed slice's views. TOP_SLICE_VIEWS can point
+# at the placed slice's abstract to start the top before the slice is routed.
+TOP_SLICE_VIEWS          ?= $(SLICE_DIR)/views
+
+# Clock tree. The slice clock pins are sinks whose insertion delay comes from
+# the slice views, so the tree balances them against the top's registers.
+TOP_CTS_BUFFERS          := $(SLICE_CTS_BUFFERS)
+TOP_CTS_ROOT_BUFFER      := $(SLICE_CTS_ROOT_BUFFER)
+TOP_CTS_WIRE_LAYER       := M5
+TOP_CTS_MAX_SKEW         := 30
+# Copies of the clock gates keep their subtrees shallow, so that a gate's
+# clock comes close to its registers'. Buffers of the trunk stand up to
+# 100 um apart, about the best repeater spacing on M5.
+TOP_CTS_ARGS             := -clone_clock_gates -distance_between_buffers 100
+# The tree is built with test_mode high, in which the APB registers are on
+# clk through the clock mux and are balanced with the rest for the shift.
+TOP_CTS_TEST_MODE        := 1
+
+# Repair margins (ps)
+TOP_SETUP_MARGIN         := 5
+TOP_HOLD_MARGIN          := 6
+TOP_HOLD_BUFFER          := BUFx2_ASAP7_75t_L
+
+# Routing
+TOP_CLOCK_MIN_LAYER      := M4
+TOP_ROUTE_GATE           := -200
+
+# The top's channels overflow at both ends (runs/2026-12-top-route-1.rst), so
+# the first full pass routes it with the overflow, a wide setup gate and a
+# bounded detailed route, and lists what is left.
+TOP_ROUTE_ALLOW_CONGESTION := 1
+TOP_ROUTE_ITERATIONS     := 8
+
+# Fill
+TOP_FILL_CELLS           := $(SLICE_FILL_CELLS)

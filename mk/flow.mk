@@ -29,9 +29,10 @@ TOP_SDC     ?= constraints/junco_drw.func.sdc
 # ----------------------------------------------------------------------------
 # A key holds the hash of a stage's input files and settings and is rewritten
 # only when that hash changes, so a stage reruns on content, not on dates.
+# The files' names are left out, so a build folder can move.
 define stage_key
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@{ sha256sum $(1) | cut -d' ' -f1; echo '$(2)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "key changed: $@"; fi
 endef
 
@@ -146,14 +147,14 @@ abstract-slice: $(SLICE_ABSTRACT)/junco_slice.lef
 # Top floorplan, bump map and power grid
 # ----------------------------------------------------------------------------
 TOP_LAYOUT_ENV = LEVEL=top DESIGN=junco_drw SDC_FILE=$(TOP_SDC) \
-                 MACRO_LEFS="$(SLICE_ABSTRACT)/junco_slice.lef" \
-                 LIB_FILES="$(STDCELL_LIBS_SS) $(SLICE_ABSTRACT)/junco_slice_slow.lib" \
+                 MACRO_LEFS="$(TOP_SLICE_VIEWS)/junco_slice.lef" \
+                 LIB_FILES="$(STDCELL_LIBS_SS) $(TOP_SLICE_VIEWS)/junco_slice_slow.lib" \
                  MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) SCAN_PORT_BASE=$$((4 * $(NUM_SLICES))) \
                  MACRO_ROWS_HALO_X=$(TOP_ROWS_HALO_X) MACRO_ROWS_HALO_Y=$(TOP_ROWS_HALO_Y) \
                  BUMP_MAP=$(TOP_DIR)/floorplan/bumps.csv
 
-$(TOP_DIR)/floorplan.key: $(TOP_DIR)/synth/netlist.v $(SLICE_ABSTRACT)/junco_slice.lef FORCE
-	$(call stage_key,$(TOP_DIR)/synth/netlist.v $(SLICE_ABSTRACT)/junco_slice.lef $(SLICE_ABSTRACT)/junco_slice_slow.lib \
+$(TOP_DIR)/floorplan.key: $(TOP_DIR)/synth/netlist.v $(TOP_SLICE_VIEWS)/junco_slice.lef FORCE
+	$(call stage_key,$(TOP_DIR)/synth/netlist.v $(TOP_SLICE_VIEWS)/junco_slice.lef $(TOP_SLICE_VIEWS)/junco_slice_slow.lib \
 	  $(TOP_SDC) flow/floorplan.py flow/bumps.py flow/run_floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl \
 	  $(FLOW_SCRIPTS),$(NUM_SLICES))
 
@@ -211,7 +212,7 @@ check-floorplan: $(SLICE_DIR)/$(CHECK_STAGE)/$(CHECK_STAGE).odb
 	  --expect-failures $(CHECK_CASE)/expected_failures.txt
 
 check-floorplan-top: $(TOP_DIR)/place/place.odb
-	$(CHECK_RUN) top --def $(TOP_DIR)/place/place.def --lef $(SC_LEF) $(SLICE_ABSTRACT)/junco_slice.lef \
+	$(CHECK_RUN) top --def $(TOP_DIR)/place/place.def --lef $(SC_LEF) $(TOP_SLICE_VIEWS)/junco_slice.lef \
 	  --chains $(TOP_DIR)/global/scan_chains.txt --num-slices $(NUM_SLICES) \
 	  --top-halo-x $(TOP_ROWS_HALO_X) --top-halo-y $(TOP_ROWS_HALO_Y) --max-gap $(MAX_GAP) \
 	  --max-layer M7 --routing-layers $(MIN_ROUTING_LAYER)-$(TOP_MAX_ROUTING_LAYER) \
@@ -245,5 +246,5 @@ flow-images: $(SLICE_DIR)/place/place.odb $(TOP_DIR)/place/place.odb
 	mkdir -p $(IMAGE_DIR)
 	MACRO_LEFS="$(SRAM_LEFS)" IMAGE_DEF=$(SLICE_DIR)/place/place.def IMAGE_WIDTH=400 \
 	  IMAGE_FILE=$(IMAGE_DIR)/slice_placed.png $(IMAGE_RUN)
-	MACRO_LEFS="$(SLICE_ABSTRACT)/junco_slice.lef" IMAGE_DEF=$(TOP_DIR)/place/place.def IMAGE_WIDTH=1200 \
+	MACRO_LEFS="$(TOP_SLICE_VIEWS)/junco_slice.lef" IMAGE_DEF=$(TOP_DIR)/place/place.def IMAGE_WIDTH=1200 \
 	  IMAGE_FILE=$(IMAGE_DIR)/top_placed.png $(IMAGE_RUN)

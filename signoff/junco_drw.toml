@@ -74,9 +74,9 @@ output_ns = [0.0, 0.5]
 
 [[macro]]
 name = "junco_slice"
-lef  = "$flow/slice/abstract/junco_slice.lef"
+lef  = "$flow/slice/views/junco_slice.lef"
 gds  = "$flow/slice/final/junco_slice.gds"
-lib  = { slow = "$flow/slice/abstract/junco_slice_slow.lib", typical = "$flow/slice/abstract/junco_slice_typical.lib", fast = "$flow/slice/abstract/junco_slice_fast.lib" }
+lib  = { slow = "$flow/slice/views/junco_slice_slow.lib", typical = "$flow/slice/views/junco_slice_typical.lib", fast = "$flow/slice/views/junco_slice_fast.lib" }
 
 # The kit's own models OR a write into the word, so the testbench models stand
 # in for them.
@@ -92,6 +92,15 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[macro]]
 name  = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
+
+# ============================================================================
+# Power
+# ============================================================================
+# The SRAMs' Liberty has no power, so each takes the specification's estimate
+# at 1 GHz with an access every cycle.
+
+[power]
+macro_mw = { fakeram_256x128 = 4.0, fakeram_256x64 = 2.5, fakeram7_256x32 = 1.5 }
 
 # ============================================================================
 # Inserted test logic
