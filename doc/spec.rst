@@ -458,6 +458,17 @@ commands cross to ``clk`` as toggles through two-stage synchronisers, the job
 registers cross as data held stable while a job runs, and status returns
 through synchronisers.
 
+The top's tree enters at the ``clk`` pin on the west edge and runs along the
+south channel. The slice clock pins are its sinks, each with the slice's own
+insertion delay from the slice's timing view, so that the top's registers
+are balanced with the slices' registers. The tree is built with
+``test_mode`` high, in which the clock mux puts the APB registers on ``clk``,
+so that they shift with every other register.
+
+No clock gate drives more than about 80 registers. The write port's 512-bit
+registers have one gate for each 64-bit word, so that a gate's clock arrives
+close to its registers' and ``wr_ready`` keeps its budget into the enables.
+
 8.2 Resets
 ----------
 

@@ -46,7 +46,6 @@ module drw_write_port #(
   // The last slice holds its chain register in a stalled cycle, so a beat is
   // taken only when east_stall, aligned with the slices, is low.
   logic         take;
-  logic         capture_clk;
   logic         e1_valid;
   logic         e1_kind;
   logic [2:0]   e1_slice;
@@ -57,13 +56,6 @@ module drw_write_port #(
 
   assign take = chain_valid && !east_stall;
 
-  junco_clock_gate u_capture_gate (
-    .clk         (clk),
-    .enable      (take),
-    .test_enable (scan_en),
-    .gclk        (capture_clk)
-  );
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       e1_valid <= 1'b0;
@@ -72,13 +64,36 @@ module drw_write_port #(
     end
   end
 
-  always_ff @(posedge capture_clk) begin
-    e1_kind  <= chain_kind;
-    e1_slice <= chain_slice;
-    e1_index <= chain_index;
-    e1_tile  <= chain_tile;
-    e1_strb  <= chain_strb;
-    e1_data  <= chain_data;
+  // Each 64-bit word has its own clock gate, so that no gate drives more
+  // than about 80 registers and its clock arrives with theirs.
+  for (genvar w = 0; w < 8; w++) begin : gen_capture_word
+    logic        gated_clk;
+    logic [7:0]  strb_q;
+    logic [63:0] data_q;
+
+    junco_clock_gate u_capture_gate (
+      .clk         (clk),
+      .enable      (take),
+      .test_enable (scan_en),
+      .gclk        (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      strb_q <= chain_strb[8*w +: 8];
+      data_q <= chain_data[64*w +: 64];
+    end
+
+    assign e1_strb[8*w +: 8]  = strb_q;
+    assign e1_data[64*w +: 64] = data_q;
+
+    if (w == 0) begin : gen_fields
+      always_ff @(posedge gated_clk) begin
+        e1_kind  <= chain_kind;
+        e1_slice <= chain_slice;
+        e1_index <= chain_index;
+        e1_tile  <= chain_tile;
+      end
+    end
   end
 
   // ==========================================================================
@@ -196,7 +211,6 @@ module drw_write_port #(
   logic [33:0]           entry_line [DEPTH];
   logic [63:0]           entry_strb [DEPTH];
   logic [511:0]          entry_data [DEPTH];
-  logic [DEPTH-1:0]      entry_clk;
 
   assign load_en      = wr_ready || !wr_valid;
   assign buffer_empty = (count == '0);
@@ -226,27 +240,40 @@ module drw_write_port #(
     end
   end
 
+  // An entry takes every pushed beat at the write pointer, also one that
+  // passes straight to the output register and is not counted, so that
+  // wr_ready reaches only the output register's clock gates.
   for (genvar k = 0; k < DEPTH; k++) begin : gen_entry
-    junco_clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (buffer_write && (write_ptr == PTR_BITS'(k))),
-      .test_enable (scan_en),
-      .gclk        (entry_clk[k])
-    );
+    for (genvar w = 0; w < 8; w++) begin : gen_word
+      logic        gated_clk;
+      logic [7:0]  strb_q;
+      logic [63:0] data_q;
 
-    logic [33:0]  line_q;
-    logic [63:0]  strb_q;
-    logic [511:0] data_q;
+      junco_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (push && (write_ptr == PTR_BITS'(k))),
+        .test_enable (scan_en),
+        .gclk        (gated_clk)
+      );
 
-    always_ff @(posedge entry_clk[k]) begin
-      line_q <= push_line;
-      strb_q <= m_strb;
-      data_q <= m_data;
+      always_ff @(posedge gated_clk) begin
+        strb_q <= m_strb[8*w +: 8];
+        data_q <= m_data[64*w +: 64];
+      end
+
+      assign entry_strb[k][8*w +: 8]   = strb_q;
+      assign entry_data[k][64*w +: 64] = data_q;
+
+      if (w == 0) begin : gen_line
+        logic [33:0] line_q;
+
+        always_ff @(posedge gated_clk) begin
+          line_q <= push_line;
+        end
+
+        assign entry_line[k] = line_q;
+      end
     end
-
-    assign entry_line[k] = line_q;
-    assign entry_strb[k] = strb_q;
-    assign entry_data[k] = data_q;
   end
 
   // ==========================================================================
@@ -257,7 +284,6 @@ module drw_write_port #(
   // term, so a receiver that raises ready only after valid still sees the
   // first beat.
   logic        out_load;
-  logic        out_clk;
   logic [33:0] out_line;
 
   assign out_load = load_en && (!buffer_empty || push);
@@ -273,13 +299,6 @@ module drw_write_port #(
       stall_q <= !load_en;
     end
   end
-
-  junco_clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (out_load),
-    .test_enable (scan_en),
-    .gclk        (out_clk)
-  );
 
   // The source of the output register is kept one-hot in registers, one copy
   // for each half of the data (bytes 0 to 31 and 32 to 63), which are placed
@@ -337,10 +356,31 @@ module drw_write_port #(
     end
   end
 
-  always_ff @(posedge out_clk) begin
-    out_line <= select_line;
-    wr_strb  <= select_strb;
-    wr_data  <= select_data;
+  for (genvar w = 0; w < 8; w++) begin : gen_out_word
+    logic        gated_clk;
+    logic [7:0]  strb_q;
+    logic [63:0] data_q;
+
+    junco_clock_gate u_out_gate (
+      .clk         (clk),
+      .enable      (out_load),
+      .test_enable (scan_en),
+      .gclk        (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      strb_q <= select_strb[8*w +: 8];
+      data_q <= select_data[64*w +: 64];
+    end
+
+    assign wr_strb[8*w +: 8]   = strb_q;
+    assign wr_data[64*w +: 64] = data_q;
+
+    if (w == 0) begin : gen_line
+      always_ff @(posedge gated_clk) begin
+        out_line <= select_line;
+      end
+    end
   end
 
   assign wr_addr = {out_line, 6'b0};
@@ -351,10 +391,20 @@ module drw_write_port #(
   // Checks
   // ==========================================================================
 
-  overflow_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Checks are armed once reset has been seen, so that a random state
+  // before the first reset is not judged.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  overflow_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     !(buffer_write && buffer_full));
 
-  source_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  source_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     (source_low_q == source_high_q)
     && (source_low_q[DEPTH] == buffer_empty)
     && (buffer_empty || source_low_q[read_ptr]));
