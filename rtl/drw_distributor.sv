@@ -97,6 +97,16 @@ module drw_distributor #(
   output logic [11:0]           lane1_tile1
 );
 
+  // Checks are armed once reset has been seen, so that a random state
+  // before the first reset is not judged.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam logic [1:0] KIND_DATA  = 2'd1;
   localparam logic [1:0] KIND_START = 2'd2;
   localparam logic [1:0] KIND_END   = 2'd3;
@@ -567,7 +577,7 @@ module drw_distributor #(
   // --------------------------------------------------------------------------
 
   property p_start_alone;
-    @(posedge clk) disable iff (rst_n !== 1'b1) job_start |-> (!head_valid[0] && !head_valid[1]);
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) job_start |-> (!head_valid[0] && !head_valid[1]);
   endproperty
   assert property (p_start_alone);
 
@@ -586,7 +596,7 @@ module drw_distributor #(
                            && (open_tile[lane][s] == head_tile1[lane]) && (open_row[lane][s] == head_row1[lane]);
 
       property p_registered_terms;
-        @(posedge clk) disable iff (rst_n !== 1'b1)
+        @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
           take_a_q[lane][s] == direct_take_a && take_b_q[lane][s] == direct_take_b
           && match_a_q[lane][s] == direct_match_a && match_b_q[lane][s] == direct_match_b
           && (!direct_match_a || fill_a_q[lane][s] == &(head_mask0[lane] | open_mask[lane][s]))
@@ -596,13 +606,13 @@ module drw_distributor #(
     end
 
     property p_buffer_bound;
-      @(posedge clk) disable iff (rst_n !== 1'b1) used_q[s] <= BUFFER_UNITS;
+      @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) used_q[s] <= BUFFER_UNITS;
     endproperty
     assert property (p_buffer_bound);
 
     for (genvar lane = 0; lane < 2; lane++) begin : g_lane_check
       property p_hold_stops_slot;
-        @(posedge clk) disable iff (rst_n !== 1'b1) (hold_late[s] && piece[lane][s]) |-> !go[lane];
+        @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) (hold_late[s] && piece[lane][s]) |-> !go[lane];
       endproperty
       assert property (p_hold_stops_slot);
 
@@ -610,7 +620,7 @@ module drw_distributor #(
       // one of them may lie outside this unit), one cycle after its free count
       // reached the reserve, so ready is low by cycle 4.
       property p_ready_loop;
-        @(posedge clk) disable iff (rst_n !== 1'b1) (hold_late[s] && piece[lane][s]) |=> !port_ready[lane];
+        @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) (hold_late[s] && piece[lane][s]) |=> !port_ready[lane];
       endproperty
       assert property (p_ready_loop);
     end

@@ -25,6 +25,16 @@ module drw_lz_port (
   output logic         beat_error
 );
 
+  // Checks are armed once reset has been seen, so that a random state
+  // before the first reset is not judged.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Buffer entries, loaded from the pins
   // --------------------------------------------------------------------------
@@ -144,12 +154,12 @@ module drw_lz_port (
   // --------------------------------------------------------------------------
 
   property p_no_overrun;
-    @(posedge clk) disable iff (rst_n !== 1'b1) push |-> (used_q != 2'd2);
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) push |-> (used_q != 2'd2);
   endproperty
   assert property (p_no_overrun);
 
   property p_ready_follows_hold;
-    @(posedge clk) disable iff (rst_n !== 1'b1) !advance |=> !lz_ready;
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !advance |=> !lz_ready;
   endproperty
   assert property (p_ready_follows_hold);
 

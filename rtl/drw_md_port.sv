@@ -241,13 +241,23 @@ module drw_md_port #(
   // Checks
   // ==========================================================================
 
-  overflow_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Checks are armed once reset has been seen, so that a random state
+  // before the first reset is not judged.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  overflow_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     !(e2_valid && buffer_full));
 
-  tag_overflow_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  tag_overflow_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     !(tag_push && !tag_pop && tag_count == (TAG_BITS+1)'(TAG_DEPTH)));
 
-  orphan_response_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  orphan_response_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     !(rsp_valid_q && tag_count == '0));
 
 endmodule

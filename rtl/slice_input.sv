@@ -42,6 +42,16 @@ module slice_input (
   output logic         input_empty
 );
 
+  // Checks are armed once reset has been seen, so that a random state
+  // before the first reset is not judged.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Constants
   // --------------------------------------------------------------------------
@@ -334,10 +344,10 @@ module slice_input (
     assign open_data[lane]  = data_reg;
 
     // A lane emits at most two rows a slot (the closed row and one passed row)
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) emit_count[lane] <= 2'd2);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) emit_count[lane] <= 2'd2);
 
     // A job starts with both open rows closed
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(lane_start[lane]) || (!open_valid[lane]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(lane_start[lane]) || (!open_valid[lane]));
 
   end
 
@@ -516,10 +526,10 @@ module slice_input (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !row_valid || (row_q == select_q && row_index == select_row && row_mask == select_mask));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !row_valid || (row_q == select_q && row_index == select_row && row_mask == select_mask));
 
   // The distributor's cost model keeps the buffer from overrunning
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) int'(count) + int'(write_count) - int'(pop) <= DEPTH);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) int'(count) + int'(write_count) - int'(pop) <= DEPTH);
 
   // --------------------------------------------------------------------------
   // Job start and end

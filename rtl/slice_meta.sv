@@ -52,6 +52,16 @@ module slice_meta (
   input  logic [63:0] meta_rdata
 );
 
+  // Checks are armed once reset has been seen, so that a random state
+  // before the first reset is not judged.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int UPD_DEPTH  = 4;
   localparam int FILL_DEPTH = 8;
 
@@ -583,22 +593,22 @@ module slice_meta (
     end
   end
 
-  no_second_fill : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  no_second_fill : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     req_load |-> !outstanding_match && entry_pending[req_next_word]);
 
-  no_fill_of_settled_word : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  no_fill_of_settled_word : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     fill_go |-> entry_pending[fill_word] && !entry_valid[fill_word]);
 
-  no_queue_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  no_queue_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     upd_valid |-> queue_count < 3'(UPD_DEPTH));
 
-  no_take_without_space : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  no_take_without_space : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     tile_take |-> upd_space);
 
-  no_update_without_reservation : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  no_update_without_reservation : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     upd_valid |-> reserved_count != 3'd0 || tile_take);
 
-  no_orphan_response : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  no_orphan_response : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     rsp_valid |-> awaiting_count != 4'd0);
 
 endmodule

@@ -47,6 +47,16 @@ module slice_pack (
   output logic         pack_idle
 );
 
+  // Checks are armed once reset has been seen, so that a random state
+  // before the first reset is not judged.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam logic [1:0] CODE_RAW = 2'd0;
   localparam logic [1:0] CODE_128 = 2'd3;
 
@@ -891,10 +901,10 @@ module slice_pack (
   // Assertions
   // --------------------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rd_data_valid == fetch_expect);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !read_valid || read_left != 8'd0);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fetch_count != 2'd2 || fetch_full[fetch_read_ptr]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) 3'(kept) + 3'(push) <= 3'd2);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(beat_valid && !beat_ready) || load_head == 1'b0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) rd_data_valid == fetch_expect);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !read_valid || read_left != 8'd0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) fetch_count != 2'd2 || fetch_full[fetch_read_ptr]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) 3'(kept) + 3'(push) <= 3'd2);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(beat_valid && !beat_ready) || load_head == 1'b0);
 
 endmodule

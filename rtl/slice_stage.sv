@@ -64,6 +64,16 @@ module slice_stage (
   output logic         stage_empty
 );
 
+  // Checks are armed once reset has been seen, so that a random state
+  // before the first reset is not judged.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Constants
   // --------------------------------------------------------------------------
@@ -671,19 +681,19 @@ module slice_stage (
   // run, turns the checks off too
 
   // A new tile must find a free slot
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(row_valid && !hit) || (free_count != 6'd0));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(row_valid && !hit) || (free_count != 6'd0));
 
   // Never read the validity word of a row that was not written
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(rd_gnt && rd_validity) || read_row_written);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(row_fire && row_rmw) || target_row_written);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(rd_gnt && rd_validity) || read_row_written);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(row_fire && row_rmw) || target_row_written);
 
   // The buffer head holds no key while row_valid is low, so the lookup is
   // only checked for a row that is presented
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !row_valid || (hit_vector & (hit_vector - 1'b1)) == '0);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) free_count == free_population);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(row_valid) || (row_mask != 32'd0));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(tile_release) || (taken[release_slot] && !tag_valid[release_slot]));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && queue_count == 6'(SLOTS)));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) queue_filled == (queue_count != 6'd0));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !row_valid || (hit_vector & (hit_vector - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) free_count == free_population);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(row_valid) || (row_mask != 32'd0));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(tile_release) || (taken[release_slot] && !tag_valid[release_slot]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(push && queue_count == 6'(SLOTS)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) queue_filled == (queue_count != 6'd0));
 
 endmodule
