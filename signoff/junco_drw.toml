@@ -94,15 +94,6 @@ name  = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
 
 # ============================================================================
-# Power
-# ============================================================================
-# The SRAMs' Liberty has no power, so each takes the specification's estimate
-# at 1 GHz with an access every cycle.
-
-[power]
-macro_mw = { fakeram_256x128 = 4.0, fakeram_256x64 = 2.5, fakeram7_256x32 = 1.5 }
-
-# ============================================================================
 # Inserted test logic
 # ============================================================================
 
