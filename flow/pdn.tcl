@@ -42,9 +42,11 @@ if {$::env(LEVEL) eq "slice"} {
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.456 -pitch 4.0 -offset 1.0
 
-  # M8 and M9 straps come in pairs, VDD 2.5 um below (west of) each bump
-  # centre and VSS 2.5 um above (east of) it, repeated every 10 um, so every
-  # bump pad of 16 um covers whole straps of both nets.
+  # M8 and M9 straps come in pairs, VDD a quarter pitch below (west of) each
+  # bump centre and VSS a quarter pitch above (east of) it, so every bump pad
+  # of 16 um covers whole straps of both nets. The pitch is 5 um because the
+  # rules allow no strap wider than 2 um, and the 1.1 um gaps keep 0.1 um
+  # over the 1 um spacing of wide M8 and M9.
   set bumps {}
   set handle [open $::env(BUMP_MAP)]
   gets $handle
@@ -54,11 +56,11 @@ if {$::env(LEVEL) eq "slice"} {
   close $handle
   set first_x [tcl::mathfunc::min {*}[lmap bump $bumps {lindex $bump 2}]]
   set first_y [tcl::mathfunc::min {*}[lmap bump $bumps {lindex $bump 3}]]
-  set upper_width 1.6
-  set upper_pitch 10.0
+  set upper_width 1.4
+  set upper_pitch 5.0
   set upper_spacing [expr {$upper_pitch / 2 - $upper_width}]
-  set offset_x [expr {fmod($first_x - 2.5 - $upper_width / 2, $upper_pitch)}]
-  set offset_y [expr {fmod($first_y - 2.5 - $upper_width / 2, $upper_pitch)}]
+  set offset_x [expr {fmod($first_x - $upper_pitch / 4 - $upper_width / 2, $upper_pitch)}]
+  set offset_y [expr {fmod($first_y - $upper_pitch / 4 - $upper_width / 2, $upper_pitch)}]
   add_pdn_stripe -grid core -layer M8 -width $upper_width -spacing $upper_spacing \
     -pitch $upper_pitch -offset $offset_y -starts_with POWER
   add_pdn_stripe -grid core -layer M9 -width $upper_width -spacing $upper_spacing \

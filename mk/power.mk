@@ -4,7 +4,7 @@
 
 POWER_DIR       ?= build/power
 ACTIVITY_DIR     = $(POWER_DIR)/activity
-POWER_THREADS   ?= 8
+POWER_THREADS   ?= 4
 
 .PHONY: power-activity power-estimate ir-drop
 
@@ -68,23 +68,28 @@ power-activity: $(ACTIVITY_SAIF)
 # ============================================================================
 # Peak-power tables
 # ============================================================================
-# Power is counted at the typical corner. The top is read with the slice's
-# abstract, and its slices count with the slice's own table.
-STDCELL_LIBS_TT      := $(subst _SS_,_TT_,$(STDCELL_LIBS_SS))
+# Power is counted at the typical corner on the final routed databases, with
+# their extracted parasitics. The top is read with the slice's routed views,
+# and its slices count with the slice's own table.
 SRAM_ESTIMATES_MW    := fakeram_256x128 4.0 fakeram_256x64 2.5 fakeram7_256x32 1.5
 MIN_ANNOTATED_SHARE  := 0.9
 SUPPLY_VOLTAGE       := 0.7
 
-POWER_SLICE_DB      ?= $(SLICE_DIR)/place/place.odb
-POWER_SLICE_NETLIST ?= $(SLICE_DIR)/place/netlist.v
-POWER_TOP_DB        ?= $(TOP_DIR)/place/place.odb
-POWER_TOP_NETLIST   ?= $(TOP_DIR)/place/netlist.v
-POWER_ABSTRACT      ?= $(SLICE_ABSTRACT)
+POWER_SLICE_DB      ?= $(SLICE_DIR)/final/junco_slice.odb
+POWER_SLICE_NETLIST ?= $(SLICE_DIR)/final/junco_slice.v
+POWER_SLICE_SPEF    ?= $(SLICE_DIR)/final/junco_slice.spef
+POWER_TOP_DB        ?= $(TOP_DIR)/final/junco_drw.odb
+POWER_TOP_NETLIST   ?= $(TOP_DIR)/final/junco_drw.v
+POWER_TOP_SPEF      ?= $(TOP_DIR)/final/junco_drw.spef
+POWER_SLICE_VIEWS   ?= $(TOP_SLICE_VIEWS)
 POWER_BUMPS         ?= $(TOP_DIR)/floorplan/bumps.csv
 
-# Activity scopes: the testbench's instances that each level stands for
+# Activity scopes: the testbench's instances that each level stands for.
+# The slice is counted under the slice that draws the most in the workload
+# run (the last one), so the top's sum of six equal slices is an upper bound.
 SLICE_SCOPES         = $(foreach index,$(shell seq 0 $$(($(NUM_SLICES) - 1))),junco_drw_tb.dut.gen_slice[$(index)].u_slice)
-POWER_SLICE_SCOPE   ?= junco_drw_tb/dut/gen_slice[0]/u_slice
+POWER_SLICE_INDEX   ?= $(shell echo $$(($(NUM_SLICES) - 1)))
+POWER_SLICE_SCOPE   ?= junco_drw_tb/dut/gen_slice[$(POWER_SLICE_INDEX)]/u_slice
 POWER_TOP_SCOPE     ?= junco_drw_tb/dut
 
 # power_run: report folder, script, environment
@@ -97,13 +102,16 @@ endef
 POWER_ENV            = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_ESTIMATES_MW="$(SRAM_ESTIMATES_MW)" \
                        MIN_ANNOTATED_SHARE=$(MIN_ANNOTATED_SHARE) SUPPLY_VOLTAGE=$(SUPPLY_VOLTAGE)
 SLICE_POWER_ENV      = $(POWER_ENV) LEVEL=slice REPORT_DIR=$(POWER_DIR)/slice DESIGN_DB=$(POWER_SLICE_DB) \
-                       MACRO_LEFS="$(SRAM_LEFS)" LIB_FILES="$(STDCELL_LIBS_TT) $(SRAM_LIBS)" SDC_FILE=$(SLICE_SDC)
+                       SPEF_FILE=$(POWER_SLICE_SPEF) MACRO_LEFS="$(SRAM_LEFS)" \
+                       LIB_FILES="$(STDCELL_LIBS_TT) $(SRAM_LIBS)" SDC_FILE=$(SLICE_SDC)
 TOP_POWER_ENV        = $(POWER_ENV) LEVEL=top REPORT_DIR=$(POWER_DIR)/top DESIGN_DB=$(POWER_TOP_DB) \
-                       MACRO_LEFS="$(POWER_ABSTRACT)/junco_slice.lef" SDC_FILE=$(TOP_SDC) \
-                       LIB_FILES="$(STDCELL_LIBS_TT) $(POWER_ABSTRACT)/junco_slice_slow.lib"
+                       SPEF_FILE=$(POWER_TOP_SPEF) MACRO_LEFS="$(POWER_SLICE_VIEWS)/junco_slice.lef" \
+                       LIB_FILES="$(STDCELL_LIBS_TT) $(POWER_SLICE_VIEWS)/junco_slice_typical.lib" SDC_FILE=$(TOP_SDC)
 
-# The placed databases are taken as they stand and are not rebuilt from
-# here, and the level steps, a few seconds each, run on every call.
+# The final databases are taken as they stand and are not rebuilt from here,
+# and the level steps, under a minute each, run on every call. The netlists
+# are prerequisites, so a missing one stops make, and the scripts stop on
+# any other input that is missing.
 $(POWER_DIR)/slice/activity.saif: $(ACTIVITY_SAIF) $(POWER_SLICE_NETLIST) scripts/ir_activity.py
 	mkdir -p $(dir $@)
 	$(PYTHON) scripts/ir_activity.py $(ACTIVITY_SAIF) --netlist $(POWER_SLICE_NETLIST) --module junco_slice \
@@ -168,4 +176,5 @@ ir-drop: power-estimate $(POWER_DIR)/slice/ir.txt $(POWER_DIR)/top/ir.txt
 	    drop[key] <= limit[key] + 1e-9 ? "met" : "missed"}' $(POWER_DIR)/slice/ir.txt $(POWER_DIR)/top/ir.txt \
 	  | sort -k2,2r -k3,3; } > $(POWER_DIR)/ir_table.txt
 	cat $(POWER_DIR)/ir_table.txt
+	test $$(grep -cE ' (met|missed)$$' $(POWER_DIR)/ir_table.txt) -eq 12 || { echo "ir-drop: incomplete table"; exit 1; }
 	! grep -q missed $(POWER_DIR)/ir_table.txt

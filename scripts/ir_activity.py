@@ -126,19 +126,21 @@ def translate(scope, ports, instances, activity, blocks, duration, lines, counts
             continue
 
         # Registers keep their RTL name ahead of the '$' that synthesis adds,
-        # and some flops have only an inverted output.
+        # and some flops have only an inverted output. A netlist written from
+        # the layout is flat, with '/' between the kept modules' names.
+        rtl_name = name.replace("/", ".")
         output = "QN" if "QN" in pins else "Q" if "Q" in pins else None
         if output is not None and "CLK" in pins:
             counts["registers"] += 1
-            key = f"{scope}.{name.split('$')[0]}"
+            key = f"{scope}.{rtl_name.split('$')[0]}"
             if key in activity:
                 counts["registers_found"] += 1
                 lines.append(f"(INSTANCE {escape(name)} (NET {entry(output, activity[key], duration, output == 'QN')}))")
             continue
 
         # Clock gates stand for the gclk output of their wrapper.
-        if "GCLK" in pins and name.endswith(".u_icg"):
-            key = f"{scope}.{name[:-len('.u_icg')]}.gclk"
+        if "GCLK" in pins and rtl_name.endswith(".u_icg"):
+            key = f"{scope}.{rtl_name[:-len('.u_icg')]}.gclk"
             counts["gates"] += 1
             if key in activity:
                 counts["gates_found"] += 1

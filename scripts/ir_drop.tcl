@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# ir_drop.tcl  Static IR drop of one placed level
+# ir_drop.tcl  Static IR drop of one routed level
 # ----------------------------------------------------------------------------
 
 source flow/platform.tcl
@@ -7,10 +7,24 @@ set out $::env(REPORT_DIR)
 set level $::env(LEVEL)
 file mkdir $out
 
+set inputs [list $::env(DESIGN_DB) $::env(INSTANCE_POWER)]
+if {$::env(BUMP_MAP) ne ""} {
+  lappend inputs $::env(BUMP_MAP)
+}
+foreach input $inputs {
+  if {![file exists $input]} {
+    error "missing input $input"
+  }
+}
 read_db $::env(DESIGN_DB)
 
 # M8 and M9 carry no resistance in the platform's values, which would make
 # the straps under the bumps ideal, so they are given one here (kohm/um).
+# The solver takes these values only once Liberty is read. Without it the
+# drop came out the same for any M8 and M9 value, so the run stops there.
+if {[llength [get_libs -quiet *]] == 0} {
+  error "no Liberty read, so the M8 and M9 resistances would not apply"
+}
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {

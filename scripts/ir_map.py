@@ -99,10 +99,11 @@ def main():
              for column in range(args.width)] for row in range(height)]
     write_png(args.out, args.width, height, rows)
 
-    peak = max(drop for _, _, drop in points)
+    peak_x, peak_y, peak = max(points, key=lambda point: point[2])
     over = sum(1 for _, _, drop in points if drop > limit)
     print(f"{args.out}: {args.width} x {height} px, {step:.2f} um a pixel, worst {1e3 * peak:.2f} mV "
-          f"({100 * peak / args.reference:.3f}%), {over} of {len(points)} pins over {args.limit_pct}%")
+          f"({100 * peak / args.reference:.3f}%) at ({peak_x:.1f}, {peak_y:.1f}) um, "
+          f"{over} of {len(points)} pins over {args.limit_pct}%")
 
 
 if __name__ == "__main__":

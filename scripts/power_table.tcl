@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# power_table.tcl  Peak-workload power of one placed level
+# power_table.tcl  Peak-workload power of one routed level
 # ----------------------------------------------------------------------------
 
 source flow/platform.tcl
@@ -7,10 +7,29 @@ set out $::env(REPORT_DIR)
 set level $::env(LEVEL)
 file mkdir $out
 
+foreach input [list $::env(DESIGN_DB) $::env(SDC_FILE) $::env(SAIF_FILE)] {
+  if {![file exists $input]} {
+    error "missing input $input"
+  }
+}
 read_db $::env(DESIGN_DB)
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Wire loads come from the extracted SPEF. An empty SPEF_FILE takes the
+# placement estimate instead, for a database that is not yet routed.
+if {$::env(SPEF_FILE) ne ""} {
+  if {![file exists $::env(SPEF_FILE)]} {
+    error "missing input $::env(SPEF_FILE)"
+  }
+  read_spef $::env(SPEF_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
+
+# The registers' internal power follows the clock slew, which comes from the
+# tree only with propagated clocks (about 0.3 mW a slice over ideal ones).
+set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Workload activity
@@ -76,18 +95,19 @@ set sram_estimate 0.0
 set block_liberty 0.0
 set block_estimate 0.0
 
-# Before the clock tree one clock gate drives every register of its bank,
-# up to some hundreds, and its cell would carry all of that net's switching
-# power. That power is moved onto the registers, where the tree's buffers
-# will stand, so the grid sees no point load that the layout will not have.
+# A clock gate that drives its registers without a tree, up to some hundreds
+# in a placed netlist, would carry all of that net's switching power as one
+# cell. That power is moved onto the registers, so the grid sees no point
+# load that a tree would not have. A gate that drives tree buffers keeps it.
 array set moved {}
 foreach gclk [get_pins -quiet */GCLK] {
   set gate [get_cells -of_objects $gclk]
-  set loads [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $gclk] \
-    -filter "direction == input"]]
-  if {[llength $loads] == 0} {
+  set load_pins [get_pins -quiet -of_objects [get_nets -of_objects $gclk] -filter "direction == input"]
+  if {[llength $load_pins] == 0 || [llength [lsearch -all -inline -not -glob \
+        [lmap pin $load_pins {get_full_name $pin}] */CLK]] > 0} {
     continue
   }
+  set loads [get_cells -of_objects $load_pins]
   set switching [lindex [sta::instance_power $gate] 1]
   set gate_name [get_full_name $gate]
   set moved($gate_name) [expr {([info exists moved($gate_name)] ? $moved($gate_name) : 0.0) - $switching}]
