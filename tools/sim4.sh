@@ -3,7 +3,8 @@
 # sim4.sh  Four-state simulation of a testbench with Poppy
 # ----------------------------------------------------------------------------
 # Usage: tools/sim4.sh FILELIST TOP SEED [NAME=VALUE ...] [+PLUSARG ...]
-# NAME=VALUE sets a parameter of TOP; SIM_THREADS sets the thread count.
+# NAME=VALUE sets a parameter of TOP; SIM_THREADS sets the thread count, and
+# SIM_OPTIONS adds options of the simulator (such as defines or a timescale).
 set -euo pipefail
 
 files=$1
@@ -22,5 +23,6 @@ for arg in "$@"; do
 done
 
 threads=${SIM_THREADS:-2}
+read -r -a options <<< "${SIM_OPTIONS:-}"
 exec poppy sim -f "$files" --top "$top" --seed "$seed" \
-  --threads "$threads" --build-threads "$threads" "${params[@]}" "${plusargs[@]}"
+  --threads "$threads" --build-threads "$threads" "${options[@]}" "${params[@]}" "${plusargs[@]}"

@@ -38,3 +38,12 @@ define equiv_check
 	cd $$(realpath $(5)) && $(EQUIV_RUN) job.yaml > eqcheck.log 2>&1 || { tail -30 eqcheck.log; exit 1; }
 	tail -5 $(5)/eqcheck.log
 endef
+
+# ----------------------------------------------------------------------------
+# Four-state simulation
+# ----------------------------------------------------------------------------
+# sim4_bench: file list, top, seed, module started from random values (or
+# none), plusargs
+SIM4_TOOL       ?= poppy
+sim4_bench       = $(SIM4_TOOL) sim -f $(1) --top $(2) --timescale 1ns/1ps --seed $(3) --threads 2 --build-threads 2 \
+                   $(if $(4),--two-state=random:$(3) --two-state-module $(4)) $(5)
