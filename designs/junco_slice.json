@@ -72,7 +72,7 @@
       "+test=apb",
       "+test=reset",
       "+test=bist",
-      "+test=bist_fault +sram_fault=fakeram_256x64",
+      "+test=bist_fault +sram_fault=fakeram_256x64 +sram_fault_writes=10",
       "+test=backlog",
       "+test=slots"
     ]

@@ -30,6 +30,10 @@ module junco_drw_tb;
     if ($value$plusargs("period_ns=%f", clk_period_ns)) begin
     end
     if ($value$plusargs("apb_period_ns=%f", apb_period_ns)) begin
+    end else if ($test$plusargs("test=backlog")) begin
+      // The backlog test repeats a job cycle for cycle, so apb_clk is locked
+      // to clk there
+      apb_period_ns = 10.0 * clk_period_ns;
     end
     clk = 1'b0;
     forever #(clk_period_ns / 2.0) clk = ~clk;
@@ -398,6 +402,74 @@ module junco_drw_tb;
     end
   end
 
+  // ==========================================================================
+  // Ready latency
+  // ==========================================================================
+
+  // A slice fills when its free slots fall to the reserve of 18, so on the
+  // drain of the first row of its fourteenth open tile. A fill probe sends
+  // only such rows, one a cycle on one lane, and the bench times the fill
+  // from the beat that the port took. INGRESS_CYCLES is the cycle count from
+  // that beat's handshake to its drain when nothing queues, to which slice k
+  // adds floor(3k / N) lane stages.
+  localparam int FILL_ROWS      = 14;
+  localparam int INGRESS_CYCLES = 8;
+  localparam int READY_LIMIT    = 4;
+
+  bit     probe_on;
+  int     probe_lane;
+  int     probe_slice;
+  int     probe_beats;
+  longint probe_fill_cycle;
+  bit     probe_waiting;
+  int     fill_count;
+  int     fill_latency_max;
+
+  initial begin
+    probe_on = 1'b0;
+    probe_lane = 0;
+    probe_slice = 0;
+    probe_beats = 0;
+    probe_fill_cycle = 0;
+    probe_waiting = 1'b0;
+    fill_count = 0;
+    fill_latency_max = 0;
+  end
+
+  // Cycle numbers count the edge that ends the cycle of the event
+  always @(posedge clk) begin
+    if (probe_on && rst_n) begin
+      logic taken;
+      logic blocked;
+      taken = probe_lane == 0 ? lz0_valid && lz0_ready : lz1_valid && lz1_ready;
+      blocked = probe_lane == 0 ? lz0_valid && !lz0_ready : lz1_valid && !lz1_ready;
+
+      if (probe_waiting && blocked) begin
+        int latency;
+        latency = int'(cycle - 1 - probe_fill_cycle);
+        fill_count++;
+        if (latency > fill_latency_max || fill_count == 1) fill_latency_max = latency;
+        if (latency > READY_LIMIT)
+          report($sformatf("slice %0d filled in cycle %0d and lane %0d ready fell %0d cycles later", probe_slice,
+                           probe_fill_cycle, probe_lane, latency));
+        probe_waiting = 1'b0;
+        probe_on = 1'b0;
+      end
+
+      if (taken) begin
+        probe_beats++;
+        if (probe_beats == FILL_ROWS) begin
+          probe_fill_cycle = cycle - 1 + INGRESS_CYCLES + (3 * probe_slice) / slices;
+          probe_waiting = 1'b1;
+        end
+      end
+    end
+  end
+
+  function automatic void report_ready_latency();
+    $display("READY_LATENCY max %0d cycles over %0d fills", fill_latency_max, fill_count);
+  endfunction
+
   int apb_reset_low_cycles;
 
   initial apb_reset_low_cycles = 0;
@@ -467,6 +539,30 @@ module junco_drw_tb;
   longint      checked_tiles;
   longint      codes_seen [4];
 
+  // A slice's metadata write-backs leave after all of its tile beats of the
+  // job. A merged line carries the words of several slices.
+  bit meta_sent [8];
+
+  initial foreach (meta_sent[i]) meta_sent[i] = 1'b0;
+
+  always @(posedge clk) begin
+    if (monitors_on && rst_n && job_open && current_job != null && wr_valid === 1'b1 && wr_ready) begin
+      longint location;
+      location = longint'(wr_addr);
+      if (location >= md_region_low && location < md_region_high) begin
+        for (int i = 0; i < 8; i++) begin
+          if (wr_strb[8*i +: 8] != 8'h00) meta_sent[int'(((location - md_region_low) / 8 + i) % slices)] = 1'b1;
+        end
+      end else if (location >= current_job.base && current_job.source.exists((location - current_job.base) >> 8)) begin
+        int slice;
+        slice = int'(((location - current_job.base) >> 8) % slices);
+        if (meta_sent[slice])
+          report($sformatf("job %s: tile beat to %h after a metadata write-back of slice %0d", current_job.name,
+                           location, slice));
+      end
+    end
+  end
+
   function automatic junco_tb_job new_job(string name, logic [39:0] base, logic [15:0] window, logic [39:0] md_base);
     junco_tb_job job;
     job = new(name, slices, base, window, md_base);
@@ -513,6 +609,7 @@ module junco_drw_tb;
     if (clear_errors) apb_write(REG_CONTROL, 32'h1 << CONTROL_CLEAR_ERRORS);
     memory.clear_marks();
     current_job = job;
+    foreach (meta_sent[i]) meta_sent[i] = 1'b0;
     md_region_low = job.md_base;
     md_region_high = job.md_base + 8 * 4096 * slices;
     surface_beats = 0;
@@ -1019,6 +1116,24 @@ module junco_drw_tb;
       wait_done(jobs[j], 200000);
       check_job(jobs[j]);
     end
+
+    // One job for each slice with all its tiles there, so that each slice in
+    // turn still packs and writes back after the others are done
+    memory.write_delay_max = 8;
+    for (int slice = 0; slice < slices; slice++) begin
+      junco_tb_job job;
+      tile_t       surface [longint];
+      longint      tile;
+      job = new_job($sformatf("alone.%0d", slice), 40'h62_0000_0000, 16'd0, 40'h72_0000_0000);
+      for (int k = 0; k < 20; k++) surface[longint'(k) * slices + slice] = make_tile(k % 2 == 0 ? KIND_RANDOM : KIND_SMOOTH);
+      for (int k = 0; k < 20; k++) begin
+        tile = longint'(k) * slices + slice;
+        send_range(job, k % 2, surface, tile * TILE_BYTES, (tile + 1) * TILE_BYTES);
+      end
+      close_lanes(job);
+      job.exact = 1'b0;
+      run_job(job);
+    end
   endtask
 
   task automatic test_wrport();
@@ -1083,6 +1198,81 @@ module junco_drw_tb;
     job.exact = 1'b1;
     run_job(job);
     memory.md_ready_percent = 100;
+
+    // Whole tiles of every slice in a random order, half of them in two
+    // words that stay cached and half in words of their own. With slow fills
+    // the updates of cached words wait behind those of uncached ones and then
+    // follow each other, and fills return between them.
+    memory.md_latency_min = 100;
+    memory.md_latency_max = 200;
+    job = new_job("words", 40'h0A_8000_0000, 16'd0, 40'h0B_8000_0000);
+    begin
+      tile_t  surface [longint];
+      int     words [$];
+      int     cached [$];
+      longint tiles [$];
+      for (int word = 2; word < 256; word++) words.push_back(word);
+      for (int q = 0; q < 32; q++) cached.push_back(q);
+      for (int slice = 0; slice < slices; slice++) begin
+        words.shuffle();
+        cached.shuffle();
+        for (int k = 0; k < 24; k++) begin
+          tiles.push_back(longint'(cached[k]) * slices + slice);
+          tiles.push_back(longint'(16 * words[k] + int'($urandom % 16)) * slices + slice);
+        end
+      end
+      tiles.shuffle();
+      foreach (tiles[k]) begin
+        surface[tiles[k]] = make_tile(KIND_SMOOTH);
+        send_range(job, k % 2, surface, tiles[k] * TILE_BYTES, (tiles[k] + 1) * TILE_BYTES);
+      end
+    end
+    close_lanes(job);
+    job.exact = 1'b1;
+    run_job(job);
+
+    // In every slice, tiles of two uncached words and then two tiles each of
+    // two cached words, so that the four updates of the cached words wait for
+    // the fills behind the uncached ones and then run back to back
+    run_forward_job();
+  endtask
+
+  task automatic run_forward_job();
+    junco_tb_job job;
+    tile_t       surface [longint];
+    int          early [2];
+    int          late [6];
+    longint      tile;
+    early = '{0, 16};
+    late = '{32, 48, 1, 17, 2, 18};
+    memory.md_latency_min = 300;
+    memory.md_latency_max = 300;
+    job = new_job("forward", 40'h0C_8000_0000, 16'd0, 40'h0D_8000_0000);
+    foreach (early[k]) begin
+      for (int slice = 0; slice < slices; slice++) begin
+        tile = longint'(early[k]) * slices + slice;
+        surface[tile] = make_tile(KIND_SMOOTH);
+        send_range(job, slice % 2, surface, tile * TILE_BYTES, (tile + 1) * TILE_BYTES);
+      end
+    end
+    program_job(job);
+    start_job(job);
+    wait_beats_taken(lz0.accepted_beats + lz0.queued(), lz1.accepted_beats + lz1.queued(), 20000);
+    repeat (400) @(posedge clk);
+
+    // Each slice's tiles on one lane, so its updates keep this order
+    foreach (late[k]) begin
+      for (int slice = 0; slice < slices; slice++) begin
+        tile = longint'(late[k]) * slices + slice;
+        surface[tile] = make_tile(KIND_SMOOTH);
+        send_range(job, slice % 2, surface, tile * TILE_BYTES, (tile + 1) * TILE_BYTES);
+      end
+    end
+    close_lanes(job);
+    job.exact = 1'b1;
+    wait_beats_taken(lz0.accepted_beats + lz0.queued(), lz1.accepted_beats + lz1.queued(), 20000);
+    wait_done(job, 20000);
+    check_job(job);
   endtask
 
   task automatic test_apb();
@@ -1355,7 +1545,10 @@ module junco_drw_tb;
       report($sformatf("first BIST: status %h, result %h", status, result));
     $display("FIGURE bist_cycles %0d", cycle - bist_started);
     apb_write(REG_CONTROL, 32'h1 << CONTROL_CLEAR_ERRORS);
-    if (fault) return;
+    if (fault) begin
+      test_bist_again(failing);
+      return;
+    end
 
     // Partial tiles into slots that hold the BIST's patterns
     run_stale_job("after_bist");
@@ -1382,6 +1575,34 @@ module junco_drw_tb;
     run_case("pack");
   endtask
 
+  // A second memory test after a failing one. While it runs, the flags and
+  // the result of the first must be gone. With +sram_fault_writes the fault
+  // has worn off by then and the second test must pass.
+  task automatic test_bist_again(logic [31:0] failing);
+    logic [31:0] status;
+    logic [31:0] result;
+    int          fault_writes;
+    bit          fault_gone;
+    fault_gone = $value$plusargs("sram_fault_writes=%d", fault_writes) && fault_writes > 0;
+
+    apb_write(REG_CONTROL, 32'h1 << CONTROL_BIST_START);
+    repeat (4) @(posedge apb_clk);
+    apb_read(REG_STATUS, status);
+    apb_read(REG_BIST_RESULT, result);
+    if (!status[STATUS_BIST_BUSY] || status[STATUS_BIST_DONE] || status[STATUS_BIST_FAIL] || result !== 32'h0)
+      report($sformatf("second BIST running: status %h, result %h", status, result));
+    apb_read(REG_STATUS, status);
+    if (!status[STATUS_BIST_BUSY]) report($sformatf("second BIST ended within a few reads (status %h)", status));
+
+    do begin
+      repeat (20) @(posedge apb_clk);
+      apb_read(REG_STATUS, status);
+    end while (status[STATUS_BIST_BUSY]);
+    apb_read(REG_BIST_RESULT, result);
+    if (!status[STATUS_BIST_DONE] || status[STATUS_BIST_FAIL] !== !fault_gone || result !== (fault_gone ? 32'h0 : failing))
+      report($sformatf("second BIST: status %h, result %h", status, result));
+  endtask
+
   // Every slice backlogged with raw tiles after a long stall. With every
   // owner busy, each slice takes only its own slots, so consecutive tile
   // beats at the port come from the slices in turn.
@@ -1397,10 +1618,19 @@ module junco_drw_tb;
     int          previous_beat [8];
     int          longest [8];
 
-    per_slice = 48;
     memory.write_delay_max = 4;
     memory.md_latency_min = 4;
     memory.md_latency_max = 12;
+
+    // The ready loop of every slice on both lanes
+    for (int slice = 0; slice < slices; slice++) begin
+      run_fill_job(slice, 0);
+      run_fill_job(slice, 1);
+    end
+
+    run_repeat_jobs();
+
+    per_slice = 48;
     job = new_job("backlog", 40'h18_0000_0000, 16'd0, 40'h19_0000_0000);
     for (longint tile = 0; tile < per_slice * slices; tile++) surface[tile] = make_tile(KIND_RANDOM);
     for (longint position = 0; position < per_slice * slices * TILE_BYTES; position += 1024)
@@ -1463,29 +1693,36 @@ module junco_drw_tb;
     $display("FIGURE backlog_rotation_breaks %0d", broken);
   endtask
 
-  // Row 0 of many new tiles of slice 0 on both lanes, with the write port
+  // Row 0 of many new tiles of one slice on both lanes, with the write port
   // stalled, then the rest of every tile. Lane 1 stops after a few rows with
-  // half a row of one more tile, held open until a slice 1 beat closes it,
-  // which only fits once the reserve has stopped lane 0. Slots far above the
-  // reserve are taken, and every row of the low slots is written.
-  task automatic run_deep_job(int tiles, int early, int stall);
+  // half a row of one more tile, held open until a beat of the next slice
+  // closes it, which only fits once the reserve has stopped lane 0. Slots far
+  // above the reserve are taken, and every row of the low slots is written.
+  // With flat set, tile k is flat with its own colour near grey, so a tile
+  // packed with the extremes of another one gets a wider code.
+  task automatic run_deep_job(int tiles, int early, int stall, int slice = 0, bit flat = 1'b0);
     junco_tb_job job;
     tile_t       surface [longint];
     longint      tile;
     longint      open_tile;
-    job = new_job($sformatf("deep.%0d", early), 40'h28_0000_0000, 16'd0, 40'h29_0000_0000);
-    for (int k = 0; k <= tiles; k++) surface[longint'(k) * slices] = make_tile(KIND_SMOOTH);
-    surface[1] = make_tile(KIND_SMOOTH);
-    open_tile = longint'(tiles) * slices;
+    longint      other;
+    job = new_job($sformatf("deep.%0d.%0d", slice, early), 40'h28_0000_0000, 16'd0, 40'h29_0000_0000);
+    for (int k = 0; k <= tiles; k++) begin
+      surface[longint'(k) * slices + slice] = make_tile(KIND_SMOOTH);
+      if (flat) surface[longint'(k) * slices + slice] = {64{8'd128, 8'(120 + k / 16), 8'(120 + (k / 4) % 4), 8'(120 + k % 4)}};
+    end
+    other = (slice + 1) % slices;
+    surface[other] = make_tile(KIND_SMOOTH);
+    open_tile = longint'(tiles) * slices + slice;
     for (int k = 0; k < tiles; k++) begin
-      tile = longint'(k) * slices;
+      tile = longint'(k) * slices + slice;
       send_range(job, k < early ? 1 : 0, surface, tile * TILE_BYTES, tile * TILE_BYTES + ROW_BYTES);
     end
     send_range(job, 1, surface, open_tile * TILE_BYTES, open_tile * TILE_BYTES + 16);
-    send_range(job, 1, surface, TILE_BYTES, 2 * TILE_BYTES);
+    send_range(job, 1, surface, other * TILE_BYTES, (other + 1) * TILE_BYTES);
     send_range(job, 1, surface, open_tile * TILE_BYTES + 16, (open_tile + 1) * TILE_BYTES);
     for (int k = 0; k < tiles; k++) begin
-      tile = longint'(k) * slices;
+      tile = longint'(k) * slices + slice;
       send_range(job, k % 2, surface, tile * TILE_BYTES + ROW_BYTES, (tile + 1) * TILE_BYTES);
     end
     close_lanes(job);
@@ -1693,6 +1930,110 @@ module junco_drw_tb;
     run_job(job);
   endtask
 
+  // One backlogged job after each of three resets of both domains. With
+  // apb_clk locked at ten clk periods, every access and crossing then falls
+  // on the same cycle counted from the reset, so the write beats must leave
+  // in the same order and cycles each time. Each reset comes one apb_clk
+  // cycle later after its job than the one before, so state that survives a
+  // reset (the chain owner, for one) shows as a change of order.
+  task automatic run_repeat_jobs();
+    tile_t       surface [longint];
+    longint      first_addresses [$];
+    longint      first_cycles [$];
+    longint      reference;
+    int          shown;
+    if (apb_period_ns != 10.0 * clk_period_ns) begin
+      report($sformatf("the repeat check needs apb_clk at ten clk periods (+apb_period_ns=%0.1f)", 10.0 * clk_period_ns));
+      return;
+    end
+    for (longint tile = 0; tile < 12 * slices; tile++) surface[tile] = make_tile(KIND_RANDOM);
+    memory.md_latency_min = 20;
+    memory.md_latency_max = 20;
+
+    for (int repeat_number = 0; repeat_number < 3; repeat_number++) begin
+      junco_tb_job job;
+      job = new_job($sformatf("repeat.%0d", repeat_number), 40'h1A_0000_0000, 16'd0, 40'h1B_0000_0000);
+      for (longint position = 0; position < 12 * slices * TILE_BYTES; position += 1024)
+        send_range(job, int'(position / 1024) % 2, surface, position, position + 1024);
+      close_lanes(job);
+      job.exact = 1'b1;
+
+      repeat (1 + repeat_number) @(posedge apb_clk);
+      #(APB_DRIVE_DELAY);
+      reset_both();
+      @(posedge apb_clk);
+      reference = cycle;
+      repeat (4) @(posedge apb_clk);
+
+      program_job(job);
+      beat_addresses.delete();
+      beat_cycles.delete();
+      beat_logging = 1'b1;
+      memory.write_stall_until = memory.cycle + 600;
+      start_job(job);
+      wait_beats_taken(lz0.accepted_beats + lz0.queued(), lz1.accepted_beats + lz1.queued(), 50000);
+      wait_done(job, 50000);
+      beat_logging = 1'b0;
+      check_job(job);
+      foreach (beat_cycles[k]) beat_cycles[k] -= reference;
+
+      if (repeat_number == 0) begin
+        first_addresses = beat_addresses;
+        first_cycles = beat_cycles;
+        continue;
+      end
+      if (beat_addresses.size() != first_addresses.size())
+        report($sformatf("repeat %0d: %0d write beats, first time %0d", repeat_number, beat_addresses.size(),
+                         first_addresses.size()));
+      shown = 0;
+      foreach (beat_addresses[k]) begin
+        if (k >= first_addresses.size()) break;
+        if ((beat_addresses[k] != first_addresses[k] || beat_cycles[k] != first_cycles[k]) && shown < 3) begin
+          report($sformatf("repeat %0d: write beat %0d to %h in cycle %0d after the reset, first time to %h in cycle %0d",
+                           repeat_number, k, beat_addresses[k], beat_cycles[k], first_addresses[k], first_cycles[k]));
+          shown++;
+        end
+      end
+    end
+  endtask
+
+  // Row 0 of new tiles of one slice, one full row a cycle on one lane, then
+  // the rest of every tile. The rows reach the slice without queueing, so
+  // the fill is timed from the port.
+  task automatic run_fill_job(int slice, int lane);
+    junco_tb_job job;
+    tile_t       surface [longint];
+    longint      tile;
+    int          fills_before;
+    int          tiles;
+    tiles = 24;
+    job = new_job($sformatf("fill.%0d.%0d", slice, lane), 40'h2A_0000_0000, 16'd0, 40'h2B_0000_0000);
+    for (int k = 0; k < tiles; k++) surface[longint'(k) * slices + slice] = make_tile(KIND_SMOOTH);
+    for (int k = 0; k < tiles; k++) begin
+      tile = longint'(k) * slices + slice;
+      send_range(job, lane, surface, tile * TILE_BYTES, tile * TILE_BYTES + ROW_BYTES);
+    end
+    for (int k = 0; k < tiles; k++) begin
+      tile = longint'(k) * slices + slice;
+      send_range(job, lane, surface, tile * TILE_BYTES + ROW_BYTES, (tile + 1) * TILE_BYTES);
+    end
+    close_lanes(job);
+    job.exact = 1'b0;
+    program_job(job);
+    fills_before = fill_count;
+    probe_lane = lane;
+    probe_slice = slice;
+    probe_beats = 0;
+    probe_waiting = 1'b0;
+    probe_on = 1'b1;
+    start_job(job);
+    wait_beats_taken(lz0.accepted_beats + lz0.queued(), lz1.accepted_beats + lz1.queued(), 50000);
+    if (fill_count == fills_before) report($sformatf("job %s: lane %0d never stopped for the fill", job.name, lane));
+    probe_on = 1'b0;
+    wait_done(job, 50000);
+    check_job(job);
+  endtask
+
   // Slot pressure, stale validity words and the eviction order in slice 0
   task automatic test_slots();
     memory.write_delay_max = 4;
@@ -1705,6 +2046,10 @@ module junco_drw_tb;
     // The number of early rows on lane 1 that gives the deepest slot use
     // depends on the lane timing, so a range of them is run
     for (int early = 6; early < 13; early++) run_deep_job(40, early, 400);
+
+    // The first slice that reads the lanes at their last stage goes deeper
+    // than slice 0, to 30 slots with six slices
+    for (int early = 7; early < 10; early++) run_deep_job(40, early, 400, (2 * slices + 2) / 3, 1'b1);
     run_stale_job("stale");
     for (int delay = 0; delay < 20; delay++) run_oldest_job(delay, 1'b0);
     run_oldest_job(200, 1'b1);
@@ -1730,7 +2075,12 @@ module junco_drw_tb;
     end
     if (test_name == "workload" && !$test$plusargs("watchdog=")) watchdog_cycles = 200000;
 
+    // The design's assertions are gated by its synchronised resets, which
+    // hold any value from a random start until the first reset has passed
+    // the synchronisers, so they are off until then.
+    $assertoff;
     reset_both();
+    $asserton;
     monitors_on = 1'b1;
     repeat (4) @(posedge apb_clk);
     apb_expect(REG_ID, ID_VALUE, "ID");
@@ -1764,6 +2114,7 @@ module junco_drw_tb;
     $display("tiles checked %0d, codes raw %0d, 32 B %0d, 64 B %0d, 128 B %0d, complete tiles evicted %0d",
              checked_tiles, codes_seen[0], codes_seen[1], codes_seen[2], codes_seen[3], evicted_tiles);
     $display("FIGURE cycles %0d", cycle);
+    report_ready_latency();
     if (checked_tiles == 0 && test_name != "bist_fault") report("no tile was checked");
     finish_bench();
   end

@@ -9,7 +9,8 @@
 #   TEST    a test of the bench (workload, packing, eviction, backtoback,
 #           wrport, mdport, apb, reset, bist, bist_fault, backlog, slots) or
 #           "all"
-# SIM=poppy runs the four-state simulator instead of Verilator.
+# SIM=four-state runs the four-state simulator (tools/sim4.sh) instead of
+# Verilator.
 # BENCH_DIR sets the build folder (default /var/cache/junco/bench).
 
 set -euo pipefail
@@ -47,7 +48,7 @@ if [ "$slices" != "default" ]; then
 fi
 
 if [ "$test" = "all" ]; then
-  tests=(workload packing eviction backtoback wrport mdport apb reset bist "bist_fault +sram_fault=fakeram_256x64"
+  tests=(workload packing eviction backtoback wrport mdport apb reset bist "bist_fault +sram_fault=fakeram_256x64 +sram_fault_writes=10"
          backlog slots)
 else
   tests=("$test $*")
@@ -57,12 +58,12 @@ fi
 # Four-state simulator
 # ============================================================================
 
-if [ "${SIM:-verilator}" = "poppy" ]; then
+if [ "${SIM:-verilator}" = "four-state" ]; then
   for entry in "${tests[@]}"; do
     read -r name rest <<< "$entry"
     echo "== $name $rest"
-    poppy sim -f "$build/files.f" --top junco_drw_tb --timescale 1ns/1ps --seed "${SEED:-1}" \
-      "${defines[@]}" "+test=$name" $rest +period_ns=1.0
+    SIM_OPTIONS="--timescale 1ns/1ps ${defines[*]}" tools/sim4.sh "$build/files.f" junco_drw_tb "${SEED:-1}" \
+      "+test=$name" $rest +period_ns=1.0
   done
   exit 0
 fi

@@ -6,6 +6,8 @@
 // simulation instead. A write returns the old word on rd_out.
 // +sram_fault=fakeram_256x64 holds bit 0 of word 0x5A at 0 in every instance of
 // this macro, which is how the testbenches make BIST fail.
+// +sram_fault_writes=N keeps the fault for the first N writes of that word only,
+// so that a later memory test finds the macro good again.
 
 module fakeram_256x64 (
   output logic [63:0] rd_out,
@@ -21,11 +23,17 @@ module fakeram_256x64 (
   logic [63:0] mem [0:255];
   logic        fault_on;
   string       fault_name;
+  int          fault_writes;
+  int          faulty_writes;
 
   initial begin
     fault_on = 1'b0;
+    fault_writes = 0;
+    faulty_writes = 0;
     if ($value$plusargs("sram_fault=%s", fault_name)) begin
       fault_on = (fault_name == "fakeram_256x64");
+    end
+    if ($value$plusargs("sram_fault_writes=%d", fault_writes)) begin
     end
   end
 
@@ -34,10 +42,16 @@ module fakeram_256x64 (
       rd_out <= mem[addr_in];
       if (we_in) begin
         mem[addr_in] <= wd_in;
-        if (fault_on && addr_in == FAULT_ADDR) begin
+        if (fault_on && addr_in == FAULT_ADDR && (fault_writes == 0 || faulty_writes < fault_writes)) begin
           mem[addr_in][0] <= 1'b0;
         end
       end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (ce_in && we_in && fault_on && addr_in == FAULT_ADDR) begin
+      faulty_writes <= faulty_writes + 1;
     end
   end
 

@@ -1,0 +1,110 @@
+# ----------------------------------------------------------------------------
+# bench.mk  Testbench runs beside the sign-off bench
+# ----------------------------------------------------------------------------
+
+PYTHON             ?= python3
+BENCH_DIR          ?= build/bench
+BENCH_THREADS      ?= 4
+BENCH_SEEDS        ?= 1 2 3 4
+BENCH_RANDOM_RUNS  ?= reset workload
+BENCH_LATENCY_RUNS ?= workload backlog slots
+
+BENCH_BUILD   = $(BENCH_DIR)/build
+BENCH_BINARY  = $(BENCH_BUILD)/obj/Vjunco_drw_tb
+BENCH_SOURCES = design.json tb/bench.f $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv)
+
+.PHONY: bench-build bench-random bench-random-2state bench-random-4state bench-slices-6 bench-slices-7 \
+        check-ready-latency check-ready-latency-cases
+
+# ----------------------------------------------------------------------------
+# Build
+# ----------------------------------------------------------------------------
+# One build serves every run. It starts from zeros like the sign-off bench
+# unless +verilator+rand+reset+2 asks for random values.
+$(BENCH_BUILD)/files.f: $(BENCH_SOURCES)
+	mkdir -p $(BENCH_BUILD)
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $@
+	ls tb/models/*.sv >> $@
+	grep -v '^//' tb/bench.f >> $@
+
+$(BENCH_BINARY): $(BENCH_BUILD)/files.f
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY -Wno-ZERODLY \
+	  --x-initial unique --x-assign unique --timescale 1ns/1ps --top-module junco_drw_tb \
+	  --output-split-cfuncs 1000 --output-groups $(BENCH_THREADS) -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' \
+	  -j $(BENCH_THREADS) --Mdir $(BENCH_BUILD)/obj -o Vjunco_drw_tb -f $< > $(BENCH_BUILD)/build.log 2>&1 \
+	  || { grep -E '%Error' $(BENCH_BUILD)/build.log | head -20; exit 1; }
+
+bench-build: $(BENCH_BINARY)
+
+# ----------------------------------------------------------------------------
+# Random start state
+# ----------------------------------------------------------------------------
+# Every register and memory of the design starts from random values, so the
+# reset runs show that the resets alone bring the design to a known state.
+bench-random: bench-random-2state bench-random-4state
+
+# Verilator ends its log with a report, whose lines start with "- "
+bench-random-2state: $(BENCH_BINARY)
+	mkdir -p $(BENCH_DIR)/random
+	@status=0; \
+	for run in $(BENCH_RANDOM_RUNS); do \
+	  for seed in $(BENCH_SEEDS); do \
+	    log=$(BENCH_DIR)/random/$$run.$$seed.log; \
+	    $(BENCH_BINARY) +verilator+rand+reset+2 +verilator+seed+$$seed +seed=$$seed +test=$$run +period_ns=1.0 \
+	      > $$log 2>&1 || true; \
+	    if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ]; then verdict=pass; else verdict=FAIL; status=1; fi; \
+	    printf '%-10s seed %-4s %s  %s\n' $$run $$seed $$verdict $$log; \
+	  done; \
+	done; \
+	exit $$status
+
+# The four-state simulator starts the design from random values and the
+# testbench from unknowns. Its command is sim4_bench of the tools' make file.
+bench-random-4state: $(BENCH_BUILD)/files.f
+	$(if $(value sim4_bench),,$(error sim4_bench is not defined in tools/tools.mk))
+	mkdir -p $(BENCH_DIR)/random4
+	@status=0; \
+	for run in $(BENCH_RANDOM_RUNS); do \
+	  for seed in $(BENCH_SEEDS); do \
+	    log=$(BENCH_DIR)/random4/$$run.$$seed.log; \
+	    $(call sim4_bench,$(BENCH_BUILD)/files.f,junco_drw_tb,$$seed,junco_drw,+seed=$$seed +test=$$run +period_ns=1.0) \
+	      > $$log 2>&1 && code=0 || code=$$?; \
+	    if [ $$code -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then verdict=pass; else verdict=FAIL; status=1; fi; \
+	    printf '%-10s seed %-4s %s  %s\n' $$run $$seed $$verdict $$log; \
+	  done; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Other slice counts
+# ----------------------------------------------------------------------------
+bench-slices-6 bench-slices-7: bench-slices-%:
+	BENCH_DIR=$(abspath $(BENCH_DIR))/slices bash tb/run_bench.sh $* all
+
+# ----------------------------------------------------------------------------
+# Ready latency
+# ----------------------------------------------------------------------------
+# The bench times the fall of ready after each slice fill that it can place
+# from the ports, and prints the worst case of each run.
+check-ready-latency: $(BENCH_BINARY)
+	mkdir -p $(BENCH_DIR)/latency
+	for run in $(BENCH_LATENCY_RUNS); do \
+	  $(BENCH_BINARY) +test=$$run +period_ns=1.0 > $(BENCH_DIR)/latency/$$run.log 2>&1 || true; \
+	done
+	$(PYTHON) scripts/check_ready_latency.py $(foreach run,$(BENCH_LATENCY_RUNS),$(BENCH_DIR)/latency/$(run).log)
+
+# Each bad log must fail the check, next to a good one; the good one alone
+# must pass
+check-ready-latency-cases:
+	$(PYTHON) scripts/check_ready_latency.py tests/cases/ready_latency/good.log
+	@for case in over_limit missing garbled inconsistent; do \
+	  if $(PYTHON) scripts/check_ready_latency.py tests/cases/ready_latency/good.log \
+	       tests/cases/ready_latency/$$case.log > /dev/null; then \
+	    echo "the check passed the bad log $$case.log"; exit 1; \
+	  fi; \
+	  echo "$$case.log fails as it must"; \
+	done
+	@if $(PYTHON) scripts/check_ready_latency.py tests/cases/ready_latency/no_fills.log > /dev/null; then \
+	  echo "the check passed a log with no fill"; exit 1; \
+	fi
+	@echo "no_fills.log alone fails as it must"
