@@ -4,7 +4,8 @@
 # ----------------------------------------------------------------------------
 # Usage: tools/sim4.sh FILELIST TOP SEED [NAME=VALUE ...] [+PLUSARG ...]
 # NAME=VALUE sets a parameter of TOP; SIM_THREADS sets the thread count, and
-# SIM_OPTIONS adds options of the simulator (such as defines or a timescale).
+# SIM_OPTIONS adds options of the simulator (such as defines or a timescale)
+# and SIM_INIT the start value of every register.
 set -euo pipefail
 
 files=$1
@@ -24,5 +25,9 @@ done
 
 threads=${SIM_THREADS:-2}
 read -r -a options <<< "${SIM_OPTIONS:-}"
+# SIM_INIT starts every register from a value (random:SEED, or 0 or 1)
+if [ -n "${SIM_INIT:-}" ]; then
+  options+=(-initreg "$SIM_INIT")
+fi
 exec poppy sim -f "$files" --top "$top" --seed "$seed" \
   --threads "$threads" --build-threads "$threads" "${options[@]}" "${params[@]}" "${plusargs[@]}"

@@ -42,6 +42,10 @@ endef
 # ----------------------------------------------------------------------------
 # Four-state simulation
 # ----------------------------------------------------------------------------
+# SIM4 runs a testbench in four states: file list, top, seed, then
+# parameters and plusargs (tools/sim4.sh).
+SIM4            ?= tools/sim4.sh
+
 # sim4_bench: file list, top, seed, module started from random values (or
 # none), plusargs
 SIM4_TOOL       ?= poppy
