@@ -105,7 +105,9 @@ module junco_drw #(
     .slice_rst_n    (slice_rst_n)
   );
 
-  assign scan_out = '0;
+  // The top's own chains are stitched after placement, so their outputs are
+  // tied here. Each slice's chains reach their own port pairs.
+  assign scan_out[4*N +: 4] = '0;
 
   // ==========================================================================
   // APB registers and crossings
@@ -817,7 +819,7 @@ module junco_drw #(
       .rst_n           (slice_rst_n[k]),
       .scan_en         (scan_en),
       .scan_in         (scan_in[4*k +: 4]),
-      .scan_out        (),
+      .scan_out        (scan_out[4*k +: 4]),
       .slice_id        (3'(k)),
       .lane0_valid     (lane_valid[0][STAGE]),
       .lane0_kind      (lane_kind[0][STAGE]),
