@@ -23,3 +23,11 @@ run,level,stage,wns_ps,tns_ns,hold_wns_ps,overflow,drc,area_um2,commit_or_change
 2026-12-top-place-5,top,place,-108.5,-2.509,-6.92,,,,mapper output stage and registered job load only (not kept)
 2026-12-top-place-5,top,place,-25.0,-0.071,-8.93,,,,address stage in the rotator's cycle and ready select before the window bounds and hold stage (not kept)
 2026-12-top-place-5,top,place,10.6,0.000,-9.16,0.0986,,187978,3561463 with mapper stages and prefix adders and job register copies and a top-level hold stage
+2026-12-top-route-1,top,cts,-206.4,,-59.7,,,,22aadcf flow with the first top tree (APB registers on their own branch; not kept)
+2026-12-top-route-1,top,cts,-62.8,,-51.7,,,,test_mode high at the tree and scan crossings bounded (not kept alone)
+2026-12-top-route-1,top,cts,-142.6,,-20.0,,,,chain ends on clk and a clock gate a 64-bit word (not kept alone)
+2026-12-top-route-1,top,cts,-135.2,,0.9,,,,write-port bytes grouped by word (not kept alone)
+2026-12-top-route-1,top,cts,-91.2,,3.0,,,,trunk buffers up to 100 um apart (not kept alone)
+2026-12-top-route-1,top,cts,-39.5,-0.830,5.5,,,,bee7cb7 (entries written on every push)
+2026-12-top-route-1,top,groute,,,,408756,,,bee7cb7 (global route overflow on M2 M4 M6; GRT-0116)
+2026-12-top-route-1,top,groute,,,,454122,,,top placement density 0.4 (not kept)
