@@ -623,48 +623,56 @@ spread along both channels. The placement of the top logic is still open, as
 12. Power
 =========
 
-Power is estimated at the typical corner (0.7 V, 25 C) from the placed
-netlist of each level and the activity of the testbench's workload run over
-its sustained window (``make power-activity``, ``make power-estimate``).
-Registers keep their RTL names through synthesis, so the activity of every
-register, clock gate and port is taken from the simulation and the other pins
-take theirs by propagation. Before the clock tree the switching power of a
-gated clock net is counted on the registers that it clocks. The following
-table gives the peak power of the first placed netlists in mW (run
-``2026-12-power-1``). Every figure is an estimate, since the SRAMs have a
-typical-only model and no clock tree is built yet.
+Power is estimated at the typical corner (0.7 V, 25 C) from the activity of
+the testbench's workload run over its sustained window (``make
+power-activity``, ``make power-estimate``). Registers keep their RTL names
+through synthesis, so the activity of every register, clock gate and port is
+taken from the simulation and the other pins take theirs by propagation. The
+slice is read as its final routed database with its extracted parasitics.
+The top had no routed database when these figures were made, so it is read
+after its clock tree, with wire loads estimated from placement. The slice is
+counted under slice 5, which draws the most of the six (37.2 to 39.9 mW), so
+the top's sum of six equal slices is an upper bound. The following table
+gives the peak power in mW (run ``2026-12-power-2``). Every figure is an
+estimate, since the SRAMs have a typical-only model.
 
 =========================  =====  =====  =====  ======  =======================
 Level                      Logic  Clock  SRAMs  Total   Total with the stated
                                                         SRAM powers
 =========================  =====  =====  =====  ======  =======================
-``junco_slice``            19.1   0.5    11.3   30.9    31.6
-``junco_drw`` top logic    63.7   1.7    none   65.3    65.3
-whole design, N = 6                             255.3   259.6
+``junco_slice``            23.9   4.7    11.3   39.9    40.6
+``junco_drw``, whole       45.5   9.8    240.6  295.9   300.2
 =========================  =====  =====  =====  ======  =======================
 
 The sign-off check counts each SRAM with its Liberty power, 1.345 pJ a clock
-edge (2.82 mW at 1 GHz with leakage). The project's own IR analysis
-(``make ir-drop``) replaces that with the stated estimates of 4.0 mW
-(256x128), 2.5 mW (256x64) and 1.5 mW (256x32) and takes every instance at
-1.25 times its power. The limit of 3% at 1.25 times is 2.4% at the workload's
-power, shared as 0.5% for the slice and 1.9% for the top, and each level is
-held to 1.25 times its share at the margin load. The slice is fed at its M6
-pins and the top at the bumps of the bump map, each slice being one load. The
-static drop of the first placed layouts is given in the following table, in
-percent of 0.7 V, as the worst of VDD and VSS (run ``2026-12-power-1``,
-estimates).
+edge (2.82 mW at 1 GHz with leakage). The project's own IR analysis (``make
+ir-drop``) replaces that with the stated estimates of 4.0 mW (256x128),
+2.5 mW (256x64) and 1.5 mW (256x32) and takes every instance at 1.25 times
+its power for the margin load. The limit of 3% at 1.25 times is 2.4% at the
+workload's power, shared as 0.5% for the slice and 1.9% for the top, and
+each level is held to 1.25 times its share at the margin load. The slice is
+fed at its M6 pins and the top at the bumps of the bump map, each slice being
+one load.
 
-===============================  ========  =====  ============  ======
-Level                            Workload  Share  Margin load   Share
-===============================  ========  =====  ============  ======
-``junco_slice``                  0.14      0.5    0.18          0.625
-top, west logic compact          2.27      1.9    2.84          2.375
-top, west logic spread           1.35      1.9    1.71          2.375
-===============================  ========  =====  ============  ======
+The top's grid carries M7 straps of 0.544 um every 4 um, and M8 and M9
+straps of 1.4 um every 5 um, a VDD strap a quarter pitch below or west of
+each bump centre and a VSS strap a quarter pitch above or east of it, so that
+every 16 um bump pad covers whole straps of both nets. The first grid, with
+M8 and M9 straps of 1.6 um every 10 um, left the top 2.10% on VSS at the
+workload, worst at the north-east corner, whose nearest VSS bumps are 100 um
+away. The static drop is given in the following table, in percent of 0.7 V,
+as the worst of VDD and VSS (run ``2026-12-power-2``, estimates; the top
+after its clock tree).
 
-The slice keeps most of its share. The top misses its share where the west
-logic is packed into the north-west corner, 84 um from the nearest VDD bump,
-and keeps it where that logic is spread along the channels. Both levels
-together stay within 2.4% and 3% in both layouts. The grid at the west end of
-the top, or the split between the levels, is therefore still open.
+=================================  ========  =====  ============  ======
+Level                              Workload  Share  Margin load   Share
+=================================  ========  =====  ============  ======
+``junco_slice``, final             0.34      0.5    0.42          0.625
+top, first grid                    2.10      1.9    2.64          2.375
+top, M8 and M9 every 5 um          1.38      1.9    1.74          2.375
+both levels, M8 and M9 every 5 um  1.72      2.4    2.16          3.0
+=================================  ========  =====  ============  ======
+
+Both levels meet their shares with the denser upper straps. The routed top
+has not yet been analysed, and the straps have not been through the design
+rule check.
