@@ -1,0 +1,52 @@
+# ----------------------------------------------------------------------------
+# signoff.mk  Whole sign-off of both levels and the project's own checks
+# ----------------------------------------------------------------------------
+
+SIGNOFF_DIR ?= build/signoff
+
+.PHONY: signoff signoff-slice signoff-top signoff-own signoff-layouts
+
+# ----------------------------------------------------------------------------
+# Layouts
+# ----------------------------------------------------------------------------
+signoff-layouts: gds-slice views-slice gds-top views-top
+
+# ----------------------------------------------------------------------------
+# Sign-off command
+# ----------------------------------------------------------------------------
+# The slice runs first and in its default folder, since the top's levels
+# check reads the slice's own whole run. Each run is whole; the verdict of
+# each is its last line.
+signoff-slice: gds-slice views-slice
+	mkdir -p $(SIGNOFF_DIR)
+	$(SIGNOFF_RUN) signoff/junco_slice.toml > $(SIGNOFF_DIR)/junco_slice.log 2>&1; \
+	  status=$$?; grep -v '^        ' $(SIGNOFF_DIR)/junco_slice.log; exit $$status
+
+signoff-top: signoff-slice gds-top views-top
+	$(SIGNOFF_RUN) signoff/junco_drw.toml > $(SIGNOFF_DIR)/junco_drw.log 2>&1; \
+	  status=$$?; grep -v '^        ' $(SIGNOFF_DIR)/junco_drw.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# The project's own checks
+# ----------------------------------------------------------------------------
+# What the sign-off command does not measure: flat timing, utilization, gaps
+# and SLVT share, scan shift through every chain, the memory test on the
+# netlists, four-state reset, IR at 1.25 times the workload, the ready
+# latency and the testbench from random start states. Each target runs its
+# own bad case first where it has one.
+signoff-own: signoff-layouts
+	$(MAKE) flat-timing
+	$(MAKE) check-layout
+	$(MAKE) scan-shift-bad scan-shift-slice scan-shift-top
+	$(MAKE) bist-netlist-bad bist-netlist
+	$(MAKE) check-reset-x
+	$(MAKE) ir-drop
+	$(MAKE) check-ready-latency-cases check-ready-latency
+	$(MAKE) bench-random
+
+# ----------------------------------------------------------------------------
+# Everything
+# ----------------------------------------------------------------------------
+# make -k signoff runs every part even where an earlier one fails, so that
+# every miss is listed.
+signoff: signoff-top signoff-own
