@@ -6,7 +6,7 @@ PYTHON             ?= python3
 BENCH_DIR          ?= build/bench
 BENCH_THREADS      ?= 4
 BENCH_SEEDS        ?= 1 2 3 4
-BENCH_RANDOM_RUNS  ?= reset workload
+BENCH_RANDOM_RUNS  ?= reset workload mdport slots
 BENCH_LATENCY_RUNS ?= workload backlog slots
 
 BENCH_BUILD   = $(BENCH_DIR)/build

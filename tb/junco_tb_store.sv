@@ -66,16 +66,23 @@ class junco_tb_store;
     while (pending.size() > 0) apply(pending.pop_front());
   endfunction
 
+  // Lines never written read as zero. The key is tested in a branch of its
+  // own because Verilator may read the entry of a ternary ahead of its test,
+  // and that read inserts the array's default value, which is random from a
+  // random start state.
   function logic [511:0] line_value(longint line);
-    return line_data.exists(line) ? line_data[line] : '0;
+    if (line_data.exists(line)) return line_data[line];
+    return '0;
   endfunction
 
   function logic [63:0] line_written(longint line);
-    return written.exists(line) ? written[line] : '0;
+    if (written.exists(line)) return written[line];
+    return '0;
   endfunction
 
   function logic [63:0] line_case_written(longint line);
-    return case_written.exists(line) ? case_written[line] : '0;
+    if (case_written.exists(line)) return case_written[line];
+    return '0;
   endfunction
 
   function logic [63:0] read_word(longint addr);
