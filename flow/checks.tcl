@@ -99,8 +99,14 @@ proc check_macros {} {
     if {$llx < [$core xMin] || $lly < [$core yMin] || $urx > [$core xMax] || $ury > [$core yMax]} {
       error "macro $name lies outside the core"
     }
-    if {($llx - [$core xMin]) % $site_width != 0 || ($lly - [$core yMin]) % $row_height != 0} {
-      error "macro $name is off the placement grid"
+    # SRAMs stand on the placement grid. A hardened block stands on the grid
+    # of its pins' tracks (M3 to M6), where the router can reach every pin.
+    if {[string match fakeram* [[$inst getMaster] getName]]} {
+      if {($llx - [$core xMin]) % $site_width != 0 || ($lly - [$core yMin]) % $row_height != 0} {
+        error "macro $name is off the placement grid"
+      }
+    } elseif {$llx % [ord::microns_to_dbu 0.144] != 0 || $lly % [ord::microns_to_dbu 0.192] != 0} {
+      error "block $name is off the track grid of its pins"
     }
     foreach other $boxes {
       lassign $other other_name ollx olly ourx oury

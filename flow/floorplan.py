@@ -19,6 +19,13 @@ GRID = 0.001
 SRAM_Y_GRID = 2.16
 SRAM_PAIR_GAP = 0.073
 
+# Slice origin grid at the top: the slice's pins lie on its own M3 and M5
+# tracks (x pitches 0.036 and 0.048 um) and M4 and M6 tracks (y pitches 0.048
+# and 0.064 um), so the origin steps by the least common multiple of each
+# pair and every pin lands on a top track.
+SLICE_X_GRID = 0.144
+SLICE_Y_GRID = 0.192
+
 # Slice M6 supply straps of flow/pdn.tcl: first strap's y in the die, pitch,
 # and the span of one VDD and VSS pair (2 x 0.288 um straps, 0.096 um apart)
 STRAP_Y0 = 2.44
@@ -242,11 +249,8 @@ def write_port_halves(cells, groups):
         groups.setdefault(name, "east")
 
 
-# The write port's bytes 0..31 go to the south channel and 32..63 to the north
-# channel, with their output pins on the same half of the east edge, and each
-# half takes its own copy of the output register's source. The control stays
-# in the east strip.
-def write_port_group(name):
+# Byte of a write port data or strobe register, or None for its control
+def write_port_byte(name):
     local = name.split("/", 1)[1]
     byte = None
     if MERGE_WORD.search(local):
@@ -266,6 +270,15 @@ def write_port_group(name):
         byte = 0
     elif local.startswith("source_high_q"):
         byte = 32
+    return byte
+
+
+# The write port's bytes 0..31 go to the south channel and 32..63 to the north
+# channel, with their output pins on the same half of the east edge, and each
+# half takes its own copy of the output register's source. The control stays
+# in the east strip.
+def write_port_group(name):
+    byte = write_port_byte(name)
     if byte is None:
         return "east"
     return "east_south" if byte < 32 else "east_north"
@@ -369,6 +382,7 @@ def plan_regions(args, slices, die_w, die_h):
 
     area = {}
     grouped = []
+    registers = {name for name, _, register, _ in cells if register}
     for name, cell_area, register, _ in cells:
         if name in groups:
             placed = (cell_area + (scan_growth if register else 0.0)) * args.growth
@@ -421,12 +435,27 @@ def plan_regions(args, slices, die_w, die_h):
             sys.exit(f"region {region['name']}: {region['area_um2']:.0f} um2 of cells over "
                      f"{region['capacity']:.0f} um2 at density {density}")
 
-    # Seeds, drawn the same way on every run
+    # Seeds, drawn the same way on every run. The write port takes its beats
+    # in and sends them out at the east end, so it is bit-sliced: each byte's
+    # capture, merge, entry and output registers start in a column of their
+    # own across the channel, bytes 0 and 32 at the east end, and its
+    # multiplexers start at the mean place of their registers. Only the words'
+    # copies and the control then run along the channel. The output source
+    # copies start at the middle column.
     random = Random(1)
     boxes = {region["name"]: region["boxes"][0] for region in regions}
     seeds = []
     for name, group in grouped:
         x0, y0, x1, y1 = boxes[group]
+        if group in ("east_north", "east_south"):
+            if name not in registers:
+                continue
+            column = write_port_byte(name) % 32
+            if name.split("/", 1)[1].startswith(("source_low_q", "source_high_q")):
+                column = 16
+            step = (x1 - x0) / 32
+            x1 -= column * step
+            x0 = x1 - step
         seeds.append((name, random.uniform(x0, x1 - 1.5), random.uniform(y0, y1 - 0.3)))
     for name, (x, lane) in pipeline:
         low, high = channel(lane) if lane is not None else (middle - 20.0, middle + 20.0)
@@ -445,14 +474,14 @@ def plan_top(args):
     channel = args.channel
     gap = args.slice_gap
 
-    # Slices sit on the placement grid at most one channel from the west and
+    # Slices sit on the track grid at most one channel from the west and
     # south edges, and the die ends one channel past the last slice, so no
     # gap grows past the channel by snapping.
     slices = []
     x = channel
     for index in range(args.num_slices):
-        slices.append({"index": index, "x": round(snap_down(x, SITE_WIDTH), 3),
-                       "y": round(snap_down(channel, ROW_HEIGHT), 3),
+        slices.append({"index": index, "x": round(snap_down(x, SLICE_X_GRID), 3),
+                       "y": round(snap_down(channel, SLICE_Y_GRID), 3),
                        "width": slice_w, "height": slice_h, "orient": "R0"})
         x = slices[-1]["x"] + slice_w + gap
     die_w = slices[-1]["x"] + slice_w + channel

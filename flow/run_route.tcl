@@ -26,7 +26,7 @@ set_propagated_clock [all_clocks]
 # listed. The summary below counts the overflow either way.
 set allow_congestion {}
 if {$::env(ROUTE_ALLOW_CONGESTION) eq "1"} {
-  set allow_congestion -allow_congestion
+  set allow_congestion [list -allow_congestion -congestion_iterations 10]
 }
 file delete $out/congestion.rpt $out/congestion_repaired.rpt
 global_route -congestion_report_file $out/congestion.rpt -verbose {*}$allow_congestion

@@ -6,6 +6,7 @@ ifndef SYNTH_RUN
 include tools/tools.mk
 endif
 include flow/settings.mk
+include flow/settings_top.mk
 
 FLOW_DIR    ?= build/flow
 PYTHON      ?= python3

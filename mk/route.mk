@@ -96,13 +96,19 @@ eco-$(2): $$($(1)_DIR)/eco/eco.odb
 
 # Fill, final database, parasitics and timing
 $$($(1)_DIR)/final.key: $$($(1)_DIR)/eco/eco.odb FORCE
-	$$(call stage_key,$$< $$($(1)_SDC) $$($(1)_SHIFT_SDC) flow/run_final.tcl $$(ROUTE_SCRIPTS),$$($(1)_ROUTE_VALUES) \
-	  $$($(1)_FILL_CELLS))
+	$$(call stage_key,$$< $$($(1)_SDC) $$($(1)_SHIFT_SDC) flow/run_final.tcl flow/run_mode_timing.tcl \
+	  $$(ROUTE_SCRIPTS),$$($(1)_ROUTE_VALUES) $$($(1)_FILL_CELLS))
 
 $$($(1)_FINAL)/$(3).odb: $$($(1)_DIR)/final.key
+	rm -f $$($(1)_FINAL)/summary.rpt
 	$$(call run_layout,flow/run_final.tcl,$$($(1)_FINAL),$$($(1)_ROUTE_ENV) \
-	  ECO_DB=$$($(1)_DIR)/eco/eco.odb SHIFT_SDC_FILE=$$($(1)_SHIFT_SDC) \
-	  FILL_CELLS="$$($(1)_FILL_CELLS)")
+	  ECO_DB=$$($(1)_DIR)/eco/eco.odb FILL_CELLS="$$($(1)_FILL_CELLS)")
+	$$(call run_layout,flow/run_mode_timing.tcl,$$($(1)_FINAL),$$($(1)_ROUTE_ENV) MODE=func \
+	  MODE_SDC_FILE=$$($(1)_SDC))
+	mv $$($(1)_FINAL)/run_mode_timing.log $$($(1)_FINAL)/func.log
+	$$(call run_layout,flow/run_mode_timing.tcl,$$($(1)_FINAL),$$($(1)_ROUTE_ENV) MODE=shift \
+	  MODE_SDC_FILE=$$($(1)_SHIFT_SDC))
+	mv $$($(1)_FINAL)/run_mode_timing.log $$($(1)_FINAL)/shift.log
 	cat $$($(1)_FINAL)/summary.rpt
 
 final-$(2): $$($(1)_FINAL)/$(3).odb

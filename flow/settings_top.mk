@@ -1,0 +1,45 @@
+# ----------------------------------------------------------------------------
+# settings_top.mk  Clock tree, routing and final settings of the top
+# ----------------------------------------------------------------------------
+# Kept apart from flow/settings.mk, which every slice stage hashes, so that a
+# change here reruns only the top's stages.
+
+# ============================================================================
+# Top clock tree, routing and final stages
+# ============================================================================
+# The top is laid out on the routed slice's views. TOP_SLICE_VIEWS can point
+# at the placed slice's abstract to start the top before the slice is routed.
+TOP_SLICE_VIEWS          ?= $(SLICE_DIR)/views
+
+# Clock tree. The slice clock pins are sinks whose insertion delay comes from
+# the slice views, so the tree balances them against the top's registers.
+TOP_CTS_BUFFERS          := $(SLICE_CTS_BUFFERS)
+TOP_CTS_ROOT_BUFFER      := $(SLICE_CTS_ROOT_BUFFER)
+TOP_CTS_WIRE_LAYER       := M5
+TOP_CTS_MAX_SKEW         := 30
+# Copies of the clock gates keep their subtrees shallow, so that a gate's
+# clock comes close to its registers'. Buffers of the trunk stand up to
+# 100 um apart, about the best repeater spacing on M5.
+TOP_CTS_ARGS             := -clone_clock_gates -distance_between_buffers 100
+# The tree is built with test_mode high, in which the APB registers are on
+# clk through the clock mux and are balanced with the rest for the shift.
+TOP_CTS_TEST_MODE        := 1
+
+# Repair margins (ps)
+TOP_SETUP_MARGIN         := 5
+TOP_HOLD_MARGIN          := 6
+TOP_HOLD_BUFFER          := BUFx2_ASAP7_75t_L
+
+# Routing
+TOP_CLOCK_MIN_LAYER      := M4
+TOP_ROUTE_GATE           := -100000
+
+# The top's channels overflow at both ends (runs/2026-12-top-route-1.rst), so
+# the first full pass routes it with the overflow (ten rounds of global
+# routing), with no setup gate (the detours left -1,323 ps), and with a
+# bounded detailed route, and lists what is left.
+TOP_ROUTE_ALLOW_CONGESTION := 1
+TOP_ROUTE_ITERATIONS     := 8
+
+# Fill
+TOP_FILL_CELLS           := $(SLICE_FILL_CELLS)
