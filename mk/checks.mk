@@ -30,7 +30,7 @@ define flat_session
 	mkdir -p $(FLAT_DIR)/$(1)
 	FLAT_OUT=$(FLAT_DIR)/$(1) FLAT_MODE=$(word 1,$(subst _, ,$(1))) \
 	FLAT_CORNERS="$(subst -, ,$(word 2,$(subst _, ,$(1))))" \
-	FLAT_SDC=constraints/junco_drw.$(word 1,$(subst _, ,$(1))).sdc \
+	FLAT_SDC=$(if $(filter func,$(word 1,$(subst _, ,$(1)))),$(TOP_SDC),$(TOP_SHIFT_SDC)) \
 	SLOW_LIB_FILES="$(SLICE_SLOW_LIBS)" FAST_LIB_FILES="$(SLICE_FAST_LIBS)" \
 	FLAT_TOP_NETLIST=$(FLAT_DIR)/in/junco_drw.v FLAT_TOP_SPEF=$(FLAT_DIR)/in/junco_drw.spef \
 	FLAT_SLICE_NETLIST=$(FLAT_DIR)/in/junco_slice.v FLAT_SLICE_SPEFS="$(FLAT_SLICE_SPEFS)" \

@@ -18,7 +18,7 @@ TOP_DIR     := $(FLOW_DIR)/top
 
 RTL_FILES   ?= $(sort $(wildcard rtl/*.sv))
 SLICE_SDC   ?= constraints/junco_slice.func.sdc
-TOP_SDC     ?= constraints/junco_drw.func.sdc
+TOP_SDC     ?= constraints/junco_drw.layout.sdc
 
 .DELETE_ON_ERROR:
 .PHONY: synth-slice synth-top floorplan-slice global-place-slice place-slice abstract-slice \
