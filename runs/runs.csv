@@ -31,3 +31,7 @@ run,level,stage,wns_ps,tns_ns,hold_wns_ps,overflow,drc,area_um2,commit_or_change
 2026-12-top-route-1,top,cts,-39.5,-0.830,5.5,,,,bee7cb7 (entries written on every push)
 2026-12-top-route-1,top,groute,,,,408756,,,bee7cb7 (global route overflow on M2 M4 M6; GRT-0116)
 2026-12-top-route-1,top,groute,,,,454122,,,top placement density 0.4 (not kept)
+2026-12-top-route-2,top,cts,-54.9,-4.757,6.6,,,,855d8ab (slice scan outputs on their ports)
+2026-12-top-route-2,top,groute,-1322.9,-726.872,-384.5,16783,,,855d8ab with the overflow allowed and no setup gate
+2026-12-top-route-2,top,route,,,,,756227,,855d8ab dirty detailed route of 8 rounds (extraction refused the layout)
+2026-12-top-route-2,top,groute,,,,327507,,,920fe17 write port seeded in byte columns (tracks over capacity)
