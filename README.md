@@ -11,11 +11,15 @@ under a power grid fed from a 50 um bump checkerboard.
 
 ![Placed top level: six slices in a row, 12 um channels](doc/images/top_placed.png)
 
-The design is **not signed off**. The slice is routed and passes the sign-off
-slack and electrical checks; the top is placed and meets setup at the slow
-corner with ideal clocks. The top's clock tree, routing, GDS and a whole
-sign-off run of both levels are still to come. `signoff/pending` lists every
-open item.
+The design is **not signed off**. The slice is routed to GDS, passes every
+check of a whole sign-off run but those listed in `signoff/pending`, and is
+the hardened block of the top. The top is placed on the routed slice's views
+and has its clock tree, but it does not route: its two 12 um channels have
+fewer horizontal tracks than the lanes, the ingress and the write port need
+at the ends of the strip (`runs/2026-12-top-route-2.rst`). No routed top,
+top GDS or whole sign-off run of the top exists yet, and the RTL is not
+frozen, since routing the top may still call for RTL changes. `signoff/pending`
+lists every open item.
 
 ## Targets and results
 
@@ -24,21 +28,23 @@ Each figure names the run and the commit that produced it. Runs are recorded in
 
 | Target (specification) | Result | Run, commit |
 |---|---|---|
-| Ingest 64.00 B a cycle, both inputs saturated | 64.00, no ready-low cycle | bench `+test=workload`, ca703a6 |
-| Ready falls within 4 cycles of a slice filling | cycle table in the specification; RTL assertions `p_ready_loop`, `p_hold_stops_slot` | unit bench `run_drw_distributor.sh`, ca703a6 |
-| Setup and hold closed, slow and fast corners, both modes | slice routed, sign-off slack check: setup +19.8 ps (SS), hold +7.5 ps (FF), func and shift, 0 router violations; top placed: setup +10.6 ps, TNS 0 (func, ideal clocks); no routed top | `2026-12-slice-route-3`, db7c0b3; `2026-12-top-place-5`, ca703a6 |
-| Partition utilization 54% | 54.1% placed | `2026-12-slice-timing-2`, ccebe07 |
-| Top channels at most 12 um | every gap 5.98 to 12.00 um | `make check-floorplan-top`, 9e51e94 |
-| SLVT at most 25% of cells | slice 9.9%, top 8.1% (placed) | `2026-12-first-placement` |
-| Uncertainty, port delays, 5% OCV | early sign-off passes at both levels | `signoff run --early`, a66a826 |
-| Coverage 90% of lines and branches | passes at both levels | `signoff --only coverage`, before 96e01a0 |
-| Mutants 85% (all) and 70% (control) | slice 28 of 30, control 18 of 20 (pass); top 25 of 30 (fails), control 14 of 20 | `signoff --only mutants`, 729ce5b |
-| Static IR at most 3% at 1.25 times peak power | estimates on placed layouts: slice 0.18%, top 2.84% against 2.375% (fails its share), both levels 2.97% | `2026-12-power-1`, b9e4186 |
+| Ingest 64.00 B a cycle, both inputs saturated | 64.00, no ready-low cycle | sign-off bench of both levels, 056414d |
+| Ready falls within 4 cycles of a slice filling | worst 4 cycles over 12 timed fills (6 slices), RTL assertions `p_ready_loop`, `p_hold_stops_slot` | `make check-ready-latency`, b54d098 |
+| Setup and hold closed, slow and fast corners, both modes | slice: sign-off slack check passes (flow: setup +17.8 ps SS, hold +8.2 ps FF, func; shift +4,664 ps), 0 router violations; top: clock tree setup -47.8 to -54.9 ps, hold met; not routed | `2026-12-slice-route-3`, sign-off run of the slice at 920fe17; `2026-12-top-route-2` |
+| Partition utilization 54% | slice 54.0% placed, 57.2% final | `make check-layout` (slice), 4a9538e |
+| Top channels at most 12 um | every gap 6.00 to 12.00 um, aspect 4.019 (placed) | `make check-floorplan-top`, 855d8ab layout |
+| SLVT at most 25% of cells | slice 3.5%, top 6.5% (after the clock tree) | `make check-layout`, 4a9538e |
+| Uncertainty, port delays, 5% OCV | early run of the placed top passes (placement, constrained, exceptions, sdc) | `signoff run --early` on the placed top, 43f1b7e |
+| Coverage 90% of lines and branches | top: lines 99.3%, branches 98.7% | `signoff --only coverage`, 056414d |
+| Mutants 26 of 30 (all) and 14 of 20 (control) | top 28 and 17, slice 28 and 18 | `signoff --only mutants`, 056414d (top), b54d098 (slice) |
+| Static IR at most 3% at 1.25 times peak power | estimates: slice 0.42%, top 1.74% (top after its clock tree), both levels 2.16% | `2026-12-power-2`, bc08a30 |
 | No control output unknown after reset | passes (four-state, resets at 16 and 4 cycles) | `make check-reset-x`, 1e01bef |
-| Netlist BIST simulation | RTL only: BIST passes, and fails on an injected fault | bench `+test=bist`, `+test=bist_fault` |
+| Testbench from random start states | reset, workload, mdport and slots pass from 4 random seeds in both simulators | `make bench-random`, 056414d |
+| Netlist BIST simulation | the memory test passes, and finds the injected fault, on the routed slice netlists with the placed top netlist from random register values | `make bist-netlist`, 855d8ab layout |
+| Scan shift through every chain | slice: 4 chains of 4,202 pass on the routed netlist; top: all 28 chains (24 of the slices, 4 of the top, up to 4,202 flops) pass on the placed top netlist with the routed slices | `make scan-shift-slice`, `make scan-shift-top`, 855d8ab layout |
 
 Cell counts at the first synthesis (slow corner): slice 62,977, top logic
-36,506. `NUM_SLICES` = 6 is the count that comes nearest the planned 225,000
+36,506; at the current RTL: slice 64,836, top logic 40,935. `NUM_SLICES` = 6 is the count that comes nearest the planned 225,000
 placed cells, as the specification's section 11 derives.
 
 ## Using the repository
@@ -58,12 +64,18 @@ Other targets are listed below.
 |---|---|
 | `make synth-slice`, `make synth-top` | synthesis of each level |
 | `make place-slice`, `make place-top` | floorplan, grid, scan, placement |
-| `make final-slice`, `make gds-slice`, `make views-slice` | clock tree, routing, ECO, final timing, GDS and the slice's views |
+| `make gds-slice`, `make views-slice`, `make gds-top`, `make views-top` | clock tree, routing, ECO, final timing, GDS and the timing views of each level |
+| `make -k signoff` | both levels to GDS, the sign-off command on each, then the own checks below |
 | `make equiv-slice` | proves the placed slice netlist equal to its RTL |
+| `make flat-timing` | the top with every slice copy, each mode and corner |
+| `make check-layout` | utilization, gaps, SLVT share, clock slew where limited |
+| `make scan-shift-slice`, `make scan-shift-top`, `make scan-shift-bad` | scan flush through every chain of the netlists |
+| `make bist-netlist`, `make bist-netlist-bad` | memory test on the netlists |
 | `make check-reset-x` | four-state simulation: no control output unknown after reset |
-| `make power-estimate`, `make ir-drop` | peak-power table and static IR drop of each placed level |
+| `make bench-random`, `make check-ready-latency` | testbench from random start states; ready latency |
+| `make power-estimate`, `make ir-drop` | peak-power table and static IR drop at the workload and 1.25 times |
 | `make check-floorplan`, `make check-floorplan-top` | floorplan and scan targets on the placed layout |
-| `make ci-sources` | sign-off lock, design and bench at both levels |
+| `make ci-sources` | sign-off lock, design, bench and mutants at both levels |
 | `tb/run_bench.sh N TEST` | the top testbench at `NUM_SLICES` = N (6, 7, 8) |
 | `bash tb/unit/run_<unit>.sh` | unit testbenches, in both simulators |
 
