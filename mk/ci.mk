@@ -24,6 +24,7 @@ ci:
 	$(MAKE) ci-early-top
 	$(MAKE) check-floorplan
 	$(MAKE) check-reset-x
+	$(MAKE) check-ready-latency-cases
 
 # ----------------------------------------------------------------------------
 # Lock, design description, testbench and mutants
