@@ -9,7 +9,7 @@ level `junco_drw` holds `NUM_SLICES` = 6 copies of the hardened partition
 `junco_slice` (four SRAMs each, 24 in all) and the top logic, in a 4:1 strip
 under a power grid fed from a 50 um bump checkerboard.
 
-![Placed top level: six slices in a row, 12 um channels](doc/images/top_placed.png)
+![Top level after its clock tree, on the routed slice views: six slices in a row, 12 um channels](doc/images/top_placed.png)
 
 The design is **not signed off**. The slice is routed to GDS, passes every
 check of a whole sign-off run but those listed in `signoff/pending`, and is
