@@ -594,9 +594,9 @@ of the placed layouts are given in the following table (runs
 Item                     Value                   Note
 =======================  ======================  =============================
 slice outline            144.8 x 205.6 um        utilization 54.1% placed
-die                      about 918 x 228 um      4.02 : 1
+die                      922.56 x 229.54 um      4.02 : 1
 gaps between slices      6 um                    chain hops straight across
-north and south channel  12 um                   lanes, scan lines, stall, hold
+north and south channel  12.0 and 11.9 um        lanes, scan lines, stall, hold
 west and east region     12 um                   ports and top logic
 bumps                    72, 18 x 4              50 um checkerboard from 25 um
 =======================  ======================  =============================
@@ -609,6 +609,11 @@ the M4 wide-metal spacing between them. Lane 0 and the scan lines enter from the
 north, lane 1, clock, reset and status lines from the south, and the chains
 from west to east at equal heights.
 
+At the top the slices stand on a 0.144 x 0.192 um grid, the least common
+multiples of the M3 and M5 track pitches in x and of the M4 and M6 pitches in
+y, so that every slice pin lies on a top track. The die in the table follows
+from that grid (placed top of run ``2026-12-top-route-2``).
+
 11.3 Top logic
 --------------
 
@@ -617,8 +622,13 @@ two channels of 12 um each. It fits by area (the channels alone give about
 22,000 um2), but the west units, which join both lanes in the distributor's
 one-cycle loop, must be placed compactly at the west end. The first top
 placements missed the clock by 0.8 ns or more because the flat west logic
-spread along both channels. The placement of the top logic is still open, as
-``runs/`` records.
+spread along both channels. The placed top meets setup with ideal clocks,
+but it does not route. A 12 um channel has 581 to 588 horizontal tracks, and
+at the west end each channel carries its 356-bit lane and that lane's ingress
+on the same stretch, and at the east end the write port's 6,100 registers.
+The write port is placed bit-sliced, one column a byte across its channel,
+which halves the east end's overflow, and the west end is still over
+capacity (run ``2026-12-top-route-2``).
 
 12. Power
 =========
