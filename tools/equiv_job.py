@@ -68,6 +68,7 @@ def main():
         f"reset: {{{resets}}}",
         f"reset_cycles: {args.reset_cycles}",
         "hints: ['in/stages']",
+    ] + (["control_rule: off"] if len(args.clock) > 1 else []) + [
         "report_json: 'report.json'",
         f"budget_wall_s: {args.wall}",
     ]
