@@ -22,7 +22,7 @@ TOP_SDC     ?= constraints/junco_drw.layout.sdc
 
 .DELETE_ON_ERROR:
 .PHONY: synth-slice synth-top floorplan-slice global-place-slice place-slice abstract-slice \
-        floorplan-top place-top equiv-slice check-floorplan check-floorplan-top \
+        floorplan-top place-top equiv-slice equiv-top timing-placed-top check-floorplan check-floorplan-top \
         flow-images FORCE
 
 # ----------------------------------------------------------------------------
@@ -235,6 +235,32 @@ $(SLICE_DIR)/equiv/passed: $(SLICE_DIR)/equiv.key
 	touch $@
 
 equiv-slice: $(SLICE_DIR)/equiv/passed
+
+# The top's placed netlist, with the slices as black boxes compared at their
+# pins. Both clocks and both resets are given, and test_mode is held low.
+TOP_EQUIV_NETLIST = $(TOP_DIR)/place/netlist.v
+
+$(TOP_DIR)/equiv.key: $(TOP_DIR)/place/place.odb FORCE
+	$(call stage_key,$(TOP_EQUIV_NETLIST) $(RTL_FILES) tools/tools.mk tools/equiv_job.py,$(SYNTH_LIBS) $(NUM_SLICES))
+
+$(TOP_DIR)/equiv/passed: $(TOP_DIR)/equiv.key
+	$(call equiv_check,junco_drw,$(abspath $(RTL_FILES)),$(TOP_EQUIV_NETLIST),$(TOP_DIR)/synth/stages,$(TOP_DIR)/equiv,\
+	  --blackbox junco_slice,--clock apb_clk --reset apb_rst_n --constant test_mode)
+	touch $@
+
+equiv-top: $(TOP_DIR)/equiv/passed
+
+# ----------------------------------------------------------------------------
+# Placed timing of the top in both modes
+# ----------------------------------------------------------------------------
+TOP_SHIFT_SDC ?= constraints/junco_drw.shift.sdc
+
+timing-placed-top: $(TOP_DIR)/place/place.odb
+	$(call run_layout,flow/run_placed_timing.tcl,$(TOP_DIR)/place_timing,$(TOP_LAYOUT_ENV) \
+	  PLACE_DB=$< MODE=func MODE_SDC_FILE=$(TOP_SDC))
+	$(call run_layout,flow/run_placed_timing.tcl,$(TOP_DIR)/place_timing,$(TOP_LAYOUT_ENV) \
+	  PLACE_DB=$< MODE=shift MODE_SDC_FILE=$(TOP_SHIFT_SDC))
+	head -1 $(TOP_DIR)/place_timing/timing_func.rpt $(TOP_DIR)/place_timing/timing_shift.rpt
 
 # ----------------------------------------------------------------------------
 # Layout pictures
