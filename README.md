@@ -30,18 +30,19 @@ Each figure names the run and the commit that produced it. Runs are recorded in
 |---|---|---|
 | Ingest 64.00 B a cycle, both inputs saturated | 64.00, no ready-low cycle | sign-off bench of both levels, 056414d |
 | Ready falls within 4 cycles of a slice filling | worst 4 cycles over 12 timed fills (6 slices), RTL assertions `p_ready_loop`, `p_hold_stops_slot` | `make check-ready-latency`, b54d098 |
-| Setup and hold closed, slow and fast corners, both modes | slice: sign-off slack check passes (flow: setup +17.8 ps SS, hold +8.2 ps FF, func; shift +4,664 ps), 0 router violations; top: clock tree setup -47.8 to -54.9 ps, hold met; not routed | `2026-12-slice-route-3`, sign-off run of the slice at 920fe17; `2026-12-top-route-2` |
+| Setup and hold closed, slow and fast corners, both modes | slice: sign-off slack check passes (flow: setup +17.8 ps SS, hold +8.2 ps FF, func; shift +4,664 ps), 0 router violations; top placed, slow corner, ideal clocks: func +13.5 ps, shift +4,792 ps, TNS 0; top after its clock tree: setup -47.8 to -54.9 ps, hold met; top not routed | `2026-12-slice-route-3`, sign-off run of the slice at 920fe17; `make timing-placed-top`, 9172a16; `2026-12-top-route-2` |
 | Partition utilization 54% | slice 54.0% placed, 57.2% final | `make check-layout` (slice), 4a9538e |
-| Top channels at most 12 um | every gap 6.00 to 12.00 um, aspect 4.019 (placed) | `make check-floorplan-top`, 855d8ab layout |
+| Top channels at most 12 um | every gap 6.00 to 12.00 um, aspect 4.019 (placed) | `make check-floorplan-top`, 9172a16 |
 | SLVT at most 25% of cells | slice 3.5%, top 6.5% (after the clock tree) | `make check-layout`, 4a9538e |
-| Uncertainty, port delays, 5% OCV | early run of the placed top passes (placement, constrained, exceptions, sdc) | `signoff run --early` on the placed top, 43f1b7e |
+| Uncertainty, port delays, 5% OCV | early run of the placed top passes (placement, constrained, exceptions, sdc) | `signoff run --early` on the placed top, 9172a16 |
 | Coverage 90% of lines and branches | top: lines 99.3%, branches 98.7% | `signoff --only coverage`, 056414d |
 | Mutants 26 of 30 (all) and 14 of 20 (control) | top 28 and 17, slice 28 and 18 | `signoff --only mutants`, 056414d (top), b54d098 (slice) |
 | Static IR at most 3% at 1.25 times peak power | estimates: slice 0.42%, top 1.74% (top after its clock tree), both levels 2.16% | `2026-12-power-2`, bc08a30 |
 | No control output unknown after reset | passes (four-state, resets at 16 and 4 cycles) | `make check-reset-x`, 1e01bef |
 | Testbench from random start states | reset, workload, mdport and slots pass from 4 random seeds in both simulators | `make bench-random`, 056414d |
-| Netlist BIST simulation | the memory test passes, and finds the injected fault, on the routed slice netlists with the placed top netlist from random register values | `make bist-netlist`, 855d8ab layout |
-| Scan shift through every chain | slice: 4 chains of 4,202 pass on the routed netlist; top: all 28 chains (24 of the slices, 4 of the top, up to 4,202 flops) pass on the placed top netlist with the routed slices | `make scan-shift-slice`, `make scan-shift-top`, 855d8ab layout |
+| Placed top equal to its RTL | proved, the six slices compared at their pins | `make equiv-top`, 9172a16 |
+| Netlist BIST simulation | the memory test passes, and finds the injected fault, on the routed slice netlists with the placed top netlist from random register values | `make bist-netlist`, 9172a16 |
+| Scan shift through every chain | slice: 4 chains of 4,202 pass on the routed netlist; top: all 28 chains (24 of the slices, 4 of the top, up to 4,202 flops) pass on the placed top netlist with the routed slices | `make scan-shift-slice`, `make scan-shift-top`, 9172a16 |
 
 Cell counts at the first synthesis (slow corner): slice 62,977, top logic
 36,506; at the current RTL: slice 64,836, top logic 40,935. `NUM_SLICES` = 6 is the count that comes nearest the planned 225,000
