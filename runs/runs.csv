@@ -35,3 +35,4 @@ run,level,stage,wns_ps,tns_ns,hold_wns_ps,overflow,drc,area_um2,commit_or_change
 2026-12-top-route-2,top,groute,-1322.9,-726.872,-384.5,16783,,,855d8ab with the overflow allowed and no setup gate
 2026-12-top-route-2,top,route,,,,,756227,,855d8ab dirty detailed route of 8 rounds (extraction refused the layout)
 2026-12-top-route-2,top,groute,,,,327507,,,920fe17 write port seeded in byte columns (tracks over capacity)
+2026-12-top-route-2,top,place,13.53,0.000,-7.73,,,,9172a16 func at the slow corner with ideal clocks (shift +4792.07; hold repaired at the tree)
