@@ -304,8 +304,12 @@ def check_slice(args, result, die, rows, components, pins, sizes):
         north = all(-0.001 <= core[3] - v[2][3] < SRAM_Y_GRID for v in staging)
         south = all(-0.001 <= v[2][1] - core[1] < SRAM_Y_GRID for v in lower)
         result.check("macro edges", north and south, "staging on the north edge, validity and metadata on the south")
-        adjacent = abs(staging[0][2][2] - staging[1][2][0]) < 0.1 and abs(lower[0][2][2] - lower[1][2][0]) < 0.1
-        result.check("macro pairs", adjacent, "each pair side by side")
+        # Back to back, apart by at least the M4 wide-metal spacing of their
+        # obstructions (0.072 um) and by less than 0.2 um
+        gaps = [staging[1][2][0] - staging[0][2][2], lower[1][2][0] - lower[0][2][2]]
+        adjacent = all(0.072 <= gap < 0.2 for gap in gaps)
+        result.check("macro pairs", adjacent,
+                     f"gaps {', '.join(f'{gap:.3f}' for gap in gaps)} um, each pair back to back, 0.072 to 0.2 um apart")
     check_keepouts(result, rows, components, [v[2] for v in boxes.values()], args.halo, args.halo)
     check_taps(result, components, sizes, "TAPCELL", args.tap_distance)
 
