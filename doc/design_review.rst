@@ -215,3 +215,62 @@ The cases of the second review are given in the following table.
        interface 1.4).
      - ``reset`` (``rst_n`` alone with reads outstanding, the memory model's
        read path reset with it).
+
+4. Faults found by the layout and netlist runs
+==============================================
+
+The faults that the first runs of the clock trees, the routing and the
+netlist simulations found are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - The slices' scan outputs were not connected to their top ports, so
+       24 of the 28 chains ended nowhere.
+     - serious
+     - Each slice's four chains drive their own port pair (specification
+       8.3).
+     - ``make scan-shift-top`` (all 28 chains of the placed top with the
+       routed slices).
+   * - L2
+     - The APB registers, behind the clock mux, sat on a branch of the top's
+       tree 750 ps ahead of every other register, which shift cannot
+       tolerate.
+     - serious
+     - The top's tree is built with ``test_mode`` high (specification 8.1).
+     - ``runs/2026-12-top-route-1.rst``; the shift timing of the routed top
+       is still to come.
+   * - L3
+     - The write port's clock gates each drove about 600 registers and took
+       the clock 290 ps ahead of them, so ``wr_ready`` missed the enables.
+     - moderate
+     - One gate a 64-bit word, and entries written on every push
+       (specification 8.1).
+     - ``runs/2026-12-top-route-1.rst``; all bench runs.
+   * - L4
+     - From a random start, the RTL checks judged random state before the
+       first reset and failed every gate simulation run.
+     - minor
+     - Checks are armed once a reset has been seen.
+     - Sign-off gate simulation of the slice (20 of 24 runs passed with it).
+   * - L5
+     - The testbench memory read never-written lines as random data from a
+       random start, so two runs failed on correct behaviour.
+     - minor (bench)
+     - The lookups test the key first.
+     - ``make bench-random`` (mdport and slots from four seeds).
+   * - L6
+     - The top's channels have fewer horizontal tracks than the lanes, the
+       ingress and the write port need at the ends of the strip.
+     - serious
+     - Open: the write port is placed bit-sliced, which halves the east end's
+       overflow; the west end needs a floorplan or RTL change
+       (specification 11.3).
+     - ``runs/2026-12-top-route-2.rst``.
