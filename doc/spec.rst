@@ -25,13 +25,13 @@ consecutive slices and the slices work in parallel.
 The levels are listed in the following table. The cell counts of the first
 synthesis and the chosen ``NUM_SLICES`` are given in section 11.
 
-==================  ======  ============================================================
-Level               Copies  Memories
-==================  ======  ============================================================
-``junco_slice``     N       2 x ``fakeram_256x128``, 1 x ``fakeram7_256x32``,
-                            1 x ``fakeram_256x64``
-``junco_drw`` logic 1       none
-==================  ======  ============================================================
+====================  ======  ============================================================
+Level                 Copies  Memories
+====================  ======  ============================================================
+``junco_slice``       N       2 x ``fakeram_256x128``, 1 x ``fakeram7_256x32``,
+                              1 x ``fakeram_256x64``
+``junco_drw`` logic   1       none
+====================  ======  ============================================================
 
 The memories are the ASAP7 platform's fakeram macros. Each has one port
 without a write mask and returns read data in the cycle after the address edge.

@@ -2,9 +2,9 @@
 .. 2026-12-top-route-2.rst  Top routing attempts and the channels' capacity
 .. ----------------------------------------------------------------------------
 
-==================================================
+===================================================
 Top routing, run 2: pin access and channel capacity
-==================================================
+===================================================
 
 1. Runs
 =======
