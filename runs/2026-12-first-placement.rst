@@ -24,18 +24,18 @@ synchronisers' first stages unconstrained and the flow stops on that.
 
 The figures are given in the following table.
 
-=====================  ================  ================
-Item                   Slice             Top logic
-=====================  ================  ================
-synthesized cells      62,977            36,506
-registers              16,764            14,075
-outline                144.0 x 204.5 um  917.8 x 228.4 um
-placed utilization     54.1%             not applicable
-SLVT share             9.9%              8.1%
-setup WNS / TNS        -329 ps / -959 ns -846 ps / -399 ns
-hold WNS               -10 ps            -1.5 ps
-scan chains            4 of 4,191        4, balanced
-=====================  ================  ================
+=====================  ===================  ==================
+Item                   Slice                Top logic
+=====================  ===================  ==================
+synthesized cells      62,977               36,506
+registers              16,764               14,075
+outline                144.0 x 204.5 um     917.8 x 228.4 um
+placed utilization     54.1%                not applicable
+SLVT share             9.9%                 8.1%
+setup WNS / TNS        -329 ps / -959 ns    -846 ps / -399 ns
+hold WNS               -10 ps               -1.5 ps
+scan chains            4 of 4,191           4, balanced
+=====================  ===================  ==================
 
 3. Worst paths and what followed
 ================================

@@ -67,12 +67,12 @@ The figures of the three runs are compared in the following table. The
 crossing and reset changes of 96e01a0 reached the top RTL during these runs,
 hence the register counts.
 
-=============  ==========  =============  ===============
-Figure         Seeds       Pipeline seeds Timing repair
-=============  ==========  =============  ===============
-Setup WNS ps   -537.2      -1071.8        -427.3
-Setup TNS ns   -80.2       -237.5         -8.5
-Hold WNS ps    -8.2        -7.7           -7.8
-Registers      14,457      14,460         14,460
-Design area    187,921     187,825        187,556
-=============  ==========  =============  ===============
+=============  ==========  ===============  ===============
+Figure         Seeds       Pipeline seeds   Timing repair
+=============  ==========  ===============  ===============
+Setup WNS ps   -537.2      -1071.8          -427.3
+Setup TNS ns   -80.2       -237.5           -8.5
+Hold WNS ps    -8.2        -7.7             -7.8
+Registers      14,457      14,460           14,460
+Design area    187,921     187,825          187,556
+=============  ==========  ===============  ===============
