@@ -88,19 +88,45 @@ the west peaks of the map sit on those clusters. The west ends also carry the
 distributor's lane stages, job control, the memory test controller and about
 3,400 hold buffers of the input ports.
 
-5. Open
+5. Lane pins spread along the slice's edges
+===========================================
+
+A trial in a build folder of its own spread each lane's 356 pins evenly over
+the slice's north or south edge on M5, over the SRAMs too, once in name order
+and once byte by byte. The slice kept its timing (final setup +18.6 and
++33.1 ps at the slow corner, hold +8.5 and +7.4 ps at the fast, no router
+violation), and the turn-in peaks of the top's map went away, but the west
+end's overflow did not move, as the following table shows.
+
+=====================  ========  ========  =======  ===========
+Slice pins             Total     West      East     Tree setup
+=====================  ========  ========  =======  ===========
+Clusters (kept)        327,507   32,480    9,674    -47.8 ps
+Spread, name order     346,263   32,848    7,659    -44.2 ps
+Spread, byte order     326,655   31,280    7,967    -117.0 ps
+=====================  ========  ========  =======  ===========
+
+Nets were then counted across vertical cuts of the south channel, by the
+units that they join. At x = 120, 168 and 216 um the ingress's own nets
+(port, rotator and mapper, laid out as a 12 um high strip about 230 um long)
+cross 489, 475 and 538 times, the lane's nets to the slice pins about 200
+times, and the distributor's and other nets the rest, 873 to 996 in all,
+against about 585 tracks. The ingress alone therefore needs 80 to 95% of a
+channel, whatever the slice's pin order, so the spread was not kept.
+
+6. Open
 =======
 
-The top does not route on this floorplan, so neither level's whole sign-off
-can be run on a routed top. The changes left to try, none of them tried here,
+The top does not route on this floorplan, so the top's whole sign-off
+cannot be run yet. The changes left to try, none of them tried here,
 are these.
 
-* Spread the slice's lane pins evenly along its north and south edges, which
-  removes the turn-in peaks (a slice rebuild).
+* Take the ingress (ports, rotators, mappers) out of the 12 um channels,
+  for instance into a wider top region at the west end, which the
+  specification's 12 um gap rule would have to allow, or split each ingress
+  so that less of its wiring runs along the channel.
 * Shorten the stall path so that the east buffer holds fewer beats, with a
   skid stage in each slice's chain stage (RTL of both levels).
 * Lower the top's clock latency (about 950 ps at the slow corner), whose 5%
   derates cost every input port about 95 ps of hold and so the 3,400 hold
   buffers at the west end.
-* A wider top region at the west end, which the specification's 12 um gap
-  rule would have to allow.
