@@ -71,3 +71,21 @@ ASAP7 has no LVS deck, so the LVS check traced the GDS's metal and vias to
 the cells' pins and extracted no device. The SRAMs are black boxes with no
 layout, taken as their LEF pins. Power and IR rest on the SRAMs' typical-only
 view and are estimates.
+
+5. Second whole run
+===================
+
+The same command ran whole again at commit 800bca4, on the slice rebuilt by
+that commit's flow (DEF and GDS identical to the first run's), with the
+testbench fix of 056414d and no pending row for the slice. Its verdict line
+was the following.
+
+::
+
+    SIGNOFF PASS junco_slice: 27 passed; not applicable: frozen, antenna,
+    rebuilt, levels, goals, faults, record
+
+The gate simulation passed all 24 runs (both netlists, three random starts
+and all ones), the clocks check its ten items, and every figure equalled the
+first run's. The run took 104 minutes.
+

@@ -38,3 +38,4 @@ run,level,stage,wns_ps,tns_ns,hold_wns_ps,overflow,drc,area_um2,commit_or_change
 2026-12-top-route-2,top,place,13.53,0.000,-7.73,,,,9172a16 func at the slow corner with ideal clocks (shift +4792.07; hold repaired at the tree)
 2026-12-slice-signoff-1,slice,signoff,19.8,0.000,7.5,,0,16570,920fe17 flow and 855d8ab RTL (whole run: all pass but clocks on a stale pending row and gatesim open)
 2026-12-top-route-2,top,groute,,,,326655,,,lane pins spread over the slice edges in byte order (not kept; west end unchanged)
+2026-12-slice-signoff-1,slice,signoff,19.8,0.000,7.5,,0,16570,800bca4 second whole run: SIGNOFF PASS
