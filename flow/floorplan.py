@@ -183,8 +183,19 @@ WRITE_STROBE = re.compile(r"(?:strb_q|wr_strb|e1_strb|m_strb)\[(\d+)\]\$")
 MERGE_WORD = re.compile(r"gen_merge_word\[(\d+)\]\.word_q\[(\d+)\]\$")
 GATED_BYTE = re.compile(r"gen_(?:capture_|out_)?word\[(\d+)\]\.data_q\[(\d+)\]\$")
 GATED_STROBE = re.compile(r"gen_(?:capture_|out_)?word\[(\d+)\]\.strb_q\[(\d+)\]\$")
+LANE_FIELD = re.compile(r"(?:stage1_|stage2_|out_)(data|mask0|mask1|tile0|tile1|slice0|slice1|row|kind)\[(\d+)\]\$")
 WEST_CONTROL = ("u_job_control/", "u_bist_ctrl/", "u_chain_head/", "u_apb_regs.", "u_cdc.", "u_reset.",
                 "u_apb_clock_mux")
+
+
+# Pin places of a block's LEF, lower left corner of the first shape
+def lef_pins(path):
+    pins = {}
+    for match in re.finditer(r"PIN (\S+)\n(.*?)END \1", open(path).read(), re.S):
+        rect = re.search(r"RECT\s+([\d.\-]+)\s+([\d.\-]+)", match[2])
+        if rect:
+            pins[match[1]] = (float(rect[1]), float(rect[2]))
+    return pins
 
 
 # Leaf cells of the synthesized top by instance path, with their area, whether
@@ -286,10 +297,16 @@ def write_port_group(name):
 
 def group_of(name, register):
     if name.startswith("gen_ingress["):
-        return "lane" + name[len("gen_ingress[")]
+        lane = name[len("gen_ingress[")]
+        unit = name.split("/", 1)[0].split(".")[1]
+        if unit == "u_port":
+            return f"lane{lane}_port"
+        if unit == "u_rotator":
+            return f"lane{lane}_rotator"
+        return f"lane{lane}_mapper"
     for lane in (0, 1):
         if name.startswith(f"u_distributor/u_lane{lane}_stage/"):
-            return f"lane{lane}"
+            return f"lane{lane}_mapper"
     stage = LANE_STAGE.match(name)
     if stage:
         return f"lane{stage[1]}_stage{int(stage[2]) + 1}"
@@ -400,11 +417,30 @@ def plan_regions(args, slices, die_w, die_h):
     middle = (south_top + north_bottom) / 2
     control_half = area["west_control"] / density / strip_width / 2
     regions = []
+    # Each lane's port stands in the west strip next to its channel, and its
+    # rotator in the channel's west end up to the first lane pin of slice 0.
+    # The mapper's and the first lane stage's registers start in the pin
+    # order of slice 0's lane pins, spread from there eastward over the
+    # length that they need, so the lane leaves them bit by bit. The
+    # distributor, which serves both lanes, stands in the wide gap after
+    # slice 0.
+    pins = lef_pins(args.slice_lef)
+    lane_span = {}
+    band = {}
     for lane in (0, 1):
         low, high = channel(lane)
-        regions.append({"name": f"lane{lane}", "boxes": [[0.0, low, length(f"lane{lane}"), high]]})
-    regions.append({"name": "west", "boxes": [[0.0, south_top, west_right, north_bottom]],
-                    "capacity": strip_width * (north_bottom - south_top) * density - area["west_control"]})
+        xs = [x for name, (x, _) in pins.items() if name.startswith(f"lane{lane}_")]
+        rotator_right = snap_down(first["x"] + min(xs) - 0.5, SITE_WIDTH)
+        mapper_right = rotator_right + length(f"lane{lane}_mapper")
+        lane_span[lane] = (min(xs), max(xs), rotator_right, mapper_right)
+        regions.append({"name": f"lane{lane}_rotator", "boxes": [[0.0, low, rotator_right, high]]})
+        regions.append({"name": f"lane{lane}_mapper", "boxes": [[rotator_right, low, mapper_right, high]]})
+        band[lane] = area[f"lane{lane}_port"] / density / strip_width
+        port_low = north_bottom - band[lane] if lane == 0 else south_top
+        regions.append({"name": f"lane{lane}_port", "boxes": [[0.0, port_low, west_right, port_low + band[lane]]]})
+    gap_left = first["x"] + first["width"]
+    gap_right = slices[1]["x"]
+    regions.append({"name": "west", "boxes": [[gap_left, south_top, gap_right, north_bottom]]})
     regions.append({"name": "west_control",
                     "boxes": [[0.0, middle - control_half, west_right, middle + control_half]]})
     regions.append({"name": "east", "boxes": [[east_left, south_top, die_w, north_bottom]],
@@ -412,7 +448,7 @@ def plan_regions(args, slices, die_w, die_h):
     east_reach = {}
     for group, lane in (("east_north", 0), ("east_south", 1)):
         low, high = channel(lane)
-        east_reach[lane] = die_w - length(group)
+        east_reach[lane] = die_w - snap_up(area[group] / args.east_density / row_band, SITE_WIDTH)
         regions.append({"name": group, "boxes": [[east_reach[lane], low, die_w, high]]})
 
     # Lane stages 2 and 3 sit between the two slices that read them, clear
@@ -447,6 +483,17 @@ def plan_regions(args, slices, die_w, die_h):
     seeds = []
     for name, group in grouped:
         x0, y0, x1, y1 = boxes[group]
+        if group.endswith("_mapper"):
+            if name not in registers:
+                continue
+            lane = group[4]
+            field = LANE_FIELD.search(name)
+            if field:
+                pin = f"lane{lane}_{field[1]}[{field[2]}]"
+                pin_x = pins[pin if pin in pins else f"lane{lane}_{field[1]}"][0]
+                low_x, high_x, x0, x1 = lane_span[int(lane)]
+                x = x0 + (pin_x - low_x) / (high_x - low_x) * (x1 - x0 - 2.0)
+                x0, x1 = x - 0.5, x + 2.0
         if group in ("east_north", "east_south"):
             if name not in registers:
                 continue
@@ -483,7 +530,7 @@ def plan_top(args):
         slices.append({"index": index, "x": round(snap_down(x, SLICE_X_GRID), 3),
                        "y": round(snap_down(channel, SLICE_Y_GRID), 3),
                        "width": slice_w, "height": slice_h, "orient": "R0"})
-        x = slices[-1]["x"] + slice_w + gap
+        x = slices[-1]["x"] + slice_w + (channel if index in args.wide_gaps else gap)
     die_w = slices[-1]["x"] + slice_w + channel
     die_h = slices[0]["y"] + slice_h + channel
 
@@ -507,6 +554,7 @@ def plan_top(args):
         "halo": [args.top_halo_x, args.top_halo_y],
         "pins": pins,
         "max_routing_layer": "M7",
+        "east_pin_span": args.east_pin_span,
         "regions": regions,
     }, seeds
 
@@ -749,12 +797,11 @@ def top_tcl(plan):
         lines.append(f"foreach pattern {{{' '.join(plan['pins'][side])}}} {{")
         lines.append(f"  foreach port [get_ports -quiet $pattern] {{ lappend ports_{side} [get_name $port] }}")
         lines.append("}")
-    middle = micron(plan["slices"][0]["y"] + plan["slices"][0]["height"] / 2)
     lines += [
         "set_io_pin_constraint -pin_names $ports_west -region left:*",
         "",
         "# Write data and strobes leave beside their half of the write port, bytes",
-        "# 32 to 63 on the upper half of the east edge and bytes 0 to 31 on the lower.",
+        "# 32 to 63 at the upper end of the east edge and bytes 0 to 31 at the lower.",
         "set ports_upper {}",
         "set ports_lower {}",
         "set ports_other {}",
@@ -771,8 +818,8 @@ def top_tcl(plan):
         "    lappend ports_upper $name",
         "  }",
         "}",
-        f"set_io_pin_constraint -pin_names $ports_upper -region right:{middle}-{micron(plan['die'][3])}",
-        f"set_io_pin_constraint -pin_names $ports_lower -region right:0-{middle}",
+        f"set_io_pin_constraint -pin_names $ports_upper -region right:{micron(plan['die'][3] - plan['east_pin_span'])}-{micron(plan['die'][3])}",
+        f"set_io_pin_constraint -pin_names $ports_lower -region right:0-{micron(plan['east_pin_span'])}",
         "set_io_pin_constraint -pin_names $ports_other -region right:*",
         "",
         "set placed_ports [concat $ports_west $ports_east]",
@@ -796,6 +843,13 @@ def main():
     parser.add_argument("level", choices=["slice", "top"])
     parser.add_argument("--count", help="cell_count.py output of the level")
     parser.add_argument("--slice-outline", help="outline.json of the slice (top only)")
+    parser.add_argument("--slice-lef", help="LEF view of the slice (top only)")
+    parser.add_argument("--east-density", type=float, default=0.6,
+                        help="density at which the write port's halves are sized (top only)")
+    parser.add_argument("--east-pin-span", type=float, default=60.0,
+                        help="length of the east edge at each end that takes a half's write data pins")
+    parser.add_argument("--wide-gaps", type=int, nargs="*", default=[],
+                        help="slices followed by a gap of the channel width (top only)")
     parser.add_argument("--num-slices", type=int, default=int(os.environ.get("NUM_SLICES", 8)))
     parser.add_argument("--utilization", type=float, default=float(os.environ.get("CORE_UTILIZATION", 54)))
     parser.add_argument("--growth", type=float, default=float(os.environ.get("PLACED_AREA_GROWTH", 1.12)))

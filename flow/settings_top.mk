@@ -5,6 +5,24 @@
 # change here reruns only the top's stages.
 
 # ============================================================================
+# Top floorplan and placement
+# ============================================================================
+# Slices followed by a gap as wide as a channel. The gap after slice 0 takes
+# the distributor, since the west strip holds the two ports and the control.
+TOP_WIDE_GAPS            := 0
+
+# The write port's halves are sized at a high density and their data pins
+# kept to the last 60 um of the east edge at each end, so that the port sits
+# as far east as it can and as little of it as possible shares the channel
+# with the lane (runs/2026-12-top-route-3.rst).
+TOP_EAST_DENSITY         := 0.8
+TOP_EAST_PIN_SPAN        := 60
+
+# The placer spreads every unit to this density. At the slice's 0.62 the
+# write port spread 150 um west over the lanes' last stretch.
+TOP_PLACE_DENSITY        := 0.85
+
+# ============================================================================
 # Top clock tree, routing and final stages
 # ============================================================================
 # The top is laid out on the routed slice's views. TOP_SLICE_VIEWS can point

@@ -157,13 +157,15 @@ TOP_LAYOUT_ENV = LEVEL=top DESIGN=junco_drw SDC_FILE=$(TOP_SDC) \
 $(TOP_DIR)/floorplan.key: $(TOP_DIR)/synth/netlist.v $(TOP_SLICE_VIEWS)/junco_slice.lef FORCE
 	$(call stage_key,$(TOP_DIR)/synth/netlist.v $(TOP_SLICE_VIEWS)/junco_slice.lef $(TOP_SLICE_VIEWS)/junco_slice_slow.lib \
 	  $(TOP_SDC) flow/floorplan.py flow/bumps.py flow/run_floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl \
-	  $(FLOW_SCRIPTS),$(NUM_SLICES))
+	  $(FLOW_SCRIPTS),$(NUM_SLICES) $(TOP_WIDE_GAPS) $(TOP_EAST_DENSITY) $(TOP_EAST_PIN_SPAN))
 
 $(TOP_DIR)/floorplan/floorplan.odb: $(TOP_DIR)/floorplan.key
 	mkdir -p $(TOP_DIR)/floorplan
 	$(PYTHON) flow/floorplan.py top --count $(TOP_DIR)/synth/count.txt --num-slices $(NUM_SLICES) \
 	  --slice-gap $(SLICE_GAP) --channel $(CHANNEL_WIDTH) \
-	  --slice-outline $(SLICE_DIR)/floorplan/outline.json --top-halo-x $(TOP_ROWS_HALO_X) \
+	  --slice-outline $(SLICE_DIR)/floorplan/outline.json --slice-lef $(TOP_SLICE_VIEWS)/junco_slice.lef \
+	  --wide-gaps $(TOP_WIDE_GAPS) --east-density $(TOP_EAST_DENSITY) --east-pin-span $(TOP_EAST_PIN_SPAN) \
+	  --top-halo-x $(TOP_ROWS_HALO_X) \
 	  --top-halo-y $(TOP_ROWS_HALO_Y) --out $(TOP_DIR)/floorplan
 	$(PYTHON) flow/bumps.py $(TOP_DIR)/floorplan/outline.json --pitch $(BUMP_PITCH) --offset $(BUMP_OFFSET) \
 	  --size $(BUMP_SIZE) --out $(TOP_DIR)/floorplan/bumps.csv
@@ -176,10 +178,10 @@ floorplan-top: $(TOP_DIR)/floorplan/floorplan.odb
 # Top placement
 # ----------------------------------------------------------------------------
 $(TOP_DIR)/global.key: $(TOP_DIR)/floorplan/floorplan.odb FORCE
-	$(call stage_key,$< $(TOP_SDC) flow/run_place.tcl flow/scan_stitch.tcl $(FLOW_SCRIPTS),)
+	$(call stage_key,$< $(TOP_SDC) flow/run_place.tcl flow/scan_stitch.tcl $(FLOW_SCRIPTS),$(TOP_PLACE_DENSITY))
 
 $(TOP_DIR)/global/global.odb: $(TOP_DIR)/global.key
-	$(call run_layout,flow/run_place.tcl,$(TOP_DIR)/global,$(TOP_LAYOUT_ENV) \
+	$(call run_layout,flow/run_place.tcl,$(TOP_DIR)/global,$(TOP_LAYOUT_ENV) PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
 	  FLOORPLAN_DB=$(TOP_DIR)/floorplan/floorplan.odb SCAN_CHAIN_FILE=$(TOP_DIR)/global/scan_chains.txt)
 
 $(TOP_DIR)/place.key: $(TOP_DIR)/global/global.odb FORCE
