@@ -39,3 +39,8 @@ run,level,stage,wns_ps,tns_ns,hold_wns_ps,overflow,drc,area_um2,commit_or_change
 2026-12-slice-signoff-1,slice,signoff,19.8,0.000,7.5,,0,16570,920fe17 flow and 855d8ab RTL (whole run: all pass but clocks on a stale pending row and gatesim open)
 2026-12-top-route-2,top,groute,,,,326655,,,lane pins spread over the slice edges in byte order (not kept; west end unchanged)
 2026-12-slice-signoff-1,slice,signoff,19.8,0.000,7.5,,0,16570,800bca4 second whole run: SIGNOFF PASS
+2026-12-top-route-3,top,groute,,,,113697,,,ingress by unit and bit and distributor in a 12 um gap (not kept alone)
+2026-12-top-route-3,top,groute,-31.9,,,66904,,,7293881 (kept floorplan; tree setup in wns)
+2026-12-top-route-3,top,route,-204.0,-159.912,-142.5,66904,337371,,7293881 (global route repaired; detailed route stopped after one round; extraction refused)
+2026-12-top-route-3,top,groute,-4.6,,,38115,,,7293881 with the stall in two stages (tree setup in wns)
+2026-12-top-route-3,top,groute,1.4,,,20228,,,7293881 with the stall in two stages and a write buffer of 5 beats (tree setup in wns)

@@ -14,11 +14,15 @@ under a power grid fed from a 50 um bump checkerboard.
 The design is **not signed off**. The slice is routed to GDS and its whole
 sign-off run ends in SIGNOFF PASS (27 checks, `runs/2026-12-slice-signoff-1.rst`,
 800bca4); it is the hardened block of the top. The top is placed on the routed slice's views
-and has its clock tree, but it does not route: its two 12 um channels have
-fewer horizontal tracks than the lanes, the ingress and the write port need
-at the ends of the strip (`runs/2026-12-top-route-2.rst`). No routed top,
-top GDS or whole sign-off run of the top exists yet, and the RTL is not
-frozen, since routing the top may still call for RTL changes. `signoff/pending`
+and has its clock tree, but it does not route yet. Laying out the ingress by
+unit and by bit, moving the distributor into a 12 um gap after slice 0 and
+packing the write port east cut the top's global-route overflow from 327,507
+to 66,904 tracks, and the detailed router still stopped after one round with
+337,371 violations, which extraction refuses (`runs/2026-12-top-route-3.rst`).
+What is left lies mostly at the east end, where the write port's beat buffer
+and both lanes share the channels. No routed top, top GDS or whole sign-off run
+of the top exists yet, and the RTL is not frozen, since routing the top still
+calls for RTL changes at the east end. `signoff/pending`
 lists every open item.
 
 ## Targets and results
@@ -30,9 +34,9 @@ Each figure names the run and the commit that produced it. Runs are recorded in
 |---|---|---|
 | Ingest 64.00 B a cycle, both inputs saturated | 64.00, no ready-low cycle | sign-off bench of both levels, 056414d |
 | Ready falls within 4 cycles of a slice filling | worst 4 cycles over 12 timed fills (6 slices), RTL assertions `p_ready_loop`, `p_hold_stops_slot` | `make check-ready-latency`, b54d098 |
-| Setup and hold closed, slow and fast corners, both modes | slice: sign-off slack check passes (flow: setup +17.8 ps SS, hold +8.2 ps FF, func; shift +4,664 ps), 0 router violations; top placed, slow corner, ideal clocks: func +13.5 ps, shift +4,792 ps, TNS 0; top after its clock tree: setup -47.8 to -54.9 ps, hold met; top not routed | `2026-12-slice-route-3`, whole sign-off run of the slice at 800bca4 (PASS); `make timing-placed-top`, 9172a16; `2026-12-top-route-2` |
+| Setup and hold closed, slow and fast corners, both modes | slice: sign-off slack check passes (flow: setup +17.8 ps SS, hold +8.2 ps FF, func; shift +4,664 ps), 0 router violations; top placed, slow corner, ideal clocks: func +13.5 ps, shift +4,792 ps, TNS 0; top after its clock tree: setup -31.9 ps, hold met (7293881); top not routed | `2026-12-slice-route-3`, whole sign-off run of the slice at 800bca4 (PASS); `make timing-placed-top`, 9172a16; `2026-12-top-route-3` |
 | Partition utilization 54% | slice 54.0% placed, 57.2% final | `make check-layout` (slice), 4a9538e |
-| Top channels at most 12 um | every gap 6.00 to 12.00 um, aspect 4.019 (placed) | `make check-floorplan-top`, 9172a16 |
+| Top channels at most 12 um | every gap 6.00 to 12.00 um (12 um after slice 0), aspect 4.045 (placed) | `make check-floorplan-top`, 7293881 |
 | SLVT at most 25% of cells | slice 3.5%, top 6.5% (after the clock tree) | `make check-layout`, 4a9538e |
 | Uncertainty, port delays, 5% OCV | early run of the placed top passes (placement, constrained, exceptions, sdc) | `signoff run --early` on the placed top, 9172a16 |
 | Coverage 90% of lines and branches | top: lines 99.3%, branches 98.7% | `signoff --only coverage`, 056414d |
