@@ -334,14 +334,17 @@ Path                                             Cycles
 ===============================================  ======
 distributor output to slice k's lane input       1 + floor(3k / N)
 slice ``hold`` to distributor                    3
-stall register to every chain stage, L           4
-east-end buffer (L + 1, and two capture stages)  7
+stall register to every chain stage, L           3
+write port buffer (L + 1, and the merge stage)   5
+metadata port buffer (L + 1, and two stages)     6
 ===============================================  ======
 
-L counts the stall register's three register stages along the strip (one per
-260 um at most) and the register at each slice's ``stall`` pin. The two
-capture stages ahead of the east buffer do not stall, so the beats that they
-hold count against the buffer too.
+L counts the stall register's two register stages along the strip (one per
+470 um at most) and the register at each slice's ``stall`` pin. The stages
+between the chain end and a buffer do not stall, so the beats that they hold
+count against the buffer too. The write port takes the last slice's chain
+register straight into its merge register, since the slice registers its
+chain outputs.
 
 6. Slice
 ========

@@ -184,6 +184,8 @@ MERGE_WORD = re.compile(r"gen_merge_word\[(\d+)\]\.word_q\[(\d+)\]\$")
 GATED_BYTE = re.compile(r"gen_(?:capture_|out_)?word\[(\d+)\]\.data_q\[(\d+)\]\$")
 GATED_STROBE = re.compile(r"gen_(?:capture_|out_)?word\[(\d+)\]\.strb_q\[(\d+)\]\$")
 LANE_FIELD = re.compile(r"(?:stage1_|stage2_|out_)(data|mask0|mask1|tile0|tile1|slice0|slice1|row|kind)\[(\d+)\]\$")
+# Register stages of the stall from the east end to a slice pin (junco_drw.sv)
+STALL_STAGES = 2
 WEST_CONTROL = ("u_job_control/", "u_bist_ctrl/", "u_chain_head/", "u_apb_regs.", "u_cdc.", "u_reset.",
                 "u_apb_clock_mux")
 
@@ -359,10 +361,10 @@ def pipeline_point(name, ends):
         return between(west, east, (int(match[1]) + 1) / 2), 1
     match = re.match(r"u_stall_tree/gen_slice\[(\d+)\]\.\w+_pipe\[(\d)\]", name)
     if match:
-        return between(east, slice_x[int(match[1])], (int(match[2]) + 1) / 3), 1
+        return between(east, slice_x[int(match[1])], (int(match[2]) + 1) / STALL_STAGES), 1
     match = re.match(r"u_stall_tree/head_pipe\[(\d)\]", name)
     if match:
-        return between(east, west, (int(match[1]) + 1) / 4), 1
+        return between(east, west, (int(match[1]) + 1) / (STALL_STAGES + 1)), 1
     if name.startswith("u_stall_tree/"):
         return east, 1
     return None

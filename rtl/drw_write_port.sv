@@ -40,12 +40,13 @@ module drw_write_port #(
   localparam int PTR_BITS   = $clog2(DEPTH);
 
   // ==========================================================================
-  // Capture stage
+  // Chain end
   // ==========================================================================
 
   // The last slice holds its chain register in a stalled cycle, so a beat is
-  // taken only when east_stall, aligned with the slices, is low.
-  logic         take;
+  // taken only when east_stall, aligned with the slices, is low. The slice
+  // registers its chain outputs, so the beat goes straight to the merge
+  // register.
   logic         e1_valid;
   logic         e1_kind;
   logic [2:0]   e1_slice;
@@ -54,47 +55,13 @@ module drw_write_port #(
   logic [63:0]  e1_strb;
   logic [511:0] e1_data;
 
-  assign take = chain_valid && !east_stall;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      e1_valid <= 1'b0;
-    end else begin
-      e1_valid <= take;
-    end
-  end
-
-  // Each 64-bit word has its own clock gate, so that no gate drives more
-  // than about 80 registers and its clock arrives with theirs.
-  for (genvar w = 0; w < 8; w++) begin : gen_capture_word
-    logic        gated_clk;
-    logic [7:0]  strb_q;
-    logic [63:0] data_q;
-
-    junco_clock_gate u_capture_gate (
-      .clk         (clk),
-      .enable      (take),
-      .test_enable (scan_en),
-      .gclk        (gated_clk)
-    );
-
-    always_ff @(posedge gated_clk) begin
-      strb_q <= chain_strb[8*w +: 8];
-      data_q <= chain_data[64*w +: 64];
-    end
-
-    assign e1_strb[8*w +: 8]  = strb_q;
-    assign e1_data[64*w +: 64] = data_q;
-
-    if (w == 0) begin : gen_fields
-      always_ff @(posedge gated_clk) begin
-        e1_kind  <= chain_kind;
-        e1_slice <= chain_slice;
-        e1_index <= chain_index;
-        e1_tile  <= chain_tile;
-      end
-    end
-  end
+  assign e1_valid = chain_valid && !east_stall;
+  assign e1_kind  = chain_kind;
+  assign e1_slice = chain_slice;
+  assign e1_index = chain_index;
+  assign e1_tile  = chain_tile;
+  assign e1_strb  = chain_strb;
+  assign e1_data  = chain_data;
 
   // ==========================================================================
   // Tile number and word placement
@@ -385,7 +352,7 @@ module drw_write_port #(
 
   assign wr_addr = {out_line, 6'b0};
 
-  assign port_empty = !e1_valid && !m_valid && buffer_empty && !wr_valid;
+  assign port_empty = !chain_valid && !m_valid && buffer_empty && !wr_valid;
 
   // ==========================================================================
   // Checks

@@ -61,13 +61,15 @@ module junco_drw #(
 
   localparam int N = NUM_SLICES;
 
-  // Stall distribution: three stages from the east end's stall register to
+  // Stall distribution: two stages from the east end's stall register to
   // every slice pin, and one more inside the slice. The east buffers hold
-  // L + 1 beats plus the two stages between the chain end and the buffer.
-  localparam int STALL_STAGES      = 3;
+  // L + 1 beats plus the stages between the chain end and the buffer: the
+  // merge register at the write port, two at the metadata port.
+  localparam int STALL_STAGES      = 2;
   localparam int SLICE_STALL_DELAY = 1;
   localparam int L                 = STALL_STAGES + SLICE_STALL_DELAY;
-  localparam int EAST_DEPTH        = L + 1 + 2;
+  localparam int WRITE_DEPTH       = L + 1 + 1;
+  localparam int MD_DEPTH          = L + 1 + 2;
 
   // Register stages of the signals that cross the whole strip: the job
   // registers west to east and the east end's empty flag east to west. The
@@ -644,7 +646,7 @@ module junco_drw #(
 
   drw_write_port #(
     .NUM_SLICES (N),
-    .DEPTH      (EAST_DEPTH)
+    .DEPTH      (WRITE_DEPTH)
   ) u_write_port (
     .clk         (clk),
     .rst_n       (east_rst_n),
@@ -670,7 +672,7 @@ module junco_drw #(
 
   drw_md_port #(
     .NUM_SLICES (N),
-    .DEPTH      (EAST_DEPTH),
+    .DEPTH      (MD_DEPTH),
     .D_FILL     (8)
   ) u_md_port (
     .clk           (clk),

@@ -8,10 +8,10 @@ module drw_write_port_tb #(
   parameter int N = 8
 );
 
-  localparam int STAGES   = 3;
+  localparam int STAGES   = 2;
   localparam int SLICE_SD = 1;
   localparam int L        = STAGES + SLICE_SD;
-  localparam int DEPTH    = L + 3;
+  localparam int DEPTH    = L + 2;
 
   localparam logic [39:8] SURF_BASE = 32'h00A1_2300;
   localparam logic [39:6] MD_BASE   = 34'h0_0F00_0040;
