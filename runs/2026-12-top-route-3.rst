@@ -144,16 +144,15 @@ the west end, where the distributor stands.
 7. Open
 =======
 
-No placement tried here removes the east end's overflow, and the layout must
-have none to route. The changes left are these, none of them tried here.
+The change of trial I, with the write port's capture stage taken out as well,
+is in the RTL of 0d7e929 (write port buffer 5 beats, metadata port 6). The
+write port unit testbench and the top bench (12 tests at NUM_SLICES = 6) pass
+on it, but the top has not been laid out on it in the committed flow, so the
+top's overflow on that RTL is not known. The changes left after it are these,
+none of them tried here.
 
-* Fewer registers at the east end. The capture stage ahead of the merge could
-  go, which also takes one beat off the buffer (L + 1 and two capture stages,
-  specification section 5.9), and a stall carried in two register stages along
-  the strip instead of three would take another. Together about 1,800 of the
-  port's 6,097 registers.
+* The distributor at a lower density in the widened gap, or part of it in
+  the west strip, for the overflow that moves to the gap's mouths.
 * Slice lane pins confined to the slice's west half, so that the lanes end at
   x = 862 um instead of 909 um at the east end. This needs a new slice layout
   and sign-off run.
-* The distributor at a lower density in the widened gap, for the west end's
-  remaining 6,612.

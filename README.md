@@ -20,9 +20,13 @@ packing the write port east cut the top's global-route overflow from 327,507
 to 66,904 tracks, and the detailed router still stopped after one round with
 337,371 violations, which extraction refuses (`runs/2026-12-top-route-3.rst`).
 What is left lies mostly at the east end, where the write port's beat buffer
-and both lanes share the channels. No routed top, top GDS or whole sign-off run
-of the top exists yet, and the RTL is not frozen, since routing the top still
-calls for RTL changes at the east end. `signoff/pending`
+and both lanes share the channels. The east end's buffers were then shortened
+in the RTL (0d7e929, stall in two stages, write port without its capture
+stage; the top bench passes), which took a layout trial's overflow to 20,228,
+but the top has not yet been laid out on that RTL in the committed flow. No
+routed top, top GDS or whole sign-off run of the top exists yet, and the RTL
+is not frozen, since routing the top may still call for RTL changes.
+`signoff/pending`
 lists every open item.
 
 ## Targets and results
