@@ -146,10 +146,13 @@ the west end, where the distributor stands.
 
 The change of trial I, with the write port's capture stage taken out as well,
 is in the RTL of 0d7e929 (write port buffer 5 beats, metadata port 6). The
-write port unit testbench and the top bench (12 tests at NUM_SLICES = 6) pass
-on it, but the top has not been laid out on it in the committed flow, so the
-top's overflow on that RTL is not known. The changes left after it are these,
-none of them tried here.
+write port unit testbench and the top bench (12 tests at NUM_SLICES = 6 and 7)
+pass on it. A trial of the flow of 76e773f to global route on that RTL (13,435
+registers) gave an overflow of 33,055, of which 2,751 east and 16,185 west,
+placed setup -11.1 ps and setup after the tree -0.4 ps at the slow corner, so
+the east end is nearly clear and the widened gap at the west end now holds
+most of what is left. The top has not been routed in full on that RTL. The
+changes left are these, none of them tried here.
 
 * The distributor at a lower density in the widened gap, or part of it in
   the west strip, for the overflow that moves to the gap's mouths.

@@ -44,3 +44,4 @@ run,level,stage,wns_ps,tns_ns,hold_wns_ps,overflow,drc,area_um2,commit_or_change
 2026-12-top-route-3,top,route,-204.0,-159.912,-142.5,66904,337371,,7293881 (global route repaired; detailed route stopped after one round; extraction refused)
 2026-12-top-route-3,top,groute,-4.6,,,38115,,,7293881 with the stall in two stages (tree setup in wns)
 2026-12-top-route-3,top,groute,1.4,,,20228,,,7293881 with the stall in two stages and a write buffer of 5 beats (tree setup in wns)
+2026-12-top-route-3,top,groute,-0.4,,,33055,,,0d7e929 RTL with the 76e773f flow (tree setup in wns)

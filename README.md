@@ -22,8 +22,9 @@ to 66,904 tracks, and the detailed router still stopped after one round with
 What is left lies mostly at the east end, where the write port's beat buffer
 and both lanes share the channels. The east end's buffers were then shortened
 in the RTL (0d7e929, stall in two stages, write port without its capture
-stage; the top bench passes), which took a layout trial's overflow to 20,228,
-but the top has not yet been laid out on that RTL in the committed flow. No
+stage; the top bench passes), and a trial of the committed flow on that RTL
+left 33,055 tracks of overflow, only 2,751 of them at the east end and most
+at the mouths of the widened gap where the distributor stands. No
 routed top, top GDS or whole sign-off run of the top exists yet, and the RTL
 is not frozen, since routing the top may still call for RTL changes.
 `signoff/pending`
