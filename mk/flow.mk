@@ -157,7 +157,8 @@ TOP_LAYOUT_ENV = LEVEL=top DESIGN=junco_drw SDC_FILE=$(TOP_SDC) \
 $(TOP_DIR)/floorplan.key: $(TOP_DIR)/synth/netlist.v $(TOP_SLICE_VIEWS)/junco_slice.lef FORCE
 	$(call stage_key,$(TOP_DIR)/synth/netlist.v $(TOP_SLICE_VIEWS)/junco_slice.lef $(TOP_SLICE_VIEWS)/junco_slice_slow.lib \
 	  $(TOP_SDC) flow/floorplan.py flow/bumps.py flow/run_floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl \
-	  $(FLOW_SCRIPTS),$(NUM_SLICES) $(TOP_WIDE_GAPS) $(TOP_EAST_DENSITY) $(TOP_EAST_PIN_SPAN))
+	  $(FLOW_SCRIPTS),$(NUM_SLICES) $(TOP_WIDE_GAPS) $(TOP_EAST_DENSITY) $(TOP_EAST_PIN_SPAN) \
+	  $(TOP_ROWS_HALO_X) $(TOP_ROWS_HALO_Y) $(TOP_REGION_DENSITY))
 
 $(TOP_DIR)/floorplan/floorplan.odb: $(TOP_DIR)/floorplan.key
 	mkdir -p $(TOP_DIR)/floorplan
