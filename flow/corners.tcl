@@ -17,3 +17,20 @@ foreach lib $::env(FAST_LIB_FILES) {
   read_liberty -corner fast $lib
 }
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Hold repair. HOLD_CELLS names delay cells that the repair may use besides
+# the buffers, and that no other step takes; a level that gives none repairs
+# with buffers alone.
+proc repair_hold {margin} {
+  set cells {}
+  if {[info exists ::env(HOLD_CELLS)]} {
+    set cells $::env(HOLD_CELLS)
+  }
+  if {$cells ne ""} {
+    unset_dont_use $cells
+  }
+  repair_timing -hold -hold_margin $margin
+  if {$cells ne ""} {
+    set_dont_use $cells
+  }
+}

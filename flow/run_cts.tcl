@@ -134,7 +134,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_clock_skew
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 check_supplies

@@ -69,7 +69,7 @@ if {$missed} {
 
   global_route -start_incremental
   repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  repair_hold $::env(HOLD_MARGIN)
 
   # Hold ends that the repair leaves get a buffer of their own
   foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {

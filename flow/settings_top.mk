@@ -47,6 +47,13 @@ TOP_CTS_TEST_MODE        := 1
 TOP_SETUP_MARGIN         := 5
 TOP_HOLD_MARGIN          := 6
 TOP_HOLD_BUFFER          := BUFx2_ASAP7_75t_L
+# Delay cells for hold repair. The inputs' hold needs some 60 ps at the fast
+# corner: they count from the mean clock arrival, and the 5 % derates on both
+# clock paths open about a tenth of the 560 ps of clock latency between them.
+# On the clock tree database of the record's trial J, hold repair with
+# buffers alone put in 6,433 cells and with these 3,068, for 330 um2 less,
+# most of it in the west strip (runs/2026-12-top-route-4.rst).
+TOP_HOLD_CELLS           := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # Routing
 TOP_CLOCK_MIN_LAYER      := M4

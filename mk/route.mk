@@ -28,6 +28,7 @@ TOP_ROUTE_ENV   = $(TOP_LAYOUT_ENV) SLOW_LIB_FILES="$(TOP_SLOW_LIBS)" \
                   FAST_LIB_FILES="$(TOP_FAST_LIBS)" CLOCK_MIN_LAYER=$(TOP_CLOCK_MIN_LAYER) \
                   CTS_WIRE_LAYER=$(TOP_CTS_WIRE_LAYER) SETUP_MARGIN=$(TOP_SETUP_MARGIN) \
                   HOLD_MARGIN=$(TOP_HOLD_MARGIN) HOLD_BUFFER=$(TOP_HOLD_BUFFER) \
+                  HOLD_CELLS="$(TOP_HOLD_CELLS)" \
                   RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 
 # Values that every stage of a level from the clock tree on depends on
@@ -36,7 +37,7 @@ SLICE_ROUTE_VALUES = $(SLICE_SLOW_LIBS) $(SLICE_FAST_LIBS) $(DONT_USE_CELLS) $(M
                      $(SLICE_SETUP_MARGIN) $(SLICE_HOLD_MARGIN) $(SLICE_HOLD_BUFFER)
 TOP_ROUTE_VALUES   = $(STDCELL_LIBS_SS) $(STDCELL_LIBS_FF) $(DONT_USE_CELLS) $(MIN_ROUTING_LAYER) \
                      $(TOP_MAX_ROUTING_LAYER) $(TOP_CLOCK_MIN_LAYER) $(TOP_CTS_WIRE_LAYER) \
-                     $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_HOLD_BUFFER)
+                     $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_HOLD_BUFFER) $(TOP_HOLD_CELLS)
 
 # Files that a level's views and stream depend on beyond its own layout
 SLICE_ROUTE_INPUTS =
