@@ -433,7 +433,9 @@ def plan_regions(args, slices, die_w, die_h):
         low, high = channel(lane)
         xs = [x for name, (x, _) in pins.items() if name.startswith(f"lane{lane}_")]
         rotator_right = snap_down(first["x"] + min(xs) - 0.5, SITE_WIDTH)
-        mapper_right = rotator_right + length(f"lane{lane}_mapper")
+        # The registers of the lane's fields stand over the pins that they
+        # feed, so the mapper ends at slice 0's last lane pin.
+        mapper_right = snap_up(first["x"] + max(xs) + 1.0, SITE_WIDTH)
         lane_span[lane] = (min(xs), max(xs), rotator_right, mapper_right)
         regions.append({"name": f"lane{lane}_rotator", "boxes": [[0.0, low, rotator_right, high]]})
         regions.append({"name": f"lane{lane}_mapper", "boxes": [[rotator_right, low, mapper_right, high]]})
@@ -453,18 +455,21 @@ def plan_regions(args, slices, die_w, die_h):
         east_reach[lane] = die_w - snap_up(area[group] / args.east_density / row_band, SITE_WIDTH)
         regions.append({"name": group, "boxes": [[east_reach[lane], low, die_w, high]]})
 
-    # Lane stages 2 and 3 sit between the two slices that read them, clear
-    # of the east end.
+    # Lane stages 2 and 3 feed the slices that read them and the next stage,
+    # all east of them, so each stands over the lane pins of its first
+    # reader: its field registers over their own pins (seeds below), the rest
+    # of it from that slice's first lane pin on.
     count = len(slices)
+    first_reader = {1: slices[0]}
+    for stage in (2, 3):
+        first_reader[stage] = [s for s in slices if (3 * s["index"]) // count == stage - 1][0]
     for lane in (0, 1):
         low, high = channel(lane)
+        xs = [x for name, (x, _) in pins.items() if name.startswith(f"lane{lane}_")]
         for stage in (2, 3):
-            readers = [s for s in slices if (3 * s["index"]) // count == stage - 1]
-            centre = (readers[0]["x"] + readers[-1]["x"] + readers[-1]["width"]) / 2
-            half = length(f"lane{lane}_stage{stage}") / 2
-            right = min(centre + half, east_reach[lane])
+            left = first_reader[stage]["x"] + min(xs)
             regions.append({"name": f"lane{lane}_stage{stage}",
-                            "boxes": [[right - 2 * half, low, right, high]]})
+                            "boxes": [[left, low, left + length(f"lane{lane}_stage{stage}"), high]]})
 
     for region in regions:
         region["area_um2"] = round(area.get(region["name"], 0.0), 1)
@@ -485,6 +490,16 @@ def plan_regions(args, slices, die_w, die_h):
     seeds = []
     for name, group in grouped:
         x0, y0, x1, y1 = boxes[group]
+        stage = LANE_STAGE.match(name)
+        field = LANE_FIELD.search(name) if name in registers else None
+        if stage and field:
+            # A lane stage's register starts over its bit's pin on the first
+            # slice that reads the stage, so the lane only runs east.
+            lane, index = int(stage[1]), int(stage[2]) + 1
+            pin = f"lane{lane}_{field[1]}[{field[2]}]"
+            pin_x = first_reader[index]["x"] + pins[pin if pin in pins else f"lane{lane}_{field[1]}"][0]
+            seeds.append((name, pin_x + random.uniform(-0.5, 0.5), random.uniform(y0, y1 - 0.3)))
+            continue
         if group.endswith("_mapper"):
             if name not in registers:
                 continue
@@ -494,8 +509,9 @@ def plan_regions(args, slices, die_w, die_h):
                 pin = f"lane{lane}_{field[1]}[{field[2]}]"
                 pin_x = pins[pin if pin in pins else f"lane{lane}_{field[1]}"][0]
                 low_x, high_x, x0, x1 = lane_span[int(lane)]
-                x = x0 + (pin_x - low_x) / (high_x - low_x) * (x1 - x0 - 2.0)
-                x0, x1 = x - 0.5, x + 2.0
+                x = first["x"] + pin_x
+                seeds.append((name, x + random.uniform(-0.5, 0.5), random.uniform(y0, y1 - 0.3)))
+                continue
         if group in ("east_north", "east_south"):
             if name not in registers:
                 continue
@@ -701,6 +717,7 @@ def seed_tcl():
         "set handle [open [file join [file dirname [info script]] seeds.txt]]",
         "while {[gets $handle line] >= 0} {",
         "  dict set seeds [lindex $line 2] [lrange $line 0 1]",
+
         "}",
         "close $handle",
         "set seeded 0",
@@ -786,6 +803,39 @@ def top_tcl(plan):
         "  $inst setPlacementStatus FIRM",
         f"  odb::dbBox_create $inst [ord::microns_to_dbu {halo_x}] [ord::microns_to_dbu {halo_y}] "
         f"[ord::microns_to_dbu {halo_x}] [ord::microns_to_dbu {halo_y}]",
+        "}",
+        "",
+    ]
+    # The narrow gaps carry the chains from slice to slice and hold no cells:
+    # the run removes the rows and taps that the row cutting leaves in them.
+    gaps = []
+    for left, right in zip(plan["slices"], plan["slices"][1:]):
+        x0 = left["x"] + left["width"]
+        if right["x"] - x0 < plan["channel"] - 0.5:
+            gaps.append(f"{{{micron(x0)} {micron(left['y'])} {micron(right['x'])} {micron(left['y'] + left['height'])}}}")
+    lines += [
+        "proc after_taps {} {",
+        "  set block [ord::get_db_block]",
+        "  set rows 0",
+        "  set taps 0",
+        f"  foreach gap {{{' '.join(gaps)}}} {{",
+        "    lassign [lmap v $gap {ord::microns_to_dbu $v}] x0 y0 x1 y1",
+        "    foreach row [$block getRows] {",
+        "      set box [$row getBBox]",
+        "      if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {",
+        "        odb::dbRow_destroy $row",
+        "        incr rows",
+        "      }",
+        "    }",
+        "    foreach inst [$block getInsts] {",
+        "      lassign [$inst getLocation] x y",
+        "      if {[string match TAPCELL* [[$inst getMaster] getName]] && $x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {",
+        "        odb::dbInst_destroy $inst",
+        "        incr taps",
+        "      }",
+        "    }",
+        "  }",
+        "  puts \"narrow gaps: $rows rows and $taps taps removed\"",
         "}",
         "",
     ]

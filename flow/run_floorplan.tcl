@@ -24,6 +24,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 tapcell -distance $::env(TAPCELL_DISTANCE) \
   -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
   -halo_width_x $::env(MACRO_ROWS_HALO_X) -halo_width_y $::env(MACRO_ROWS_HALO_Y)
+# The floorplan may take rows and taps out of places that hold no cells.
+if {[info procs after_taps] ne ""} {
+  after_taps
+}
 
 # ----------------------------------------------------------------------------
 # Power grid

@@ -18,6 +18,12 @@ TOP_WIDE_GAPS            := 0
 TOP_EAST_DENSITY         := 0.8
 TOP_EAST_PIN_SPAN        := 60
 
+# Rows stand 1 um from the slices' sides, so that the west strip and the wide
+# gap hold rows 11 and 10 um wide; the floorplan takes the rows and taps out
+# of the 6 um gaps, which carry the chains (runs/2026-12-top-route-4.rst).
+# This overrides the 3 um of flow/settings.mk, which the slice's stages hash.
+TOP_ROWS_HALO_X          := 1
+
 # The placer spreads every unit to this density. At the slice's 0.62 the
 # write port spread 150 um west over the lanes' last stretch.
 TOP_PLACE_DENSITY        := 0.85
