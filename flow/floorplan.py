@@ -184,6 +184,8 @@ MERGE_WORD = re.compile(r"gen_merge_word\[(\d+)\]\.word_q\[(\d+)\]\$")
 GATED_BYTE = re.compile(r"gen_(?:capture_|out_)?word\[(\d+)\]\.data_q\[(\d+)\]\$")
 GATED_STROBE = re.compile(r"gen_(?:capture_|out_)?word\[(\d+)\]\.strb_q\[(\d+)\]\$")
 LANE_FIELD = re.compile(r"(?:stage1_|stage2_|out_)(data|mask0|mask1|tile0|tile1|slice0|slice1|row|kind)\[(\d+)\]\$")
+# Height of the gap's end where each lane's mapper control starts (um)
+MAPPER_GAP_SPAN = 40.0
 # Register stages of the stall from the east end to a slice pin (junco_drw.sv)
 STALL_STAGES = 2
 WEST_CONTROL = ("u_job_control/", "u_bist_ctrl/", "u_chain_head/", "u_apb_regs.", "u_cdc.", "u_reset.",
@@ -419,13 +421,13 @@ def plan_regions(args, slices, die_w, die_h):
     middle = (south_top + north_bottom) / 2
     control_half = area["west_control"] / density / strip_width / 2
     regions = []
-    # Each lane's port stands in the west strip next to its channel, and its
-    # rotator in the channel's west end up to the first lane pin of slice 0.
-    # The mapper's and the first lane stage's registers start in the pin
-    # order of slice 0's lane pins, spread from there eastward over the
-    # length that they need, so the lane leaves them bit by bit. The
-    # distributor, which serves both lanes, stands in the wide gap after
-    # slice 0.
+    # Each lane's port stands in the west strip next to its channel, with
+    # its rotator beside it (the seeds below). The channel's west end up to
+    # the first lane pin of slice 0 is left to the mapper's logic. The lane's
+    # field registers of the mapper and of the first lane stage start over
+    # their own slice 0 pins, so the lane leaves them bit by bit, and the
+    # mapper's other registers start in the wide gap after slice 0 with the
+    # distributor, which serves both lanes.
     pins = lef_pins(args.slice_lef)
     lane_span = {}
     band = {}
@@ -512,6 +514,20 @@ def plan_regions(args, slices, die_w, die_h):
                 x = first["x"] + pin_x
                 seeds.append((name, x + random.uniform(-0.5, 0.5), random.uniform(y0, y1 - 0.3)))
                 continue
+            if name.startswith("gen_ingress"):
+                # The mapper's other registers (address, window check and the
+                # next slot's fields) feed the distributor, so they start in
+                # the gap at their lane's end of it.
+                gap_x0, gap_y0, gap_x1, gap_y1 = boxes["west"]
+                x0, x1 = gap_x0 + 1.0, gap_x1 - 1.0
+                y0, y1 = (gap_y1 - MAPPER_GAP_SPAN, gap_y1) if lane == "0" else (gap_y0, gap_y0 + MAPPER_GAP_SPAN)
+        if group.endswith("_rotator"):
+            # The rotator starts in the west strip next to its port, and sends
+            # its beat into the channel already rotated.
+            port_x0, port_y0, port_x1, port_y1 = boxes[group.replace("rotator", "port")]
+            x0, x1 = 0.0, port_x1 - 1.0
+            band_height = area[group] / density / strip_width
+            y0, y1 = (port_y0 - band_height, port_y0) if group.startswith("lane0") else (port_y1, port_y1 + band_height)
         if group in ("east_north", "east_south"):
             if name not in registers:
                 continue
