@@ -45,3 +45,9 @@ run,level,stage,wns_ps,tns_ns,hold_wns_ps,overflow,drc,area_um2,commit_or_change
 2026-12-top-route-3,top,groute,-4.6,,,38115,,,7293881 with the stall in two stages (tree setup in wns)
 2026-12-top-route-3,top,groute,1.4,,,20228,,,7293881 with the stall in two stages and a write buffer of 5 beats (tree setup in wns)
 2026-12-top-route-3,top,groute,-0.4,,,33055,,,0d7e929 RTL with the 76e773f flow (tree setup in wns)
+2026-12-top-route-4,top,groute,-58.3,,,57286,,,row halos 1 um and delay cells for hold (not kept; lane stages doubled back over slice 2; tree setup in wns)
+2026-12-top-route-4,top,groute,1.3,,,19030,,,f071c99 rows out of the narrow gaps and lane stages over their first reader (tree setup in wns)
+2026-12-top-route-4,top,route,-371.5,-73.624,-0.5,10346,241886,,f071c99 (global route repaired; detailed route stopped after two rounds)
+2026-12-top-route-4,top,groute,0.9,,,11517,,,f071c99 with the mapper's control seeded in the wide gap (tree setup in wns)
+2026-12-top-route-4,top,groute,0.4,,,6758,,,492778e rotators in the west strip (tree setup in wns)
+2026-12-top-route-4,top,route,-61.0,-0.349,-80.0,5300,200958,,492778e (global route repaired; hold -66.7 slow; detailed route stopped after two rounds)
