@@ -80,6 +80,8 @@ O      N, lane stage registers pinned through global placement      105,994   38
 P      N, first lane stage held over slice 0 by an inclusive        305,817   93,112  0       0      -835.8    -134.0
        region
 Q      P, the mapper in the same region                             259,752   84,698  0       9      -1,653.9  -66.4
+S      M, the mapper's other registers seeded in the wide gap       11,517    9,475   0       2,042  +70.7     +0.9
+U      S, the rotators seeded in the west strip (kept)              6,758     3,367   0       3,391  +75.3     +0.4
 =====  ===========================================================  ========  ======  ======  =====  ========  =======
 
 In trial K the wider rows let the placer put lane stage and write port cells
@@ -97,26 +99,78 @@ ran back to slice 0. Inclusive regions for the first stage (P, Q) made the
 placer stack units at the regions' edges, and timing failed by up to 1.6 ns.
 None of L, N, O, P or Q was kept.
 
-4. Kept trial M
+At M's placement the channels over slice 0 held 55 to 75 % of their rows,
+and 450 to 530 nets crossed each vertical cut of either channel between
+x = 60 and 230 um. Its overflow lay at the mouths of the wide gap, on nets
+between mapper and first lane stage cells that the placer had moved into the
+gap and their partners in the channels and on slice 0's pins. In S the
+mapper's registers other than the lane's fields (address, window check and
+the next slot's fields, which the distributor reads) start in the gap at
+their lane's end, and in U each rotator starts in the west strip beside its
+port, which leaves the channels over slice 0 to the mapper's field registers
+and the first lane stage. Placed setup improved with both.
+
+4. Kept trial U
 ===============
 
-Trial M is in the flow of afd3472 and f071c99. At its placement the channels
-over slice 0 hold 55 to 75 % of their rows, and 450 to 530 nets cross each
-vertical cut of either channel between x = 60 and 230 um. What overflow is
-left lies at the mouths of the wide gap (x = 120 to 170 um), on nets between
-cells of the mapper and of the first lane stage that the placer moved into
-the gap and their partners in the channels and on slice 0's pins.
+Trial U is in the flow of 492778e (M in afd3472 and f071c99). The committed
+flow repeats its seeds exactly. Its remaining overflow is half at the west
+end, at the mouths of the wide gap, and half at the east end, on the write
+port's control nets from the east strip to its byte columns in the channels,
+which the global router took over slice 5 when the channels' east ends were
+full.
 
-5. Full route of the kept trial
-===============================
+5. Full route of the kept trials
+================================
 
-To be filled from the route of f071c99.
+Trials M (f071c99) and U (492778e) were routed with the flow's route stage at
+8 threads. The following table gives setup at the slow corner and hold at
+both corners, after repair on the global routes, with run 3's route for
+comparison.
+
+==========  =============  =============  ========  ============  ============  ===========
+Commit      Overflow       Overflow       Setup ps  Hold slow ps  Hold fast ps  Router
+            before repair  after repair                                         violations
+==========  =============  =============  ========  ============  ============  ===========
+7293881     n/a            10,773         -204.0    -142.5        n/a           337,371
+f071c99     10,023         10,346         -371.5    +31.7         -0.5          241,886
+492778e     5,876          5,300          -61.0     -66.7         -80.0         200,958
+==========  =============  =============  ========  ============  ============  ===========
+
+The overflow columns count gcells over capacity in the route stage's own
+reports. In both new runs the detailed router stopped after two rounds, since
+the second found no fewer violations::
+
+    [WARNING DRT-9910] 200958 violations are left after 2 rounds; this layout does not close.
+    [INFO DRT-9984] Why: 78107 nets met in far more places than rounds can part.
+
+Of the 200,958, 74,141 are shorts, 63,743 end-of-line keep-outs and 23,020
+cut spacings; 76,111 lie in the north channel, 91,197 in the south, 23,546 in
+the east strip and 7,107 in the west strip. Between x = 200 and 800 um, where
+global routing left no overflow, each channel still carries 1,700 to 5,000 a
+50 um stretch. Over slice 1 (x = 200 to 320 um) the north channel's
+violations lie within 4 um of the slice's edge, 2,283 of 6,130 within 0.3 um
+of a lane pin. The slice's 356 lane pins of each lane stand in two clusters,
+at 40 to 60 um and 100 to 140 um along its edge, up to 9 pins a micron on M3
+and M5.
+
+The worst setup paths after repair run from the job registers to the
+mapper's window bounds (job_base to high_row1_q, -371.5 ps in f071c99), and
+the worst hold misses are the chain hops between neighbouring slices
+(gen_slice[4] chain_in_data[381], -78.8 ps at the fast corner in 492778e),
+whose hold cells can stand only in the channels, since the 6 um gaps hold no
+rows. Extraction was not run on either route.
 
 6. Open
 =======
 
-* The channels over slice 0 hold the rotator, mapper and first lane stage of
-  each lane at 55 to 75 % of their rows, so every unit that the placer moves
-  into the gap or the west strip brings nets back across the gap's mouths.
-  Less area at the west end (the mapper's three data stages, the rotator's
-  output register) would need an RTL change.
+* Lane pins spread evenly along the slice's edges, on M5 over the SRAMs too,
+  as run 2 tried for the global route (the slice then kept its timing), for
+  the pin access that the detailed router cannot resolve.
+* Hold cells for the chain hops: rows in the 6 um gaps that global
+  placement keeps free (soft blockages) but hold repair may use.
+* The job registers into the mapper's window bounds: a copy register at the
+  mapper, so that the wire across the strip and the bound adders each get a
+  cycle.
+* The write port's control at the east end, whose nets to the byte columns
+  cross the full channel ends.
