@@ -132,8 +132,7 @@ def plan_slice(args, sizes):
 
     # Lane 0 and the scan lines enter from the north, lane 1, clock, reset,
     # test and the slice's own status lines from the south, and the chains
-    # from west to east.  The lane pins are spread evenly over the whole edge
-    # and the other north and south pins keep clear of the SRAMs.
+    # from west to east.  North and south pins keep clear of the SRAMs.
     stage_left = seam - stage_w - args.halo
     stage_right = seam + stage_w + args.halo
     lower_left = seam - valid_w - args.halo
@@ -141,12 +140,11 @@ def plan_slice(args, sizes):
     band_bottom = south_y + max(valid_h, meta_h)
     band_center = (band_bottom + north_y) / 2
     pins = {
-        "north": {"patterns": ["scan_in*", "scan_out*"], "lane": "lane0_*",
+        "north": {"patterns": ["lane0_*", "scan_in*", "scan_out*"],
                   "regions": [f"top:2-{micron(stage_left)}", f"top:{micron(stage_right)}-{micron(die_w - 2)}"]},
-        "south": {"patterns": ["clk", "rst_n", "scan_en", "bist_*", "hold", "busy", "busy_in*",
-                               "stall", "mdreq_stall", "done", "slice_id*"], "lane": "lane1_*",
+        "south": {"patterns": ["lane1_*", "clk", "rst_n", "scan_en", "bist_*", "hold", "busy", "busy_in*",
+                               "stall", "mdreq_stall", "done", "slice_id*"],
                   "regions": [f"bottom:2-{micron(lower_left)}", f"bottom:{micron(lower_right)}-{micron(die_w - 2)}"]},
-        "lane_span": [2.0, round(die_w - 2, 3)],
         "chain": {"west": ["chain_in_", "mdreq_in_", "mdrsp_out_"],
                   "east": ["chain_out_", "mdreq_out_", "mdrsp_in_"],
                   "center_y": round(band_center, 3)},
@@ -691,28 +689,7 @@ def slice_tcl(plan):
         "  incr index",
         "}",
         "",
-        "# Lane pins, evenly over the north and south edges",
-        "set lane_ports {}",
-    ]
-    # The lane pins also stand over the SRAMs, whose obstructions cover M1 to
-    # M4, so they take M5 alone.
-    lane_left, lane_right = plan["pins"]["lane_span"]
-    for side, y in (("north", plan["die"][3]), ("south", 0.0)):
-        lines += [
-            f"set names [lsort -dictionary [lmap port [get_ports -quiet {plan['pins'][side]['lane']}] {{get_name $port}}]]",
-            f"set step [expr {{{micron(lane_right - lane_left)} / double([llength $names])}}]",
-            "set index 0",
-            "foreach name $names {",
-            f"  set x [expr {{{micron(lane_left)} + ($index + 0.5) * $step}}]",
-            "  set x [expr {0.012 + 0.048 * round(($x - 0.012) / 0.048)}]",
-            f"  place_pin -pin_name $name -layer M5 -location [list $x {micron(y)}] -force_to_die_boundary",
-            "  incr index",
-            "}",
-            "set lane_ports [concat $lane_ports $names]",
-        ]
-    lines += [
-        "",
-        "# Other edge pins by interface",
+        "# Edge pins by interface",
     ]
     # A port takes one region, so each edge's ports are split between the
     # stretches west and east of the SRAMs.
@@ -730,7 +707,7 @@ def slice_tcl(plan):
     lines += [
         "",
         "# Every port must belong to one interface",
-        "set placed_ports [concat $lane_ports $ports_north $ports_south]",
+        "set placed_ports [concat $ports_north $ports_south]",
         "foreach bterm [[ord::get_db_block] getBTerms] {",
         "  set name [$bterm getName]",
         "  if {[$bterm getFirstPinPlacementStatus] eq \"NONE\" && [lsearch -exact $placed_ports $name] < 0} {",
