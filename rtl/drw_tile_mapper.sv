@@ -102,18 +102,29 @@ module drw_tile_mapper #(
 
   // A row is inside the window when low <= tile address < high. Row 1 of a
   // slot that starts in row 7 lies in the next tile, so its bounds are one
-  // lower. The job registers are stable from before the start, so the bounds
-  // are always ready by the time the first beat reaches this stage.
+  // lower. The job registers come from the job control across the strip, so
+  // they are copied here first and the adders get a cycle of their own. They
+  // change only while the ports are closed, at least four cycles before the
+  // first beat, so the bounds are ready by the time it reaches this stage
+  // (p_bounds_settled).
+  logic [39:8] base_q;
+  logic [15:0] window_q;
+
+  always_ff @(posedge clk) begin
+    base_q   <= job_base;
+    window_q <= job_window;
+  end
+
   logic signed [33:0] low_row0_q;
   logic signed [33:0] low_row1_q;
   logic signed [33:0] high_row0_q;
   logic signed [33:0] high_row1_q;
 
   always_ff @(posedge clk) begin
-    low_row0_q  <= $signed({2'b00, job_base});
-    low_row1_q  <= $signed({2'b00, job_base}) - 34'sd1;
-    high_row0_q <= $signed(prefix_add({2'b00, job_base}, 34'(job_window), 1'b0));
-    high_row1_q <= $signed(prefix_add({2'b00, job_base}, 34'(job_window - 16'd1), 1'b0));
+    low_row0_q  <= $signed({2'b00, base_q});
+    low_row1_q  <= $signed({2'b00, base_q}) - 34'sd1;
+    high_row0_q <= $signed(prefix_add({2'b00, base_q}, 34'(window_q), 1'b0));
+    high_row1_q <= $signed(prefix_add({2'b00, base_q}, 34'(window_q - 16'd1), 1'b0));
   end
 
   // --------------------------------------------------------------------------
@@ -407,5 +418,28 @@ module drw_tile_mapper #(
     out_tile1  <= stage2_tile1;
     out_last   <= stage2_last;
   end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  // Checks are armed once reset has been seen, so that a random state
+  // before the first reset is not judged.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // The bounds take two cycles from the job registers, so a beat may reach
+  // the address stage only when both have held for two cycles.
+  property p_bounds_settled;
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+      (advance && next_valid) |-> ($stable(job_base) && $stable(job_window)
+                                   && $past($stable(job_base)) && $past($stable(job_window)));
+  endproperty
+  assert property (p_bounds_settled);
 
 endmodule
