@@ -597,8 +597,9 @@ of the placed layouts are given in the following table (runs
 Item                     Value                   Note
 =======================  ======================  =============================
 slice outline            144.8 x 205.6 um        utilization 54.1% placed
-die                      922.56 x 229.54 um      4.02 : 1
-gaps between slices      6 um                    chain hops straight across
+die                      928.46 x 229.54 um      4.05 : 1
+gaps between slices      6 um, 12 um after       chain hops straight across;
+                         slice 0                 the distributor in the wide gap
 north and south channel  12.0 and 11.9 um        lanes, scan lines, stall, hold
 west and east region     12 um                   ports and top logic
 bumps                    72, 18 x 4              50 um checkerboard from 25 um
@@ -615,7 +616,7 @@ from west to east at equal heights.
 At the top the slices stand on a 0.144 x 0.192 um grid, the least common
 multiples of the M3 and M5 track pitches in x and of the M4 and M6 pitches in
 y, so that every slice pin lies on a top track. The die in the table follows
-from that grid (placed top of run ``2026-12-top-route-2``).
+from that grid (placed top of run ``2026-12-top-route-4``).
 
 11.3 Top logic
 --------------
@@ -626,12 +627,16 @@ two channels of 12 um each. It fits by area (the channels alone give about
 one-cycle loop, must be placed compactly at the west end. The first top
 placements missed the clock by 0.8 ns or more because the flat west logic
 spread along both channels. The placed top meets setup with ideal clocks,
-but it does not route. A 12 um channel has 581 to 588 horizontal tracks, and
-at the west end each channel carries its 356-bit lane and that lane's ingress
-on the same stretch, and at the east end the write port's 6,100 registers.
-The write port is placed bit-sliced, one column a byte across its channel,
-which halves the east end's overflow, and the west end is still over
-capacity (run ``2026-12-top-route-2``).
+but it does not route yet. A 12 um channel has 581 to 588 horizontal tracks,
+and each channel carries its 356-bit lane the whole length of the strip. The
+west units are therefore placed by unit: each port and its rotator in the west
+strip beside the lane's channel, the lane's field registers of the mapper and
+of the first lane stage over slice 0's lane pins, and the distributor with the
+mapper's other registers in the 12 um gap after slice 0. Each later lane stage
+stands over the lane pins of the first slice that reads it, so that the lane
+only runs east. The write port is placed bit-sliced, one column a byte across
+its channel. The detailed router still leaves violations at both ends of the
+strip (run ``2026-12-top-route-4``).
 
 12. Power
 =========

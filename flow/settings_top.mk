@@ -67,10 +67,11 @@ TOP_ROUTE_GATE           := -100000
 
 # The top's channels overflow at both ends (runs/2026-12-top-route-1.rst), so
 # the first full pass routes it with the overflow (ten rounds of global
-# routing), with no setup gate (the detours left -1,323 ps), and with a
-# bounded detailed route, and lists what is left.
+# routing) and with no setup gate (the detours left -1,323 ps), and lists what
+# is left. The detailed router gets its full 64 rounds: at 8 it still gained
+# about 5 % a round (runs/2026-12-top-route-4.rst).
 TOP_ROUTE_ALLOW_CONGESTION := 1
-TOP_ROUTE_ITERATIONS     := 8
+TOP_ROUTE_ITERATIONS     := 64
 
 # Fill
 TOP_FILL_CELLS           := $(SLICE_FILL_CELLS)

@@ -135,11 +135,13 @@ Commit      Overflow       Overflow       Setup ps  Hold slow ps  Hold fast ps  
 7293881     n/a            10,773         -204.0    -142.5        n/a           337,371
 f071c99     10,023         10,346         -371.5    +31.7         -0.5          241,886
 492778e     5,876          5,300          -61.0     -66.7         -80.0         200,958
+95bf903     2,293          1,907          -109.8    +18.8         -9.3          103,667 (8 rounds)
+95bf903     2,293          1,907          -109.8    +18.8         -9.3          95,419 (11 rounds)
 ==========  =============  =============  ========  ============  ============  ===========
 
 The overflow columns count gcells over capacity in the route stage's own
-reports. In both new runs the detailed router stopped after two rounds, since
-the second found no fewer violations::
+reports. The runs of f071c99 and 492778e stopped after two rounds, since the
+second found no fewer violations::
 
     [WARNING DRT-9910] 200958 violations are left after 2 rounds; this layout does not close.
     [INFO DRT-9984] Why: 78107 nets met in far more places than rounds can part.
@@ -161,16 +163,70 @@ the worst hold misses are the chain hops between neighbouring slices
 whose hold cells can stand only in the channels, since the 6 um gaps hold no
 rows. Extraction was not run on either route.
 
-6. Open
+6. Changes tried on the routed layout
+=====================================
+
+Three more changes were routed in full and none was kept, and one RTL change
+followed from the timing report. The following table gives the route stage's
+figures, with 492778e for comparison.
+
+=========================================  ============  ========  =========  =========  ===========
+Change from 492778e                        Overflow      Setup ps  Hold ps    Hold ps    Router
+                                           after repair  slow      slow       fast       violations
+=========================================  ============  ========  =========  =========  ===========
+none (492778e)                             5,300         -61.0     -66.7      -80.0      200,958
+slice lane pins spread evenly on M5        7,896         -203.3    +18.8      -21.0      265,087
+(4d9cfdd, reverted in f1073dd)
+signal wires estimated on M4               7,166         -157.4    -54.5      -115.0     358,764 in
+(trial W)                                                                                its third round
+=========================================  ============  ========  =========  =========  ===========
+
+* Lane pins spread evenly along the slice's edges (one every 0.39 um on M5,
+  as run 2 tried for the global route). The slice routed clean with setup
+  +18.6 ps and hold +8.5 ps, but the top's router left more violations, and
+  those between x = 200 and 800 um stayed as many as before. Read again, the
+  violations over slice 1 involve the top's repair buffers (1,143 of them in
+  the north channel between x = 200 and 320 um, a BUFx2 or BUFx3 every
+  80 to 90 um on each lane net) and lie in the channel's lowest 5 um, where
+  those buffers stand, rather than at the pins. The slice was reverted and
+  rebuilt byte-identical to its signed-off layout (800bca4); the whole
+  sign-off run of the spread slice was stopped before its end.
+* Signal wires estimated on M4 (20 ohm/um) instead of the platform's average
+  (32 ohm/um), for fewer buffers on the lanes: the buffers fell by about 6 %
+  and the router's count rose in its third round, so the run was stopped.
+* Trial V kept the rows in the 6 um gaps under soft blockages, which kept
+  global placement out (4 cells, clock buffers aside) and left the rows to
+  the tree and the repairs. Overflow stayed at 6,683, and hold on the global
+  routes after repair went from -89.7/-117.1 to -81.9/-76.2 ps (slow/fast),
+  with setup from -268.1 to -419.2 ps. Not routed in full and not kept.
+* The job registers into the mapper's window bounds missed setup by
+  371.5 ps on the global routes of f071c99 and by 78.2 ps at placement. The
+  mapper now copies them before the bound adders (95bf903), and its
+  assertion p_bounds_settled fails when the job start is moved up to one
+  cycle after the registers load (the bad case).
+
+The route of 95bf903 (the mapper's copy of the job registers on the flow of
+492778e) went through all eight rounds that the flow allowed, still gaining
+about 5 % a round, so the flow now allows the router's full 64 (this
+commit's settings); the same layout then rested after 11 rounds at 95,419::
+
+    [WARNING DRT-9910] 95419 violations are left after 11 rounds; this layout does not close.
+
+Of these, 33,844 are end-of-line keep-outs, 30,879 shorts and 9,820 cut
+spacings. The middle of the strip, x = 200 to 800 um, now holds about 3,000
+in the north channel and 8,000 in the south; west of x = 200 um there are
+38,500 (west strip 9,589) and east of x = 800 um 39,400 (east strip 12,919).
+Placed setup is +56.2 ps, setup after the tree -3.5 ps at the slow corner
+and hold after it +5.9 ps at the fast. Extraction was not run.
+
+7. Open
 =======
 
-* Lane pins spread evenly along the slice's edges, on M5 over the SRAMs too,
-  as run 2 tried for the global route (the slice then kept its timing), for
-  the pin access that the detailed router cannot resolve.
-* Hold cells for the chain hops: rows in the 6 um gaps that global
-  placement keeps free (soft blockages) but hold repair may use.
-* The job registers into the mapper's window bounds: a copy register at the
-  mapper, so that the wire across the strip and the bound adders each get a
-  cycle.
+* The two ends of the strip: 78,000 of the 95,419 violations lie west of
+  x = 200 um or east of x = 800 um, where the ingress and the write port
+  share the channels with the lanes and their repair buffers.
+* Hold on the chain hops between slices, whose cells can stand only in the
+  channels while the 6 um gaps hold no rows (trial V's soft blockages are
+  one way).
 * The write port's control at the east end, whose nets to the byte columns
   cross the full channel ends.

@@ -51,3 +51,6 @@ run,level,stage,wns_ps,tns_ns,hold_wns_ps,overflow,drc,area_um2,commit_or_change
 2026-12-top-route-4,top,groute,0.9,,,11517,,,f071c99 with the mapper's control seeded in the wide gap (tree setup in wns)
 2026-12-top-route-4,top,groute,0.4,,,6758,,,492778e rotators in the west strip (tree setup in wns)
 2026-12-top-route-4,top,route,-61.0,-0.349,-80.0,5300,200958,,492778e (global route repaired; hold -66.7 slow; detailed route stopped after two rounds)
+2026-12-top-route-4,top,route,,,,7896,265087,,4d9cfdd slice lane pins spread on M5 (reverted in f1073dd)
+2026-12-top-route-4,top,route,-109.8,-11.517,-9.3,1907,103667,,95bf903 (detailed route bounded to 8 rounds)
+2026-12-top-route-4,top,route,-109.8,-11.517,-9.3,1907,95419,,95bf903 with 64 rounds allowed (rested after 11)
