@@ -219,6 +219,37 @@ in the north channel and 8,000 in the south; west of x = 200 um there are
 Placed setup is +56.2 ps, setup after the tree -3.5 ps at the slow corner
 and hold after it +5.9 ps at the fast. Extraction was not run.
 
+7. Checks on 95bf903
+====================
+
+The project's checks were run again on 95bf903 in a build folder of their
+own, with the routed slice copied in (its rebuilt netlist and floorplan were
+byte-identical). The following table gives the results.
+
+==========================================  =====================================================
+Check                                       Result
+==========================================  =====================================================
+make check-floorplan-top                    15 of 15 pass, gaps 6.00 to 12.00 um, aspect 4.045
+make timing-placed-top (ideal clocks)       func +56.23 ps, shift +4,869.93 ps at the slow corner
+make equiv-top                              proved, 9,518 compare points
+make scan-shift-bad scan-shift-top          bad cases fail; 28 chains pass (top 3,382 to 3,383)
+make bist-netlist-bad bist-netlist          bad case fails; test and injected fault pass
+make check-reset-x                          passes
+make bench-random                           16 of 16 runs in each simulator
+make check-ready-latency                    worst 4 cycles over 12 fills
+signoff --only coverage                     lines 99.35 %, branches 98.75 %
+signoff --only mutants                      all 28 of 30, control 17 of 20
+signoff --early on the placed top           placement, sdc, constrained, exceptions pass
+==========================================  =====================================================
+
+Three things were read from these runs. The memory test on netlists runs the
+top as RTL until a routed top exists (the target takes only the final top
+netlist), which the README had described as the placed top netlist; the
+README now says so. The ready latency is at its limit of 4 cycles, and only
+the backlog test times fills (12 of them). The placed top's hold with ideal
+clocks is -6.8 ps, on the md_rsp_data and rst_n inputs, which hold repair at
+the clock tree takes up.
+
 7. Open
 =======
 
