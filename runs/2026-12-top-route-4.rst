@@ -242,6 +242,14 @@ signoff --only mutants                      all 28 of 30, control 17 of 20
 signoff --early on the placed top           placement, sdc, constrained, exceptions pass
 ==========================================  =====================================================
 
+Clock arrivals after the tree of 95bf903 were read with placement estimates,
+midway between early and late. The six slice clock pins arrive at 629.4 to
+641.7 ps at the slow corner and 388.3 to 402.3 ps at the fast, so
+neighbouring slices differ by at most 8.2 ps (slow) and 13.3 ps (fast),
+against the 20 ps planned. The LZ ports' entry registers (40 sampled) arrive
+at 927.0 to 931.3 ps against a mean of 928.5 ps over the top's registers at
+the slow corner, and 572.0 to 577.5 ps against 574.6 ps at the fast.
+
 Three things were read from these runs. The memory test on netlists runs the
 top as RTL until a routed top exists (the target takes only the final top
 netlist), which the README had described as the placed top netlist; the
