@@ -179,6 +179,8 @@ slice lane pins spread evenly on M5        7,896         -203.3    +18.8      -2
 (4d9cfdd, reverted in f1073dd)
 signal wires estimated on M4               7,166         -157.4    -54.5      -115.0     358,764 in
 (trial W)                                                                                its third round
+east strip's band beside the chain pins    10,380        -768.2    +11.0      -26.5      254,205
+kept from placement, on 95bf903 (trial X)
 =========================================  ============  ========  =========  =========  ===========
 
 * Lane pins spread evenly along the slice's edges (one every 0.39 um on M5,
@@ -199,6 +201,14 @@ signal wires estimated on M4               7,166         -157.4    -54.5      -1
   the tree and the repairs. Overflow stayed at 6,683, and hold on the global
   routes after repair went from -89.7/-117.1 to -81.9/-76.2 ps (slow/fast),
   with setup from -268.1 to -419.2 ps. Not routed in full and not kept.
+* Trial X kept global placement out of the east strip's 75 um band beside
+  slice 5's chain pins, where 11,840 of the east strip's 12,919 violations
+  of 95bf903 lie (vertical layers, where the chain turns to the channels).
+  The write port's control and the metadata port then stood in the channel
+  ends, and the east end's overflow rose to 17,356 in the report.
+* A second detailed route on the routed database of 95bf903 with another
+  seed went from 95,419 to 87,986 violations in one round and then gave up
+  on the same places.
 * The job registers into the mapper's window bounds missed setup by
   371.5 ps on the global routes of f071c99 and by 78.2 ps at placement. The
   mapper now copies them before the bound adders (95bf903), and its

@@ -54,3 +54,4 @@ run,level,stage,wns_ps,tns_ns,hold_wns_ps,overflow,drc,area_um2,commit_or_change
 2026-12-top-route-4,top,route,,,,7896,265087,,4d9cfdd slice lane pins spread on M5 (reverted in f1073dd)
 2026-12-top-route-4,top,route,-109.8,-11.517,-9.3,1907,103667,,95bf903 (detailed route bounded to 8 rounds)
 2026-12-top-route-4,top,route,-109.8,-11.517,-9.3,1907,95419,,95bf903 with 64 rounds allowed (rested after 11)
+2026-12-top-route-4,top,route,-768.2,-360.855,-26.5,10380,254205,,95bf903 with the east strip's chain band kept from placement (not kept)
