@@ -40,7 +40,21 @@ proc summarize {label} {
 }
 
 file delete $out/summary.rpt
-extract_and_read $out/before.spef
+
+# A level routed with its congestion may leave shorts, of which the extractor
+# keeps no parasitics. Such a layout has no timing to repair, so it goes on
+# unchanged and the summary says why.
+if {[catch {extract_and_read $out/before.spef} message]} {
+  if {$::env(ROUTE_ALLOW_CONGESTION) ne "1"} {
+    error $message
+  }
+  set summary [open $out/summary.rpt a]
+  puts $summary "no ECO, the routed layout has no parasitics: $message"
+  close $summary
+  write_db $out/eco.odb
+  write_def $out/eco.def
+  exit
+}
 summarize before
 report_checks -path_delay max -corner slow -group_path_count 10 > $out/before.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 >> $out/before.rpt

@@ -33,5 +33,17 @@ write_verilog -remove_cells $physical_only $out/$design.v
 # It is read for each corner, since a single read leaves the fast corner's
 # hold a few ps off.
 define_process_corner -ext_model_index 0 $::env(RCX_RULES)
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# A level routed with its congestion may leave shorts, of which this
+# extractor keeps no parasitics. The reason is then written for the make
+# rule, which extracts the final DEF with flow/run_extract.tcl instead.
+file delete $out/extraction_refused.txt
+if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
+  if {$::env(ROUTE_ALLOW_CONGESTION) ne "1"} {
+    error $message
+  }
+  set handle [open $out/extraction_refused.txt w]
+  puts $handle $message
+  close $handle
+  exit
+}
 write_spef $out/$design.spef

@@ -9,6 +9,7 @@ ROUTE_SCRIPTS    = flow/corners.tcl flow/checks.tcl
 SLICE_SHIFT_SDC ?= constraints/junco_slice.shift.sdc
 TOP_SHIFT_SDC   ?= constraints/junco_drw.shift.sdc
 TOP_VIEWS_SDC   ?= constraints/junco_drw.views.sdc
+OPEN_LAYOUT_RUN ?= openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
 # ----------------------------------------------------------------------------
 # Per-level environment
@@ -86,11 +87,12 @@ route-$(2): $$($(1)_DIR)/route/route.odb
 
 # ECO on the routed database
 $$($(1)_DIR)/eco.key: $$($(1)_DIR)/route/route.odb FORCE
-	$$(call stage_key,$$< $$($(1)_SDC) flow/run_eco.tcl $$(ROUTE_SCRIPTS),$$($(1)_ROUTE_VALUES))
+	$$(call stage_key,$$< $$($(1)_SDC) flow/run_eco.tcl $$(ROUTE_SCRIPTS),$$($(1)_ROUTE_VALUES) \
+	  $$($(1)_ROUTE_ALLOW_CONGESTION))
 
 $$($(1)_DIR)/eco/eco.odb: $$($(1)_DIR)/eco.key
 	$$(call run_layout,flow/run_eco.tcl,$$($(1)_DIR)/eco,$$($(1)_ROUTE_ENV) \
-	  ROUTE_DB=$$($(1)_DIR)/route/route.odb)
+	  ROUTE_DB=$$($(1)_DIR)/route/route.odb ROUTE_ALLOW_CONGESTION=$$($(1)_ROUTE_ALLOW_CONGESTION))
 	cat $$($(1)_DIR)/eco/summary.rpt
 
 eco-$(2): $$($(1)_DIR)/eco/eco.odb
@@ -98,12 +100,15 @@ eco-$(2): $$($(1)_DIR)/eco/eco.odb
 # Fill, final database, parasitics and timing
 $$($(1)_DIR)/final.key: $$($(1)_DIR)/eco/eco.odb FORCE
 	$$(call stage_key,$$< $$($(1)_SDC) $$($(1)_SHIFT_SDC) flow/run_final.tcl flow/run_mode_timing.tcl \
-	  $$(ROUTE_SCRIPTS),$$($(1)_ROUTE_VALUES) $$($(1)_FILL_CELLS))
+	  flow/run_extract.tcl $$(ROUTE_SCRIPTS),$$($(1)_ROUTE_VALUES) $$($(1)_FILL_CELLS) \
+	  $$($(1)_ROUTE_ALLOW_CONGESTION))
 
 $$($(1)_FINAL)/$(3).odb: $$($(1)_DIR)/final.key
-	rm -f $$($(1)_FINAL)/summary.rpt
+	rm -f $$($(1)_FINAL)/summary.rpt $$($(1)_FINAL)/$(3).spef
 	$$(call run_layout,flow/run_final.tcl,$$($(1)_FINAL),$$($(1)_ROUTE_ENV) \
-	  ECO_DB=$$($(1)_DIR)/eco/eco.odb FILL_CELLS="$$($(1)_FILL_CELLS)")
+	  ECO_DB=$$($(1)_DIR)/eco/eco.odb FILL_CELLS="$$($(1)_FILL_CELLS)" \
+	  ROUTE_ALLOW_CONGESTION=$$($(1)_ROUTE_ALLOW_CONGESTION))
+	$$(call extract_refused,$(1),$(3))
 	$$(call run_layout,flow/run_mode_timing.tcl,$$($(1)_FINAL),$$($(1)_ROUTE_ENV) MODE=func \
 	  MODE_SDC_FILE=$$($(1)_SDC))
 	mv $$($(1)_FINAL)/run_mode_timing.log $$($(1)_FINAL)/func.log
@@ -151,6 +156,20 @@ $$($(1)_VIEWS)/$(3).lef: $$($(1)_DIR)/views.key
 	cp $$($(1)_FINAL)/$(3).v $$($(1)_FINAL)/$(3).spef $$($(1)_VIEWS)/
 
 views-$(2): $$($(1)_VIEWS)/$(3).lef
+endef
+
+# extract_refused: variable prefix, design. Where the layout tool kept no
+# parasitics of a final layout with shorts, the open extractor takes the
+# final DEF. Its parasitics of the shorted nets are estimates, and the
+# summary says so.
+define extract_refused
+	if [ -f $($(1)_FINAL)/extraction_refused.txt ]; then \
+	  $($(1)_LAYOUT_ENV) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules FINAL_DEF=$($(1)_FINAL)/$(2).def \
+	  SPEF_OUT=$($(1)_FINAL)/$(2).spef $(OPEN_LAYOUT_RUN) -log $($(1)_FINAL)/run_extract.log \
+	  flow/run_extract.tcl > /dev/null 2>&1 || { tail -20 $($(1)_FINAL)/run_extract.log; exit 1; }; \
+	  echo "parasitics by flow/run_extract.tcl, since the layout has shorts: $$(cat $($(1)_FINAL)/extraction_refused.txt)" \
+	    >> $($(1)_FINAL)/summary.rpt; \
+	fi
 endef
 
 # run_views: variable prefix, design, corner, libraries, whether to write the LEF
