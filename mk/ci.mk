@@ -27,11 +27,11 @@ ci:
 	$(MAKE) check-ready-latency-cases
 
 # ----------------------------------------------------------------------------
-# Lock, design description, testbench and mutants
+# Lock, design description, testbench, coverage and mutants
 # ----------------------------------------------------------------------------
 ci-sources:
-	$(SIGNOFF_RUN) signoff/junco_slice.toml --only lock,design,bench,mutants --out $(CI_DIR)/slice
-	$(SIGNOFF_RUN) signoff/junco_drw.toml --only lock,design,bench,mutants --out $(CI_DIR)/top
+	$(SIGNOFF_RUN) signoff/junco_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/slice
+	$(SIGNOFF_RUN) signoff/junco_drw.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/top
 
 # ----------------------------------------------------------------------------
 # Constraints before routing

@@ -84,7 +84,7 @@ Other targets are listed below.
 | `make bench-random`, `make check-ready-latency` | testbench from random start states; ready latency |
 | `make power-estimate`, `make ir-drop` | peak-power table and static IR drop at the workload and 1.25 times |
 | `make check-floorplan`, `make check-floorplan-top` | floorplan and scan targets on the placed layout |
-| `make ci-sources` | sign-off lock, design, bench and mutants at both levels |
+| `make ci-sources` | sign-off lock, design, bench, coverage and mutants at both levels |
 | `tb/run_bench.sh N TEST` | the top testbench at `NUM_SLICES` = N (6, 7, 8) |
 | `bash tb/unit/run_<unit>.sh` | unit testbenches, in both simulators |
 
