@@ -158,3 +158,19 @@ set_max_delay -ignore_clock_latency 2000 -from $job_registers -to [get_clocks cl
 # The job registers are stable whenever clk samples them, so no hold relation
 # exists.
 set_false_path -hold -from $job_registers -to [get_clocks clk]
+
+# Scan data pins are read only while scan_en is high, and the shift mode
+# times the chains with both sets of registers on clk. The kit's scan flop
+# checks its scan input whatever scan_en holds, so here the chain hops between
+# clk and apb_clk registers would be timed as crossings against clock
+# latencies that the shift mode does not have. They are bounded to one core
+# cycle without clock latency, which keeps the chain's wires short. The pins
+# exist once the scan flops are in, after the floorplan.
+set scan_data_pins [get_pins -quiet -hierarchical */SI]
+if {[llength $scan_data_pins] > 0} {
+    set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -through $scan_data_pins -to [get_clocks apb_clk]
+    set_max_delay -ignore_clock_latency 1000 -from [get_clocks apb_clk] -through $scan_data_pins -to [get_clocks clk]
+    # Scan data crossing between the clocks has no hold relation in this mode.
+    set_false_path -hold -from [get_clocks clk] -through $scan_data_pins -to [get_clocks apb_clk]
+    set_false_path -hold -from [get_clocks apb_clk] -through $scan_data_pins -to [get_clocks clk]
+}
