@@ -19,11 +19,14 @@ TOP_DIR     := $(FLOW_DIR)/top
 RTL_FILES   ?= $(sort $(wildcard rtl/*.sv))
 SLICE_SDC   ?= constraints/junco_slice.func.sdc
 TOP_SDC     ?= constraints/junco_drw.layout.sdc
+# Files that a level's SDC sources, which its stage keys hash with it
+SLICE_SDC_SOURCES :=
+TOP_SDC_SOURCES   := constraints/junco_drw.func.sdc
 
 .DELETE_ON_ERROR:
 .PHONY: synth-slice synth-top floorplan-slice global-place-slice place-slice abstract-slice \
         floorplan-top place-top equiv-slice equiv-top timing-placed-top check-floorplan check-floorplan-top \
-        flow-images FORCE
+        flow-images flow-images-routed FORCE
 
 # ----------------------------------------------------------------------------
 # Stage keys
@@ -55,7 +58,7 @@ $(SLICE_DIR)/synth/netlist.v: $(SLICE_DIR)/synth.key
 	cat $(SLICE_DIR)/synth/count.txt
 
 $(TOP_DIR)/synth.key: FORCE
-	$(call stage_key,$(RTL_FILES) $(TOP_SDC) $(SYNTH_SCRIPT) flow/settings.mk,$(DONT_USE_CELLS) $(SYNTH_LIBS) $(NUM_SLICES))
+	$(call stage_key,$(RTL_FILES) $(TOP_SDC) $(TOP_SDC_SOURCES) $(SYNTH_SCRIPT) flow/settings.mk,$(DONT_USE_CELLS) $(SYNTH_LIBS) $(NUM_SLICES))
 
 $(TOP_DIR)/synth/netlist.v: $(TOP_DIR)/synth.key
 	mkdir -p $(TOP_DIR)/synth
@@ -156,7 +159,7 @@ TOP_LAYOUT_ENV = LEVEL=top DESIGN=junco_drw SDC_FILE=$(TOP_SDC) \
 
 $(TOP_DIR)/floorplan.key: $(TOP_DIR)/synth/netlist.v $(TOP_SLICE_VIEWS)/junco_slice.lef FORCE
 	$(call stage_key,$(TOP_DIR)/synth/netlist.v $(TOP_SLICE_VIEWS)/junco_slice.lef $(TOP_SLICE_VIEWS)/junco_slice_slow.lib \
-	  $(TOP_SDC) flow/floorplan.py flow/bumps.py flow/run_floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl \
+	  $(TOP_SDC) $(TOP_SDC_SOURCES) flow/floorplan.py flow/bumps.py flow/run_floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl \
 	  $(FLOW_SCRIPTS),$(NUM_SLICES) $(TOP_WIDE_GAPS) $(TOP_EAST_DENSITY) $(TOP_EAST_PIN_SPAN) \
 	  $(TOP_ROWS_HALO_X) $(TOP_ROWS_HALO_Y) $(TOP_REGION_DENSITY))
 
@@ -179,14 +182,14 @@ floorplan-top: $(TOP_DIR)/floorplan/floorplan.odb
 # Top placement
 # ----------------------------------------------------------------------------
 $(TOP_DIR)/global.key: $(TOP_DIR)/floorplan/floorplan.odb FORCE
-	$(call stage_key,$< $(TOP_SDC) flow/run_place.tcl flow/scan_stitch.tcl $(FLOW_SCRIPTS),$(TOP_PLACE_DENSITY))
+	$(call stage_key,$< $(TOP_SDC) $(TOP_SDC_SOURCES) flow/run_place.tcl flow/scan_stitch.tcl $(FLOW_SCRIPTS),$(TOP_PLACE_DENSITY))
 
 $(TOP_DIR)/global/global.odb: $(TOP_DIR)/global.key
 	$(call run_layout,flow/run_place.tcl,$(TOP_DIR)/global,$(TOP_LAYOUT_ENV) PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
 	  FLOORPLAN_DB=$(TOP_DIR)/floorplan/floorplan.odb SCAN_CHAIN_FILE=$(TOP_DIR)/global/scan_chains.txt)
 
 $(TOP_DIR)/place.key: $(TOP_DIR)/global/global.odb FORCE
-	$(call stage_key,$< $(TOP_SDC) flow/run_detail.tcl flow/timing_by_unit.py $(FLOW_SCRIPTS),)
+	$(call stage_key,$< $(TOP_SDC) $(TOP_SDC_SOURCES) flow/run_detail.tcl flow/timing_by_unit.py $(FLOW_SCRIPTS),)
 
 $(TOP_DIR)/place/place.odb: $(TOP_DIR)/place.key
 	$(call run_layout,flow/run_detail.tcl,$(TOP_DIR)/place,$(TOP_LAYOUT_ENV) \
@@ -278,3 +281,9 @@ flow-images: $(SLICE_DIR)/place/place.odb $(TOP_DIR)/place/place.odb
 	  IMAGE_FILE=$(IMAGE_DIR)/slice_placed.png $(IMAGE_RUN)
 	MACRO_LEFS="$(TOP_SLICE_VIEWS)/junco_slice.lef" IMAGE_DEF=$(TOP_DIR)/place/place.def IMAGE_WIDTH=1200 \
 	  IMAGE_FILE=$(IMAGE_DIR)/top_placed.png $(IMAGE_RUN)
+
+# The routed top with its signal layers M2 to M6
+flow-images-routed: $(TOP_DIR)/final/junco_drw.odb
+	mkdir -p $(IMAGE_DIR)
+	MACRO_LEFS="$(TOP_SLICE_VIEWS)/junco_slice.lef" IMAGE_DEF=$(TOP_DIR)/final/junco_drw.def IMAGE_WIDTH=1200 \
+	  IMAGE_LAYERS="M2 M3 M4 M5 M6" IMAGE_FILE=$(IMAGE_DIR)/top_routed.png $(IMAGE_RUN)

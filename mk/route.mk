@@ -59,7 +59,7 @@ $(1)_VIEWS = $$($(1)_DIR)/views
 
 # Clock tree
 $$($(1)_DIR)/cts.key: $$($(1)_DIR)/place/place.odb FORCE
-	$$(call stage_key,$$< $$($(1)_SDC) $$($(1)_ROUTE_INPUTS) flow/run_cts.tcl $$(ROUTE_SCRIPTS), \
+	$$(call stage_key,$$< $$($(1)_SDC) $$($(1)_SDC_SOURCES) $$($(1)_ROUTE_INPUTS) flow/run_cts.tcl $$(ROUTE_SCRIPTS), \
 	  $$($(1)_ROUTE_VALUES) $$($(1)_CTS_BUFFERS) $$($(1)_CTS_ROOT_BUFFER) $$($(1)_CTS_MAX_SKEW) \
 	  $$($(1)_CTS_TEST_MODE) $$($(1)_CTS_ARGS))
 
@@ -74,7 +74,7 @@ cts-$(2): $$($(1)_DIR)/cts/cts.odb
 
 # Global and detailed routing
 $$($(1)_DIR)/route.key: $$($(1)_DIR)/cts/cts.odb FORCE
-	$$(call stage_key,$$< $$($(1)_SDC) flow/run_route.tcl $$(ROUTE_SCRIPTS),$$($(1)_ROUTE_VALUES) \
+	$$(call stage_key,$$< $$($(1)_SDC) $$($(1)_SDC_SOURCES) flow/run_route.tcl $$(ROUTE_SCRIPTS),$$($(1)_ROUTE_VALUES) \
 	  $$($(1)_ROUTE_GATE) $$($(1)_ROUTE_ALLOW_CONGESTION) $$($(1)_ROUTE_ITERATIONS))
 
 $$($(1)_DIR)/route/route.odb: $$($(1)_DIR)/route.key
@@ -87,7 +87,7 @@ route-$(2): $$($(1)_DIR)/route/route.odb
 
 # ECO on the routed database
 $$($(1)_DIR)/eco.key: $$($(1)_DIR)/route/route.odb FORCE
-	$$(call stage_key,$$< $$($(1)_SDC) flow/run_eco.tcl $$(ROUTE_SCRIPTS),$$($(1)_ROUTE_VALUES) \
+	$$(call stage_key,$$< $$($(1)_SDC) $$($(1)_SDC_SOURCES) flow/run_eco.tcl $$(ROUTE_SCRIPTS),$$($(1)_ROUTE_VALUES) \
 	  $$($(1)_ROUTE_ALLOW_CONGESTION))
 
 $$($(1)_DIR)/eco/eco.odb: $$($(1)_DIR)/eco.key
@@ -99,7 +99,7 @@ eco-$(2): $$($(1)_DIR)/eco/eco.odb
 
 # Fill, final database, parasitics and timing
 $$($(1)_DIR)/final.key: $$($(1)_DIR)/eco/eco.odb FORCE
-	$$(call stage_key,$$< $$($(1)_SDC) $$($(1)_SHIFT_SDC) flow/run_final.tcl flow/run_mode_timing.tcl \
+	$$(call stage_key,$$< $$($(1)_SDC) $$($(1)_SDC_SOURCES) $$($(1)_SHIFT_SDC) flow/run_final.tcl flow/run_mode_timing.tcl \
 	  flow/run_extract.tcl $$(ROUTE_SCRIPTS),$$($(1)_ROUTE_VALUES) $$($(1)_FILL_CELLS) \
 	  $$($(1)_ROUTE_ALLOW_CONGESTION))
 
