@@ -5,7 +5,7 @@
 include = "signoff/junco_drw.limits.toml"
 design  = "design.json"
 
-# Eight slices and a 780 um strip make every tool run longer than at a block.
+# Six slices in a 928 um strip make every tool run longer than at a block.
 patience = 4
 
 # The flow's build folder, which a run can move with -D flow=FOLDER
@@ -67,6 +67,16 @@ name      = "*"
 modes     = ["func", "shift"]
 input_ns  = [0.0, 0.5]
 output_ns = [0.0, 0.5]
+
+# ============================================================================
+# Constant outputs
+# ============================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["wr_addr[0]", "wr_addr[1]", "wr_addr[2]", "wr_addr[3]", "wr_addr[4]", "wr_addr[5]",
+          "md_req_addr[0]", "md_req_addr[1]", "md_req_addr[2]", "apb_pslverr"]
+reason = "write addresses are 64 B aligned and metadata word addresses 8 B aligned, so their low bits are zero, and the register file answers every access without an error (Junco-DRW interface, sections 1.3 to 1.5)"
 
 # ============================================================================
 # Hardened slice and SRAM macros
