@@ -4,7 +4,7 @@
 
 SIGNOFF_DIR ?= build/signoff
 
-.PHONY: signoff signoff-slice signoff-top signoff-own signoff-layouts
+.PHONY: signoff signoff-slice signoff-top signoff-own signoff-layouts signoff-sources check-signoff-sources
 
 # ----------------------------------------------------------------------------
 # Layouts
@@ -22,9 +22,23 @@ signoff-slice: gds-slice views-slice
 	$(SIGNOFF_RUN) signoff/junco_slice.toml > $(SIGNOFF_DIR)/junco_slice.log 2>&1; \
 	  status=$$?; grep -v '^        ' $(SIGNOFF_DIR)/junco_slice.log; exit $$status
 
-signoff-top: signoff-slice gds-top views-top
+signoff-top: signoff-slice gds-top views-top check-signoff-sources
 	$(SIGNOFF_RUN) signoff/junco_drw.toml > $(SIGNOFF_DIR)/junco_drw.log 2>&1; \
 	  status=$$?; grep -v '^        ' $(SIGNOFF_DIR)/junco_drw.log; exit $$status
+
+# The top is fed at its bumps. The feed points are committed, since the
+# sign-off configuration includes them, and a run on a layout whose straps
+# or bumps moved stops until they are written again.
+SOURCES_TOML = signoff/junco_drw.sources.toml
+SOURCES_RUN  = $(PYTHON) scripts/signoff_sources.py $(TOP_DIR)/floorplan/bumps.csv $(TOP_DIR)/final/junco_drw.def
+
+signoff-sources: $(TOP_DIR)/final/junco_drw.odb
+	$(SOURCES_RUN) --out $(SOURCES_TOML)
+
+check-signoff-sources: $(TOP_DIR)/final/junco_drw.odb
+	$(SOURCES_RUN) --out $(SIGNOFF_DIR)/junco_drw.sources.toml
+	cmp $(SIGNOFF_DIR)/junco_drw.sources.toml $(SOURCES_TOML) \
+	  || { echo "$(SOURCES_TOML) is stale: make signoff-sources"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # The project's own checks

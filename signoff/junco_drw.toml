@@ -2,7 +2,7 @@
 # junco_drw.toml  Sign-off configuration of the top level
 # ----------------------------------------------------------------------------
 
-include = "signoff/junco_drw.limits.toml"
+include = ["signoff/junco_drw.limits.toml", "signoff/junco_drw.sources.toml"]
 design  = "design.json"
 
 # Six slices in a 928 um strip make every tool run longer than at a block.
