@@ -164,13 +164,37 @@ set_false_path -hold -from $job_registers -to [get_clocks clk]
 # checks its scan input whatever scan_en holds, so here the chain hops between
 # clk and apb_clk registers would be timed as crossings against clock
 # latencies that the shift mode does not have. They are bounded to one core
-# cycle without clock latency, which keeps the chain's wires short. The pins
-# exist once the scan flops are in, after the floorplan.
-set scan_data_pins [get_pins -quiet -hierarchical */SI]
-if {[llength $scan_data_pins] > 0} {
-    set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -through $scan_data_pins -to [get_clocks apb_clk]
-    set_max_delay -ignore_clock_latency 1000 -from [get_clocks apb_clk] -through $scan_data_pins -to [get_clocks clk]
-    # Scan data crossing between the clocks has no hold relation in this mode.
-    set_false_path -hold -from [get_clocks clk] -through $scan_data_pins -to [get_clocks apb_clk]
-    set_false_path -hold -from [get_clocks apb_clk] -through $scan_data_pins -to [get_clocks clk]
+# cycle without clock latency, which keeps the chain's wires short. Each
+# bound names the hops' scan inputs, since a bound through every scan input
+# of the top slowed the timer tenfold. The layout constraints keep their own
+# bounds through every scan input (junco_drw.layout.sdc).
+if {![info exists ::junco_layout]} {
+    set apb_registers [all_registers -clock apb_clk]
+    set apb_scan_inputs {}
+    foreach pin [get_pins -quiet -of_objects $apb_registers] {
+        if {[string match */SI [get_full_name $pin]]} {
+            lappend apb_scan_inputs $pin
+        }
+    }
+    set core_scan_inputs {}
+    set apb_outputs [get_pins -quiet -of_objects $apb_registers -filter "direction == output"]
+    if {[llength $apb_outputs] > 0} {
+        foreach pin [get_fanout -from $apb_outputs -flat -endpoints_only] {
+            if {[string match */SI [get_full_name $pin]] && [lsearch -exact $apb_scan_inputs $pin] < 0} {
+                lappend core_scan_inputs $pin
+            }
+        }
+    }
+    if {[llength $apb_scan_inputs] > 0} {
+        # Chain hops from clk registers into apb_clk registers, one core cycle.
+        set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to $apb_scan_inputs
+        # Scan data crossing between the clocks has no hold relation in this mode.
+        set_false_path -hold -from [get_clocks clk] -to $apb_scan_inputs
+    }
+    if {[llength $core_scan_inputs] > 0} {
+        # Chain hops from apb_clk registers into clk registers, one core cycle.
+        set_max_delay -ignore_clock_latency 1000 -from [get_clocks apb_clk] -to $core_scan_inputs
+        # Scan data crossing between the clocks has no hold relation in this mode.
+        set_false_path -hold -from [get_clocks apb_clk] -to $core_scan_inputs
+    }
 }
