@@ -636,7 +636,11 @@ mapper's other registers in the 12 um gap after slice 0. Each later lane stage
 stands over the lane pins of the first slice that reads it, so that the lane
 only runs east. The write port is placed bit-sliced, one column a byte across
 its channel. The detailed router still leaves violations at both ends of the
-strip (run ``2026-12-top-route-4``).
+strip (run ``2026-12-top-route-4``). There the channels carry more nets than
+tracks: at the east end the write port's data runs along the channel to its
+byte columns and back to the ports, about 2 x 256 wires a channel, beside
+the lane's last stretch to slice 5, against 581 to 588 tracks (run
+``2026-12-top-signoff-1``).
 
 12. Power
 =========

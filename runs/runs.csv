@@ -55,3 +55,6 @@ run,level,stage,wns_ps,tns_ns,hold_wns_ps,overflow,drc,area_um2,commit_or_change
 2026-12-top-route-4,top,route,-109.8,-11.517,-9.3,1907,103667,,95bf903 (detailed route bounded to 8 rounds)
 2026-12-top-route-4,top,route,-109.8,-11.517,-9.3,1907,95419,,95bf903 with 64 rounds allowed (rested after 11)
 2026-12-top-route-4,top,route,-768.2,-360.855,-26.5,10380,254205,,95bf903 with the east strip's chain band kept from placement (not kept)
+2026-12-top-signoff-1,top,final,-56.86,-2.559,-110.00,1907,95419,,95c9ad1 (flow's final timing of the route of 95bf903; hold is shift slow; parasitics by the open extractor)
+2026-12-top-signoff-1,slice,signoff,+19.8,0,+7.5,0,0,29769,636b2df whole sign-off run (PASS)
+2026-12-top-signoff-1,top,signoff,-59.5,-3.461,-117.9,,14857,213116,c5a9683 whole sign-off run 3 (OPEN; hold is shift SS; drc counts judged markers)
