@@ -11,11 +11,9 @@ Top sign-off, whole runs 1 to 3
 
 The top of run ``2026-12-top-route-4`` (RTL of 95bf903, routed with its
 congestion, 95,419 router violations after 11 rounds) had no final database,
-since the layout tool keeps no parasitics of a layout with shorts::
-
-    [ERROR RCX-0577] 17460 faults of the layout; no parasitics are kept.
-
-From 151e4ca a level that routes with its congestion goes on: the ECO stage
+since the layout tool keeps no parasitics of a layout with shorts and
+stopped the ECO stage on 17,460 faults (its message is quoted in
+``tools/README.rst``). From 151e4ca a level that routes with its congestion goes on: the ECO stage
 passes such a layout on unchanged and says why, and the final stage has the
 open extractor take the final DEF (``flow/run_extract.tcl``), so its
 parasitics of the shorted nets are estimates. The slice's ECO and final
