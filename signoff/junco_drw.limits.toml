@@ -68,3 +68,10 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_ingest_bytes_per_cycle"
 min = 64.0
+
+# Outline at 54% slice utilization: six slices in a row with 6 um gaps and
+# 12 um channels, 4:1; 213,116 um2 for the frozen RTL, plus up to 7% for
+# the units that the lanes' pass through the slices adds to each slice
+[[goal]]
+figure = "die_area_um2"
+max = 229000

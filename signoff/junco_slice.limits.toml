@@ -24,3 +24,11 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at 54% utilization: 29,769 um2 for the frozen RTL, plus up to 7%
+# for the units that the lanes' pass through the slice adds (the lane
+# register stage, and where the end regions require them, the byte rotation
+# and a two-entry chain skid)
+[[goal]]
+figure = "die_area_um2"
+max = 32000
