@@ -59,9 +59,10 @@ Sizing parameter   ``NUM_SLICES`` (6, 7 or 8), written N below
 ============
 
 A beat from decoder k enters LZ port k, is rotated into the byte lanes of a
-32 B row, mapped to its tile, slice and metadata word, and sent on lane k. Lane
-0 runs east along the north channel and lane 1 along the south channel. Every
-slice watches both lanes and takes the rows of its own tiles. Inside a slice
+32 B row, mapped to its tile, slice and metadata word, and sent on lane k. Both lanes
+run east through the slices. Each slice takes them on its west edge, keeps the
+rows of its own tiles and passes both lanes on at its east edge through one
+register stage, so the channels carry no lane. Inside a slice
 the rows are gathered, staged in SRAM, measured, packed and sent into the
 write-beat chain, which runs west to east through all slices to the write port.
 Metadata fills travel east in a request chain and return west in a response
@@ -76,8 +77,8 @@ Unit                       Level        Function
 ``drw_rotator``            top, west    rotates a beat into row byte lanes, two byte masks
 ``drw_tile_mapper``        top, west    window check, slice s and local tile q of both rows
 ``drw_distributor``        top, west    open-row mirror, buffer counts, ``hold``, lane output
-``drw_lane_stage``         top, chans   one register stage of a lane
-``slice_input``            slice        open row per lane, 10-row input buffer
+``drw_lane_stage``         top, west    the distributor's output register of a lane
+``slice_input``            slice        lane stage, open row per lane, 10-row input buffer
 ``slice_stage``            slice        32 tile slots, validity, completion, eviction
 ``slice_delta``            slice        running per-channel minimum and maximum
 ``slice_pack``             slice        mode choice, bit packing, 64 B beats
@@ -251,25 +252,33 @@ slot before it sends it. It charges one unit for a full row and two for a
 partial row (exact or pessimistic) to a count per slice, which falls by one a
 cycle while it is above zero. A slot is sent only when every slice's count
 plus its charge stays at or below 10. Lane 0 goes first when both slots do not
-fit together. The slice's buffer runs the same sequence some cycles later, so
-no credit returns are needed and the buffer cannot overrun.
+fit together. The charge is made in the cycle that the slot is sent, and slice
+k's buffer runs the same sequence 1 + k cycles later (section 5.9). The lane
+latency shifts the sequence without changing it, so no credit returns are
+needed and the buffer cannot overrun in any slice.
 
 5.5 Hold and the reserve
 ------------------------
 
-A slice raises ``hold`` when its free tile slots fall to the reserve R = 18. R
-covers every row that can still need a new slot when that happens, as the
-following table derives.
+Slice k raises ``hold`` when its free tile slots fall to the reserve R = 16 +
+k. R covers every row that can still need a new slot when that happens, as
+the following table derives. Each slice takes its own index from its
+``slice_id`` pin, so the near slices keep more slots in use than the far ones
+and one hardened slice serves every N.
 
-=====================================================  =====
+=====================================================  =========
 Rows that can still need a new slot                    Count
-=====================================================  =====
+=====================================================  =========
 rows in the input buffer                               10
 open rows, one per lane                                2
 rows arriving over the ``hold`` register, two top
-stages and the lane latency (one a cycle, 1 + 2 + 3)   6
-total, R                                               18
-=====================================================  =====
+stages and the lane latency to slice k (one a cycle,
+1 + 2 + (1 + k))                                       4 + k
+total, R                                               16 + k
+=====================================================  =========
+
+At N = 6 the reserve runs from 16 in slice 0 to 21 in slice 5, so a slice
+raises ``hold`` with 16 to 11 of its 32 slots in use.
 
 The distributor stops every slot that has a piece for a slice in ``hold`` in
 the cycle that ``hold`` arrives. Slots that only close that slice's open row
@@ -332,7 +341,8 @@ following table.
 ===============================================  ======
 Path                                             Cycles
 ===============================================  ======
-distributor output to slice k's lane input       1 + floor(3k / N)
+distributor output to slice k's lane input       1 + k
+slice lane input to its lane output              1
 slice ``hold`` to distributor                    3
 stall register to every chain stage, L           3
 write port buffer (L + 1, and the merge stage)   5
@@ -389,9 +399,13 @@ then takes a new slot and is written as a further tile.
 6.3 Eviction
 ------------
 
-When ``hold`` has been high for more than 16 cycles, no complete tile waits
-and the packer is idle, the partial tile that has gone longest without a row is
-written raw with byte enables. Write-port back-pressure alone never evicts a
+When ``hold`` has been high in slice k for more than 14 + k cycles, no complete
+tile waits and the packer is idle, the partial tile that has gone longest
+without a row is written raw with byte enables. The wait exceeds the in-flight
+window of that slice, the ``hold`` register, two top stages, the lane latency
+1 + k and the 10 rows of the input buffer, so a row that is still in the lane
+or the buffer when ``hold`` rises reaches its tile before the tile can be
+evicted. Write-port back-pressure alone never evicts a
 tile, because it does not raise ``hold`` until the slots are full of waiting
 tiles, and complete tiles are then always ahead of partial ones.
 
@@ -530,8 +544,12 @@ reports a failing slice mask over APB.
 9. Timing budgets
 =================
 
-Every port of both levels is registered next to its pin, except ``wr_ready``,
-which loads the output register. The budgets are given in the following table.
+Every port of both levels is registered next to its pin, with two exceptions.
+``wr_ready`` loads the output register, and a slice's lane outputs are driven
+by the slot registers of ``slice_input`` at the west edge, about 145 um away.
+That crossing is the unregistered side of the lane's pass through the slice,
+and it must fit the slice's 400 ps inside the pin. The budgets are given in
+the following table.
 
 ==================================  ================  =================
 Boundary                            Outside           Inside

@@ -409,20 +409,23 @@ module junco_drw #(
   end
 
   // ==========================================================================
-  // Distributor and lane stages
+  // Distributor
   // ==========================================================================
 
-  // Index [lane][stage - 1]: the distributor's output register is stage 1.
-  logic         lane_valid  [2][3];
-  logic [1:0]   lane_kind   [2][3];
-  logic [255:0] lane_data   [2][3];
-  logic [31:0]  lane_mask0  [2][3];
-  logic [31:0]  lane_mask1  [2][3];
-  logic [2:0]   lane_row    [2][3];
-  logic [2:0]   lane_slice0 [2][3];
-  logic [11:0]  lane_tile0  [2][3];
-  logic [2:0]   lane_slice1 [2][3];
-  logic [11:0]  lane_tile1  [2][3];
+  // Lanes indexed by the slice boundary: entry k is the input of slice k, so
+  // entry 0 is the distributor's output register. Each slice passes both
+  // lanes on through one register stage. Entry N, the last slice's output,
+  // is left unconnected.
+  logic         lane_valid  [2][N+1];
+  logic [1:0]   lane_kind   [2][N+1];
+  logic [255:0] lane_data   [2][N+1];
+  logic [31:0]  lane_mask0  [2][N+1];
+  logic [31:0]  lane_mask1  [2][N+1];
+  logic [2:0]   lane_row    [2][N+1];
+  logic [2:0]   lane_slice0 [2][N+1];
+  logic [11:0]  lane_tile0  [2][N+1];
+  logic [2:0]   lane_slice1 [2][N+1];
+  logic [11:0]  lane_tile1  [2][N+1];
 
   logic [N-1:0] slice_hold;
   logic [N-1:0] hold_stage;
@@ -521,40 +524,6 @@ module junco_drw #(
     .lane1_slice1  (lane_slice1[1][0]),
     .lane1_tile1   (lane_tile1[1][0])
   );
-
-  // Stages 2 and 3 take the reset of the first slice that reads them, which
-  // is placed next to them.
-  for (genvar lane = 0; lane < 2; lane++) begin : gen_lane
-    for (genvar stage = 1; stage < 3; stage++) begin : gen_stage
-      localparam int FIRST_READER = (stage * N + 2) / 3;
-
-      drw_lane_stage u_stage (
-        .clk        (clk),
-        .rst_n      (slice_rst_n[FIRST_READER]),
-        .scan_en    (scan_en),
-        .in_valid   (lane_valid[lane][stage-1]),
-        .in_kind    (lane_kind[lane][stage-1]),
-        .in_data    (lane_data[lane][stage-1]),
-        .in_mask0   (lane_mask0[lane][stage-1]),
-        .in_mask1   (lane_mask1[lane][stage-1]),
-        .in_row     (lane_row[lane][stage-1]),
-        .in_slice0  (lane_slice0[lane][stage-1]),
-        .in_tile0   (lane_tile0[lane][stage-1]),
-        .in_slice1  (lane_slice1[lane][stage-1]),
-        .in_tile1   (lane_tile1[lane][stage-1]),
-        .out_valid  (lane_valid[lane][stage]),
-        .out_kind   (lane_kind[lane][stage]),
-        .out_data   (lane_data[lane][stage]),
-        .out_mask0  (lane_mask0[lane][stage]),
-        .out_mask1  (lane_mask1[lane][stage]),
-        .out_row    (lane_row[lane][stage]),
-        .out_slice0 (lane_slice0[lane][stage]),
-        .out_tile0  (lane_tile0[lane][stage]),
-        .out_slice1 (lane_slice1[lane][stage]),
-        .out_tile1  (lane_tile1[lane][stage])
-      );
-    end
-  end
 
   // ==========================================================================
   // Job registers for the east end
@@ -760,8 +729,6 @@ module junco_drw #(
   logic [N-1:0] slice_busy;
 
   for (genvar k = 0; k < N; k++) begin : gen_slice
-    localparam int STAGE = (3 * k) / N;
-
     logic [N-1:0] busy_stage1;
     logic [N-1:0] busy_stage2;
     logic [1:0]   done_pipe;
@@ -817,74 +784,94 @@ module junco_drw #(
     assign bist_fail_slices[k] = fail_pipe[1];
 
     junco_slice u_slice (
-      .clk             (clk),
-      .rst_n           (slice_rst_n[k]),
-      .scan_en         (scan_en),
-      .scan_in         (scan_in[4*k +: 4]),
-      .scan_out        (scan_out[4*k +: 4]),
-      .slice_id        (3'(k)),
-      .lane0_valid     (lane_valid[0][STAGE]),
-      .lane0_kind      (lane_kind[0][STAGE]),
-      .lane0_data      (lane_data[0][STAGE]),
-      .lane0_mask0     (lane_mask0[0][STAGE]),
-      .lane0_mask1     (lane_mask1[0][STAGE]),
-      .lane0_row       (lane_row[0][STAGE]),
-      .lane0_slice0    (lane_slice0[0][STAGE]),
-      .lane0_tile0     (lane_tile0[0][STAGE]),
-      .lane0_slice1    (lane_slice1[0][STAGE]),
-      .lane0_tile1     (lane_tile1[0][STAGE]),
-      .lane1_valid     (lane_valid[1][STAGE]),
-      .lane1_kind      (lane_kind[1][STAGE]),
-      .lane1_data      (lane_data[1][STAGE]),
-      .lane1_mask0     (lane_mask0[1][STAGE]),
-      .lane1_mask1     (lane_mask1[1][STAGE]),
-      .lane1_row       (lane_row[1][STAGE]),
-      .lane1_slice0    (lane_slice0[1][STAGE]),
-      .lane1_tile0     (lane_tile0[1][STAGE]),
-      .lane1_slice1    (lane_slice1[1][STAGE]),
-      .lane1_tile1     (lane_tile1[1][STAGE]),
-      .hold            (slice_hold[k]),
-      .chain_in_valid  (chain_valid[k]),
-      .chain_in_owner  (chain_owner[k]),
-      .chain_in_kind   (chain_kind[k]),
-      .chain_in_slice  (chain_slice[k]),
-      .chain_in_index  (chain_index[k]),
-      .chain_in_tile   (chain_tile[k]),
-      .chain_in_strb   (chain_strb[k]),
-      .chain_in_data   (chain_data[k]),
-      .chain_out_valid (chain_valid[k+1]),
-      .chain_out_owner (chain_owner[k+1]),
-      .chain_out_kind  (chain_kind[k+1]),
-      .chain_out_slice (chain_slice[k+1]),
-      .chain_out_index (chain_index[k+1]),
-      .chain_out_tile  (chain_tile[k+1]),
-      .chain_out_strb  (chain_strb[k+1]),
-      .chain_out_data  (chain_data[k+1]),
-      .busy            (slice_busy[k]),
-      .busy_in         (8'(busy_stage2)),
-      .stall           (slice_stall[k]),
-      .mdreq_in_valid  (mdreq_valid[k]),
-      .mdreq_in_slice  (mdreq_slice[k]),
-      .mdreq_in_word   (mdreq_word[k]),
-      .mdreq_out_valid (mdreq_valid[k+1]),
-      .mdreq_out_slice (mdreq_slice[k+1]),
-      .mdreq_out_word  (mdreq_word[k+1]),
-      .mdreq_stall     (slice_mdreq_stall[k]),
-      .mdrsp_in_valid  (mdrsp_valid[k+1]),
-      .mdrsp_in_slice  (mdrsp_slice[k+1]),
-      .mdrsp_in_data   (mdrsp_data[k+1]),
-      .mdrsp_out_valid (mdrsp_valid[k]),
-      .mdrsp_out_slice (mdrsp_slice[k]),
-      .mdrsp_out_data  (mdrsp_data[k]),
-      .done            (slice_done_raw),
-      .bist_en         (bist_en_stage[1]),
-      .bist_valid      (bist_valid_stage[1]),
-      .bist_write      (bist_write_stage[1]),
-      .bist_mem        (bist_mem_stage[1]),
-      .bist_addr       (bist_addr_stage[1]),
-      .bist_data       (bist_data_stage[1]),
-      .bist_clear      (bist_clear_stage[1]),
-      .bist_fail       (slice_fail_raw)
+      .clk              (clk),
+      .rst_n            (slice_rst_n[k]),
+      .scan_en          (scan_en),
+      .scan_in          (scan_in[4*k +: 4]),
+      .scan_out         (scan_out[4*k +: 4]),
+      .slice_id         (3'(k)),
+      .lane0_in_valid   (lane_valid[0][k]),
+      .lane0_in_kind    (lane_kind[0][k]),
+      .lane0_in_data    (lane_data[0][k]),
+      .lane0_in_mask0   (lane_mask0[0][k]),
+      .lane0_in_mask1   (lane_mask1[0][k]),
+      .lane0_in_row     (lane_row[0][k]),
+      .lane0_in_slice0  (lane_slice0[0][k]),
+      .lane0_in_tile0   (lane_tile0[0][k]),
+      .lane0_in_slice1  (lane_slice1[0][k]),
+      .lane0_in_tile1   (lane_tile1[0][k]),
+      .lane0_out_valid  (lane_valid[0][k+1]),
+      .lane0_out_kind   (lane_kind[0][k+1]),
+      .lane0_out_data   (lane_data[0][k+1]),
+      .lane0_out_mask0  (lane_mask0[0][k+1]),
+      .lane0_out_mask1  (lane_mask1[0][k+1]),
+      .lane0_out_row    (lane_row[0][k+1]),
+      .lane0_out_slice0 (lane_slice0[0][k+1]),
+      .lane0_out_tile0  (lane_tile0[0][k+1]),
+      .lane0_out_slice1 (lane_slice1[0][k+1]),
+      .lane0_out_tile1  (lane_tile1[0][k+1]),
+      .lane1_in_valid   (lane_valid[1][k]),
+      .lane1_in_kind    (lane_kind[1][k]),
+      .lane1_in_data    (lane_data[1][k]),
+      .lane1_in_mask0   (lane_mask0[1][k]),
+      .lane1_in_mask1   (lane_mask1[1][k]),
+      .lane1_in_row     (lane_row[1][k]),
+      .lane1_in_slice0  (lane_slice0[1][k]),
+      .lane1_in_tile0   (lane_tile0[1][k]),
+      .lane1_in_slice1  (lane_slice1[1][k]),
+      .lane1_in_tile1   (lane_tile1[1][k]),
+      .lane1_out_valid  (lane_valid[1][k+1]),
+      .lane1_out_kind   (lane_kind[1][k+1]),
+      .lane1_out_data   (lane_data[1][k+1]),
+      .lane1_out_mask0  (lane_mask0[1][k+1]),
+      .lane1_out_mask1  (lane_mask1[1][k+1]),
+      .lane1_out_row    (lane_row[1][k+1]),
+      .lane1_out_slice0 (lane_slice0[1][k+1]),
+      .lane1_out_tile0  (lane_tile0[1][k+1]),
+      .lane1_out_slice1 (lane_slice1[1][k+1]),
+      .lane1_out_tile1  (lane_tile1[1][k+1]),
+      .hold             (slice_hold[k]),
+      .chain_in_valid   (chain_valid[k]),
+      .chain_in_owner   (chain_owner[k]),
+      .chain_in_kind    (chain_kind[k]),
+      .chain_in_slice   (chain_slice[k]),
+      .chain_in_index   (chain_index[k]),
+      .chain_in_tile    (chain_tile[k]),
+      .chain_in_strb    (chain_strb[k]),
+      .chain_in_data    (chain_data[k]),
+      .chain_out_valid  (chain_valid[k+1]),
+      .chain_out_owner  (chain_owner[k+1]),
+      .chain_out_kind   (chain_kind[k+1]),
+      .chain_out_slice  (chain_slice[k+1]),
+      .chain_out_index  (chain_index[k+1]),
+      .chain_out_tile   (chain_tile[k+1]),
+      .chain_out_strb   (chain_strb[k+1]),
+      .chain_out_data   (chain_data[k+1]),
+      .busy             (slice_busy[k]),
+      .busy_in          (8'(busy_stage2)),
+      .stall            (slice_stall[k]),
+      .mdreq_in_valid   (mdreq_valid[k]),
+      .mdreq_in_slice   (mdreq_slice[k]),
+      .mdreq_in_word    (mdreq_word[k]),
+      .mdreq_out_valid  (mdreq_valid[k+1]),
+      .mdreq_out_slice  (mdreq_slice[k+1]),
+      .mdreq_out_word   (mdreq_word[k+1]),
+      .mdreq_stall      (slice_mdreq_stall[k]),
+      .mdrsp_in_valid   (mdrsp_valid[k+1]),
+      .mdrsp_in_slice   (mdrsp_slice[k+1]),
+      .mdrsp_in_data    (mdrsp_data[k+1]),
+      .mdrsp_out_valid  (mdrsp_valid[k]),
+      .mdrsp_out_slice  (mdrsp_slice[k]),
+      .mdrsp_out_data   (mdrsp_data[k]),
+      .done             (slice_done_raw),
+      .bist_en          (bist_en_stage[1]),
+      .bist_valid       (bist_valid_stage[1]),
+      .bist_write       (bist_write_stage[1]),
+      .bist_mem         (bist_mem_stage[1]),
+      .bist_addr        (bist_addr_stage[1]),
+      .bist_data        (bist_data_stage[1]),
+      .bist_clear       (bist_clear_stage[1]),
+      .bist_fail        (slice_fail_raw)
     );
   end
 

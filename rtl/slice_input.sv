@@ -19,6 +19,17 @@ module slice_input (
   input  logic [2:0]   lane0_slice1,
   input  logic [11:0]  lane0_tile1,
 
+  output logic         lane0_out_valid,
+  output logic [1:0]   lane0_out_kind,
+  output logic [255:0] lane0_out_data,
+  output logic [31:0]  lane0_out_mask0,
+  output logic [31:0]  lane0_out_mask1,
+  output logic [2:0]   lane0_out_row,
+  output logic [2:0]   lane0_out_slice0,
+  output logic [11:0]  lane0_out_tile0,
+  output logic [2:0]   lane0_out_slice1,
+  output logic [11:0]  lane0_out_tile1,
+
   input  logic         lane1_valid,
   input  logic [1:0]   lane1_kind,
   input  logic [255:0] lane1_data,
@@ -29,6 +40,17 @@ module slice_input (
   input  logic [11:0]  lane1_tile0,
   input  logic [2:0]   lane1_slice1,
   input  logic [11:0]  lane1_tile1,
+
+  output logic         lane1_out_valid,
+  output logic [1:0]   lane1_out_kind,
+  output logic [255:0] lane1_out_data,
+  output logic [31:0]  lane1_out_mask0,
+  output logic [31:0]  lane1_out_mask1,
+  output logic [2:0]   lane1_out_row,
+  output logic [2:0]   lane1_out_slice0,
+  output logic [11:0]  lane1_out_tile0,
+  output logic [2:0]   lane1_out_slice1,
+  output logic [11:0]  lane1_out_tile1,
 
   output logic         row_valid,
   input  logic         row_ready,
@@ -66,9 +88,9 @@ module slice_input (
   // Lane slot registers
   // --------------------------------------------------------------------------
 
-  // The lane pins are registered here because a lane stage of the top feeds
-  // several slices from afar. The reserve of 18 slots already counts this
-  // cycle, since the tag lookup of slice_stage works from the buffer head.
+  // The slot registers are also the lane's stage through the slice, and
+  // drive the east edge's lane pins. The reserve already counts this cycle,
+  // since the tag lookup of slice_stage works from the buffer head.
   logic         slot_valid   [2];
   logic         slot_is_data [2];
   logic         slot_take0   [2];
@@ -114,6 +136,17 @@ module slice_input (
   assign pin_slice1[1] = lane1_slice1;
   assign pin_tile1[1]  = lane1_tile1;
 
+  logic         out_valid  [2];
+  logic [1:0]   out_kind   [2];
+  logic [255:0] out_data   [2];
+  logic [31:0]  out_mask0  [2];
+  logic [31:0]  out_mask1  [2];
+  logic [2:0]   out_row    [2];
+  logic [2:0]   out_slice0 [2];
+  logic [11:0]  out_tile0  [2];
+  logic [2:0]   out_slice1 [2];
+  logic [11:0]  out_tile1  [2];
+
   for (genvar lane = 0; lane < 2; lane++) begin : g_slot
 
     logic         valid_reg;
@@ -126,6 +159,8 @@ module slice_input (
     logic [2:0]   row_reg;
     logic [11:0]  tile0_reg;
     logic [11:0]  tile1_reg;
+    logic [2:0]   slice0_reg;
+    logic [2:0]   slice1_reg;
     logic [255:0] data_reg;
 
     // The piece selection is decided ahead of the registers, because the
@@ -149,13 +184,16 @@ module slice_input (
     end
 
     // No enable and no clock gate here, because the pins arrive late in the
-    // cycle. The lane stages of the top hold their data between slots.
+    // cycle. The distributor's stage holds its data between slots, and so
+    // does every slice after it.
     always_ff @(posedge clk) begin
       kind_reg   <= pin_kind[lane];
       mask0_reg  <= pin_mask0[lane];
       mask1_reg  <= pin_mask1[lane];
       row_reg    <= pin_row[lane];
+      slice0_reg <= pin_slice0[lane];
       tile0_reg  <= pin_tile0[lane];
+      slice1_reg <= pin_slice1[lane];
       tile1_reg  <= pin_tile1[lane];
       data_reg   <= pin_data[lane];
     end
@@ -172,7 +210,42 @@ module slice_input (
     assign slot_tile0[lane]   = tile0_reg;
     assign slot_tile1[lane]   = tile1_reg;
 
+    assign out_valid[lane]    = valid_reg;
+    assign out_kind[lane]     = kind_reg;
+    assign out_data[lane]     = data_reg;
+    assign out_mask0[lane]    = mask0_reg;
+    assign out_mask1[lane]    = mask1_reg;
+    assign out_row[lane]      = row_reg;
+    assign out_slice0[lane]   = slice0_reg;
+    assign out_tile0[lane]    = tile0_reg;
+    assign out_slice1[lane]   = slice1_reg;
+    assign out_tile1[lane]    = tile1_reg;
+
   end
+
+  // Lane stage out to the east edge
+  assign lane0_out_valid   = out_valid[0];
+  assign lane0_out_kind    = out_kind[0];
+  assign lane0_out_data    = out_data[0];
+  assign lane0_out_mask0   = out_mask0[0];
+  assign lane0_out_mask1   = out_mask1[0];
+  assign lane0_out_row     = out_row[0];
+  assign lane0_out_slice0  = out_slice0[0];
+  assign lane0_out_tile0   = out_tile0[0];
+  assign lane0_out_slice1  = out_slice1[0];
+  assign lane0_out_tile1   = out_tile1[0];
+
+  assign lane1_out_valid   = out_valid[1];
+  assign lane1_out_kind    = out_kind[1];
+  assign lane1_out_data    = out_data[1];
+  assign lane1_out_mask0   = out_mask0[1];
+  assign lane1_out_mask1   = out_mask1[1];
+  assign lane1_out_row     = out_row[1];
+  assign lane1_out_slice0  = out_slice0[1];
+  assign lane1_out_tile0   = out_tile0[1];
+  assign lane1_out_slice1  = out_slice1[1];
+  assign lane1_out_tile1   = out_tile1[1];
+
 
   // --------------------------------------------------------------------------
   // Open rows

@@ -6,6 +6,7 @@ module slice_stage (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic [2:0]   slice_id,
 
   input  logic         row_valid,
   output logic         row_ready,
@@ -78,9 +79,16 @@ module slice_stage (
   // Constants
   // --------------------------------------------------------------------------
 
-  localparam int SLOTS      = 32;
-  localparam int RESERVE    = 18;
-  localparam int EVICT_WAIT = 16;
+  localparam int SLOTS = 32;
+
+  // Slice k sees a slot 1 + k cycles after the distributor's output
+  // register, so both the reserve and the in-flight window grow with the
+  // index: R = 16 + k rows, window = 14 + k cycles.
+  logic [5:0] reserve;
+  logic [4:0] evict_wait;
+
+  assign reserve    = 6'd16 + 6'(slice_id);
+  assign evict_wait = 5'd14 + 5'(slice_id);
 
   // --------------------------------------------------------------------------
   // Slot state
@@ -503,7 +511,7 @@ module slice_stage (
 
   assign from_queue = queue_filled;
   assign flush_mode = end_seen && input_empty && !b_valid && !c_valid;
-  assign evict_mode = hold_run > 5'(EVICT_WAIT) && !from_queue && pack_idle;
+  assign evict_mode = hold_run > evict_wait && !from_queue && pack_idle;
 
   always_comb begin
     if (from_queue) begin
@@ -626,10 +634,10 @@ module slice_stage (
     end else begin
       if (allocate) begin
         free_count <= free_count_taken;
-        hold       <= free_count_taken <= 6'(RESERVE);
+        hold       <= free_count_taken <= reserve;
       end else begin
         free_count <= free_count_kept;
-        hold       <= free_count_kept <= 6'(RESERVE);
+        hold       <= free_count_kept <= reserve;
       end
       if (!hold) begin
         hold_run <= 5'd0;
