@@ -58,12 +58,14 @@ Sizing parameter   ``NUM_SLICES`` (6, 7 or 8), written N below
 2. Data flow
 ============
 
-A beat from decoder k enters LZ port k, is rotated into the byte lanes of a
-32 B row, mapped to its tile, slice and metadata word, and sent on lane k. Both lanes
+A beat from decoder k enters LZ port k, gets the byte masks of the rows it
+touches, is mapped to its tile, slice and metadata word, and is sent on lane
+k. Both lanes
 run east through the slices. Each slice takes them on its west edge, keeps the
 rows of its own tiles and passes both lanes on at its east edge through one
 register stage, so the channels carry no lane. Inside a slice
-the rows are gathered, staged in SRAM, measured, packed and sent into the
+the beat is rotated into the byte lanes of a 32 B row and the rows are
+gathered, staged in SRAM, measured, packed and sent into the
 write-beat chain, which runs west to east through all slices to the write port.
 Metadata fills travel east in a request chain and return west in a response
 chain.
@@ -74,11 +76,11 @@ The units are listed in data-flow order in the following table.
 Unit                       Level        Function
 =========================  ===========  ======================================================
 ``drw_lz_port``            top, west    registered ``ready``, two-entry skid, beat checks
-``drw_rotator``            top, west    rotates a beat into row byte lanes, two byte masks
+``drw_row_masks``          top, west    beat register, byte masks of both rows
 ``drw_tile_mapper``        top, west    window check, slice s and local tile q of both rows
 ``drw_distributor``        top, west    open-row mirror, buffer counts, ``hold``, lane output
 ``drw_lane_stage``         top, west    the distributor's output register of a lane
-``slice_input``            slice        lane stage, open row per lane, 10-row input buffer
+``slice_input``            slice        lane stage, byte rotation, open rows, 10-row buffer
 ``slice_stage``            slice        32 tile slots, validity, completion, eviction
 ``slice_delta``            slice        running per-channel minimum and maximum
 ``slice_pack``             slice        mode choice, bit packing, 64 B beats
@@ -197,19 +199,23 @@ beats only while a job runs, and only until its decoder's ``last`` beat.
 5.2 Rotation and lanes
 ----------------------
 
-A beat of up to 32 B spans at most two consecutive rows. The ingress rotates
-byte i into row byte lane (o + i) mod 32, where o is the beat's offset in its
-row, and sends one lane slot with one data word and two byte masks, one for the
-row of ``addr`` (row 0) and one for the next row (row 1). One beat therefore
-costs one lane cycle at any alignment. The lane slot fields are given in the
-following table.
+A beat of up to 32 B spans at most two consecutive rows. Byte i of the beat
+belongs in row byte lane (o + i) mod 32, where o is the beat's offset in its
+row. The ingress sends one lane slot with the beat's data in its own byte
+order, its offset and two byte masks in row byte lanes, one for the row of
+``addr`` (row 0) and one for the next row (row 1). Every slice rotates the
+data by o as it takes the slot, so the west end holds no rotator and its wide
+path keeps each bit at one height from the LZ pins to slice 0. One beat
+therefore costs one lane cycle at any alignment. The lane slot fields are
+given in the following table.
 
 ===============  =====  ==================================================
 Field            Bits   Meaning
 ===============  =====  ==================================================
 valid            1      slot present
 kind             2      1 data, 2 job start, 3 job end
-data             256    rotated bytes
+data             256    the beat's bytes in its own order
+offset           5      o, the beat's offset in row 0
 mask0, mask1     32     bytes carried for row 0 and row 1
 row              3      row index of row 0; row 1 is row + 1 mod 8
 slice0, tile0    3, 12  s and q of row 0's tile

@@ -10,6 +10,7 @@ module drw_lane_stage (
   input  logic         in_valid,
   input  logic [1:0]   in_kind,
   input  logic [255:0] in_data,
+  input  logic [4:0]   in_offset,
   input  logic [31:0]  in_mask0,
   input  logic [31:0]  in_mask1,
   input  logic [2:0]   in_row,
@@ -21,6 +22,7 @@ module drw_lane_stage (
   output logic         out_valid,
   output logic [1:0]   out_kind,
   output logic [255:0] out_data,
+  output logic [4:0]   out_offset,
   output logic [31:0]  out_mask0,
   output logic [31:0]  out_mask1,
   output logic [2:0]   out_row,
@@ -51,6 +53,7 @@ module drw_lane_stage (
   always_ff @(posedge slot_gclk) begin
     out_kind   <= in_kind;
     out_data   <= in_data;
+    out_offset <= in_offset;
     out_mask0  <= in_mask0;
     out_mask1  <= in_mask1;
     out_row    <= in_row;

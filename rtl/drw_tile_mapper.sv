@@ -19,7 +19,7 @@ module drw_tile_mapper #(
   input  logic [39:0]  next_addr,
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Rotated beat
+  // Beat with its row masks
   input  logic         in_valid,
   input  logic [255:0] in_data,
   input  logic [31:0]  in_mask0,
@@ -28,6 +28,7 @@ module drw_tile_mapper #(
 
   output logic         out_valid,
   output logic [255:0] out_data,
+  output logic [4:0]   out_offset,
   output logic [31:0]  out_mask0,
   output logic [31:0]  out_mask1,
   output logic         out_any0,
@@ -146,6 +147,7 @@ module drw_tile_mapper #(
 
   logic        address_gclk;
   logic [2:0]  address_row;
+  logic [4:0]  address_offset;
   logic [31:0] address_tile_addr;
   logic [14:0] tile0;
   logic [14:0] tile1;
@@ -159,6 +161,7 @@ module drw_tile_mapper #(
 
   always_ff @(posedge address_gclk) begin
     address_row       <= next_row;
+    address_offset    <= next_addr[4:0];
     address_tile_addr <= next_addr[39:8];
     tile0             <= next_tile0;
     tile1             <= next_tile1;
@@ -229,6 +232,7 @@ module drw_tile_mapper #(
 
   logic               stage1_valid;
   logic [255:0]       stage1_data;
+  logic [4:0]         stage1_offset;
   logic [31:0]        stage1_mask0;
   logic [31:0]        stage1_mask1;
   logic [2:0]         stage1_row;
@@ -254,6 +258,7 @@ module drw_tile_mapper #(
 
   always_ff @(posedge stage1_gclk) begin
     stage1_data    <= in_data;
+    stage1_offset  <= address_offset;
     stage1_mask0   <= in_mask0;
     stage1_mask1   <= in_mask1;
     stage1_row     <= address_row;
@@ -318,6 +323,7 @@ module drw_tile_mapper #(
 
   logic         stage2_valid;
   logic [255:0] stage2_data;
+  logic [4:0]   stage2_offset;
   logic [31:0]  stage2_mask0;
   logic [31:0]  stage2_mask1;
   logic         stage2_any0;
@@ -355,6 +361,7 @@ module drw_tile_mapper #(
   // distributor's one-cycle loop.
   always_ff @(posedge stage2_gclk) begin
     stage2_data   <= stage1_data;
+    stage2_offset <= stage1_offset;
     stage2_mask0  <= kept0;
     stage2_mask1  <= kept1;
     stage2_any0   <= kept0 != 32'd0;
@@ -405,6 +412,7 @@ module drw_tile_mapper #(
 
   always_ff @(posedge output_gclk) begin
     out_data   <= stage2_data;
+    out_offset <= stage2_offset;
     out_mask0  <= stage2_mask0;
     out_mask1  <= stage2_mask1;
     out_any0   <= stage2_any0;

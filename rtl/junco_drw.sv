@@ -279,6 +279,7 @@ module junco_drw #(
 
   logic         head_valid [2];
   logic [255:0] head_data  [2];
+  logic [4:0]   head_offset[2];
   logic [31:0]  head_mask0 [2];
   logic [31:0]  head_mask1 [2];
   logic [2:0]   head_row   [2];
@@ -323,11 +324,11 @@ module junco_drw #(
     logic [39:0]  beat_addr;
     logic [5:0]   beat_count;
     logic         beat_last;
-    logic         rot_valid;
-    logic [255:0] rot_data;
-    logic [31:0]  rot_mask0;
-    logic [31:0]  rot_mask1;
-    logic         rot_last;
+    logic         row_valid;
+    logic [255:0] row_data;
+    logic [31:0]  row_mask0;
+    logic [31:0]  row_mask1;
+    logic         row_last;
 
     drw_lz_port u_port (
       .clk        (clk),
@@ -349,7 +350,7 @@ module junco_drw #(
       .beat_error (beat_error[lane])
     );
 
-    drw_rotator u_rotator (
+    drw_row_masks u_masks (
       .clk       (clk),
       .rst_n     (west_rst_n),
       .scan_en   (scan_en),
@@ -359,11 +360,11 @@ module junco_drw #(
       .in_offset (beat_addr[4:0]),
       .in_count  (beat_count),
       .in_last   (beat_last),
-      .out_valid (rot_valid),
-      .out_data  (rot_data),
-      .out_mask0 (rot_mask0),
-      .out_mask1 (rot_mask1),
-      .out_last  (rot_last)
+      .out_valid (row_valid),
+      .out_data  (row_data),
+      .out_mask0 (row_mask0),
+      .out_mask1 (row_mask1),
+      .out_last  (row_last)
     );
 
     drw_tile_mapper #(.NUM_SLICES(N)) u_mapper (
@@ -375,13 +376,14 @@ module junco_drw #(
       .job_window   (job_window),
       .next_valid   (beat_valid),
       .next_addr    (beat_addr),
-      .in_valid     (rot_valid),
-      .in_data      (rot_data),
-      .in_mask0     (rot_mask0),
-      .in_mask1     (rot_mask1),
-      .in_last      (rot_last),
+      .in_valid     (row_valid),
+      .in_data      (row_data),
+      .in_mask0     (row_mask0),
+      .in_mask1     (row_mask1),
+      .in_last      (row_last),
       .out_valid    (head_valid[lane]),
       .out_data     (head_data[lane]),
+      .out_offset   (head_offset[lane]),
       .out_mask0    (head_mask0[lane]),
       .out_mask1    (head_mask1[lane]),
       .out_any0     (head_any0[lane]),
@@ -419,6 +421,7 @@ module junco_drw #(
   logic         lane_valid  [2][N+1];
   logic [1:0]   lane_kind   [2][N+1];
   logic [255:0] lane_data   [2][N+1];
+  logic [4:0]   lane_offset [2][N+1];
   logic [31:0]  lane_mask0  [2][N+1];
   logic [31:0]  lane_mask1  [2][N+1];
   logic [2:0]   lane_row    [2][N+1];
@@ -449,6 +452,7 @@ module junco_drw #(
     .scan_en       (scan_en),
     .head0_valid   (head_valid[0]),
     .head0_data    (head_data[0]),
+    .head0_offset  (head_offset[0]),
     .head0_mask0   (head_mask0[0]),
     .head0_mask1   (head_mask1[0]),
     .head0_any0    (head_any0[0]),
@@ -463,6 +467,7 @@ module junco_drw #(
     .head0_last    (head_last[0]),
     .head1_valid   (head_valid[1]),
     .head1_data    (head_data[1]),
+    .head1_offset  (head_offset[1]),
     .head1_mask0   (head_mask0[1]),
     .head1_mask1   (head_mask1[1]),
     .head1_any0    (head_any0[1]),
@@ -506,6 +511,7 @@ module junco_drw #(
     .lane0_valid   (lane_valid[0][0]),
     .lane0_kind    (lane_kind[0][0]),
     .lane0_data    (lane_data[0][0]),
+    .lane0_offset  (lane_offset[0][0]),
     .lane0_mask0   (lane_mask0[0][0]),
     .lane0_mask1   (lane_mask1[0][0]),
     .lane0_row     (lane_row[0][0]),
@@ -516,6 +522,7 @@ module junco_drw #(
     .lane1_valid   (lane_valid[1][0]),
     .lane1_kind    (lane_kind[1][0]),
     .lane1_data    (lane_data[1][0]),
+    .lane1_offset  (lane_offset[1][0]),
     .lane1_mask0   (lane_mask0[1][0]),
     .lane1_mask1   (lane_mask1[1][0]),
     .lane1_row     (lane_row[1][0]),
@@ -793,6 +800,7 @@ module junco_drw #(
       .lane0_in_valid   (lane_valid[0][k]),
       .lane0_in_kind    (lane_kind[0][k]),
       .lane0_in_data    (lane_data[0][k]),
+      .lane0_in_offset  (lane_offset[0][k]),
       .lane0_in_mask0   (lane_mask0[0][k]),
       .lane0_in_mask1   (lane_mask1[0][k]),
       .lane0_in_row     (lane_row[0][k]),
@@ -803,6 +811,7 @@ module junco_drw #(
       .lane0_out_valid  (lane_valid[0][k+1]),
       .lane0_out_kind   (lane_kind[0][k+1]),
       .lane0_out_data   (lane_data[0][k+1]),
+      .lane0_out_offset (lane_offset[0][k+1]),
       .lane0_out_mask0  (lane_mask0[0][k+1]),
       .lane0_out_mask1  (lane_mask1[0][k+1]),
       .lane0_out_row    (lane_row[0][k+1]),
@@ -813,6 +822,7 @@ module junco_drw #(
       .lane1_in_valid   (lane_valid[1][k]),
       .lane1_in_kind    (lane_kind[1][k]),
       .lane1_in_data    (lane_data[1][k]),
+      .lane1_in_offset  (lane_offset[1][k]),
       .lane1_in_mask0   (lane_mask0[1][k]),
       .lane1_in_mask1   (lane_mask1[1][k]),
       .lane1_in_row     (lane_row[1][k]),
@@ -823,6 +833,7 @@ module junco_drw #(
       .lane1_out_valid  (lane_valid[1][k+1]),
       .lane1_out_kind   (lane_kind[1][k+1]),
       .lane1_out_data   (lane_data[1][k+1]),
+      .lane1_out_offset (lane_offset[1][k+1]),
       .lane1_out_mask0  (lane_mask0[1][k+1]),
       .lane1_out_mask1  (lane_mask1[1][k+1]),
       .lane1_out_row    (lane_row[1][k+1]),

@@ -11,6 +11,7 @@ module slice_input (
   input  logic         lane0_valid,
   input  logic [1:0]   lane0_kind,
   input  logic [255:0] lane0_data,
+  input  logic [4:0]   lane0_offset,
   input  logic [31:0]  lane0_mask0,
   input  logic [31:0]  lane0_mask1,
   input  logic [2:0]   lane0_row,
@@ -22,6 +23,7 @@ module slice_input (
   output logic         lane0_out_valid,
   output logic [1:0]   lane0_out_kind,
   output logic [255:0] lane0_out_data,
+  output logic [4:0]   lane0_out_offset,
   output logic [31:0]  lane0_out_mask0,
   output logic [31:0]  lane0_out_mask1,
   output logic [2:0]   lane0_out_row,
@@ -33,6 +35,7 @@ module slice_input (
   input  logic         lane1_valid,
   input  logic [1:0]   lane1_kind,
   input  logic [255:0] lane1_data,
+  input  logic [4:0]   lane1_offset,
   input  logic [31:0]  lane1_mask0,
   input  logic [31:0]  lane1_mask1,
   input  logic [2:0]   lane1_row,
@@ -44,6 +47,7 @@ module slice_input (
   output logic         lane1_out_valid,
   output logic [1:0]   lane1_out_kind,
   output logic [255:0] lane1_out_data,
+  output logic [4:0]   lane1_out_offset,
   output logic [31:0]  lane1_out_mask0,
   output logic [31:0]  lane1_out_mask1,
   output logic [2:0]   lane1_out_row,
@@ -106,6 +110,7 @@ module slice_input (
   logic         pin_valid  [2];
   logic [1:0]   pin_kind   [2];
   logic [255:0] pin_data   [2];
+  logic [4:0]   pin_offset [2];
   logic [31:0]  pin_mask0  [2];
   logic [31:0]  pin_mask1  [2];
   logic [2:0]   pin_row    [2];
@@ -117,6 +122,7 @@ module slice_input (
   assign pin_valid[0]  = lane0_valid;
   assign pin_kind[0]   = lane0_kind;
   assign pin_data[0]   = lane0_data;
+  assign pin_offset[0] = lane0_offset;
   assign pin_mask0[0]  = lane0_mask0;
   assign pin_mask1[0]  = lane0_mask1;
   assign pin_row[0]    = lane0_row;
@@ -128,6 +134,7 @@ module slice_input (
   assign pin_valid[1]  = lane1_valid;
   assign pin_kind[1]   = lane1_kind;
   assign pin_data[1]   = lane1_data;
+  assign pin_offset[1] = lane1_offset;
   assign pin_mask0[1]  = lane1_mask0;
   assign pin_mask1[1]  = lane1_mask1;
   assign pin_row[1]    = lane1_row;
@@ -139,6 +146,7 @@ module slice_input (
   logic         out_valid  [2];
   logic [1:0]   out_kind   [2];
   logic [255:0] out_data   [2];
+  logic [4:0]   out_offset [2];
   logic [31:0]  out_mask0  [2];
   logic [31:0]  out_mask1  [2];
   logic [2:0]   out_row    [2];
@@ -162,6 +170,7 @@ module slice_input (
     logic [2:0]   slice0_reg;
     logic [2:0]   slice1_reg;
     logic [255:0] data_reg;
+    logic [4:0]   offset_reg;
 
     // The piece selection is decided ahead of the registers, because the
     // write placement of the buffer starts from it
@@ -196,6 +205,20 @@ module slice_input (
       slice1_reg <= pin_slice1[lane];
       tile1_reg  <= pin_tile1[lane];
       data_reg   <= pin_data[lane];
+      offset_reg <= pin_offset[lane];
+    end
+
+    // The lane carries the beat in its own byte order with its row offset,
+    // and each slice rotates it into row byte lanes: byte i to lane
+    // (offset + i) mod 32.
+    logic [255:0] rotate_step [6];
+
+    assign rotate_step[0] = data_reg;
+
+    for (genvar k = 0; k < 5; k++) begin : g_rotate
+      localparam int BITS = 8 * (1 << k);
+      assign rotate_step[k + 1] = offset_reg[k] ? {rotate_step[k][255 - BITS:0], rotate_step[k][255:256 - BITS]}
+                                                : rotate_step[k];
     end
 
     assign slot_valid[lane]   = valid_reg;
@@ -203,7 +226,7 @@ module slice_input (
     assign slot_take0[lane]   = take0_reg;
     assign slot_take1[lane]   = take1_reg;
     assign slot_kind[lane]    = kind_reg;
-    assign slot_data[lane]    = data_reg;
+    assign slot_data[lane]    = rotate_step[5];
     assign slot_mask0[lane]   = mask0_reg;
     assign slot_mask1[lane]   = mask1_reg;
     assign slot_row[lane]     = row_reg;
@@ -213,6 +236,7 @@ module slice_input (
     assign out_valid[lane]    = valid_reg;
     assign out_kind[lane]     = kind_reg;
     assign out_data[lane]     = data_reg;
+    assign out_offset[lane]   = offset_reg;
     assign out_mask0[lane]    = mask0_reg;
     assign out_mask1[lane]    = mask1_reg;
     assign out_row[lane]      = row_reg;
@@ -227,6 +251,7 @@ module slice_input (
   assign lane0_out_valid   = out_valid[0];
   assign lane0_out_kind    = out_kind[0];
   assign lane0_out_data    = out_data[0];
+  assign lane0_out_offset  = out_offset[0];
   assign lane0_out_mask0   = out_mask0[0];
   assign lane0_out_mask1   = out_mask1[0];
   assign lane0_out_row     = out_row[0];
@@ -238,6 +263,7 @@ module slice_input (
   assign lane1_out_valid   = out_valid[1];
   assign lane1_out_kind    = out_kind[1];
   assign lane1_out_data    = out_data[1];
+  assign lane1_out_offset  = out_offset[1];
   assign lane1_out_mask0   = out_mask0[1];
   assign lane1_out_mask1   = out_mask1[1];
   assign lane1_out_row     = out_row[1];

@@ -1,8 +1,8 @@
 // ----------------------------------------------------------------------------
-// drw_rotator.sv  Rotates a beat into row byte lanes
+// drw_row_masks.sv  Beat register with the byte masks of both rows
 // ----------------------------------------------------------------------------
 
-module drw_rotator (
+module drw_row_masks (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -22,22 +22,12 @@ module drw_rotator (
 );
 
   // --------------------------------------------------------------------------
-  // Byte rotation by the offset in the row
-  // --------------------------------------------------------------------------
-
-  logic [255:0] rotate_step [6];
-
-  assign rotate_step[0] = in_data;
-
-  for (genvar k = 0; k < 5; k++) begin : g_rotate
-    localparam int BITS = 8 * (1 << k);
-    assign rotate_step[k + 1] = in_offset[k] ? {rotate_step[k][255 - BITS:0], rotate_step[k][255:256 - BITS]} : rotate_step[k];
-  end
-
-  // --------------------------------------------------------------------------
   // Byte masks of row 0 and row 1
   // --------------------------------------------------------------------------
 
+  // The masks are in row byte lanes: byte i of the beat lands in lane
+  // (offset + i) mod 32. The data keeps the beat's own byte order, and each
+  // slice rotates it by the offset that the lane carries.
   logic [5:0]  end_lane;
   logic [31:0] mask0;
   logic [31:0] mask1;
@@ -73,7 +63,7 @@ module drw_rotator (
   end
 
   always_ff @(posedge slot_gclk) begin
-    out_data  <= rotate_step[5];
+    out_data  <= in_data;
     out_mask0 <= mask0;
     out_mask1 <= mask1;
     out_last  <= in_last;
