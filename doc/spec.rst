@@ -322,11 +322,21 @@ At the east end the output register is loaded when ``wr_ready`` is high or
 ``wr_valid`` is low. A receiver may wait for ``wr_valid`` before it raises
 ``wr_ready``, so the register must load while it is empty. The stall register
 is set from the same term, when the output register holds a beat that the
-receiver does not take, and it reaches every chain stage and the chain head
-through the same number of register stages, so the whole chain stops in one
-cycle, L cycles after the term. The east-end buffer holds L + 1 beats, which
-covers the beats that arrive before the chain stops. The value of L is given
-in section 5.9.
+receiver does not take.
+
+The stall travels west one slice a cycle. Every chain register always holds a
+slot, empty or with a beat, and passes it east in each cycle in which its
+registered ``chain_out_stall`` pin is low. Its neighbour to the west sees the
+stage's ``chain_in_stall`` only through its own pin register, so two more
+slots arrive after a stage raises it. Each stage therefore has a two-entry
+skid, and raises ``chain_in_stall`` as soon as its skid holds a slot. A copy
+of the neighbour's pin register in each stage tells it in which cycles a slot
+arrives, so no slot is taken twice. A stage with no slot to pass on takes an
+empty slot of its own, which it may fill. The chain head registers slice 0's
+stall in the same way, and the write port counts the last slice's pin
+register with a copy of its own. The write port buffer holds L + 1 beats
+and the merge stage, where L is the two cycles of the last hop (section
+5.9).
 
 5.8 Metadata port
 -----------------
@@ -350,17 +360,29 @@ Path                                             Cycles
 distributor output to slice k's lane input       1 + k
 slice lane input to its lane output              1
 slice ``hold`` to distributor                    3
-stall register to every chain stage, L           3
-write port buffer (L + 1, and the merge stage)   5
+write stall register to the last slice, L        2
+write port buffer (L + 1, and the merge stage)   4
+metadata stall register to every slice, L        3
 metadata port buffer (L + 1, and two stages)     6
+job drain wait                                   5N + 10
 ===============================================  ======
 
-L counts the stall register's two register stages along the strip (one per
-470 um at most) and the register at each slice's ``stall`` pin. The stages
-between the chain end and a buffer do not stall, so the beats that they hold
-count against the buffer too. The write port takes the last slice's chain
-register straight into its merge register, since the slice registers its
-chain outputs.
+For the write chain, L counts the east end's stall register and the last
+slice's pin register. For the metadata request chain, L counts the stall
+register's two stages along the strip (one per 470 um at most) and the
+register at each slice's ``mdreq_stall`` pin, so every request stage stops in
+the same cycle. The stages between a chain end and its buffer do not stall,
+so the beats that they hold count against the buffer too. The write port
+takes the last slice's chain register straight into its merge register,
+since the slice registers its chain outputs.
+
+The job is done when every slice has reported done and the east end has
+stayed empty for the drain wait. Once the east end is empty it stalls no
+longer, and a beat still in the chain has at most three slots a slice ahead
+of it and two cycles a slice for a stall to clear, plus the two cycles of the
+last hop and the four register stages of the empty flag along the strip.
+An assertion in the top checks that no beat reaches the east end while no
+job runs.
 
 6. Slice
 ========

@@ -30,13 +30,23 @@ module drw_chain_head #(
   // ==========================================================================
 
   // The owner only moves when slice 0 takes the slot, so the rotation seen
-  // by the slices has no gaps across a stall.
+  // by the slices has no gaps across a stall. Slice 0 takes the slot in
+  // every cycle in which its stall, registered here at the pin, is low.
   logic [2:0] owner_q;
+  logic       stall_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stall_q <= 1'b0;
+    end else begin
+      stall_q <= stall;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       owner_q <= '0;
-    end else if (!stall) begin
+    end else if (!stall_q) begin
       if (owner_q == 3'(NUM_SLICES - 1)) begin
         owner_q <= '0;
       end else begin

@@ -18,7 +18,6 @@ module drw_write_port #(
   input  logic [11:0]  chain_tile,
   input  logic [63:0]  chain_strb,
   input  logic [511:0] chain_data,
-  input  logic         east_stall,
 
   // Job
   input  logic [39:8]  surf_base,
@@ -43,10 +42,11 @@ module drw_write_port #(
   // Chain end
   // ==========================================================================
 
-  // The last slice holds its chain register in a stalled cycle, so a beat is
-  // taken only when east_stall, aligned with the slices, is low. The slice
-  // registers its chain outputs, so the beat goes straight to the merge
-  // register.
+  // The last slice passes its chain register east in every cycle in which
+  // its pin register of stall_q is low. stall_mirror repeats that register,
+  // so a beat is taken exactly once. The slice registers its chain outputs,
+  // so the beat goes straight to the merge register.
+  logic         stall_mirror;
   logic         e1_valid;
   logic         e1_kind;
   logic [2:0]   e1_slice;
@@ -55,7 +55,7 @@ module drw_write_port #(
   logic [63:0]  e1_strb;
   logic [511:0] e1_data;
 
-  assign e1_valid = chain_valid && !east_stall;
+  assign e1_valid = chain_valid && !stall_mirror;
   assign e1_kind  = chain_kind;
   assign e1_slice = chain_slice;
   assign e1_index = chain_index;
@@ -257,13 +257,15 @@ module drw_write_port #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wr_valid <= 1'b0;
-      stall_q  <= 1'b0;
+      wr_valid     <= 1'b0;
+      stall_q      <= 1'b0;
+      stall_mirror <= 1'b0;
     end else begin
       if (load_en) begin
         wr_valid <= !buffer_empty || push;
       end
-      stall_q <= !load_en;
+      stall_q      <= !load_en;
+      stall_mirror <= stall_q;
     end
   end
 
@@ -294,7 +296,7 @@ module drw_write_port #(
     if (next_count == '0) begin
       next_source[DEPTH] = 1'b1;
     end else begin
-      next_source[next_read_ptr] = 1'b1;
+      next_source[COUNT_BITS'(next_read_ptr)] = 1'b1;
     end
   end
 
@@ -374,6 +376,6 @@ module drw_write_port #(
   source_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     (source_low_q == source_high_q)
     && (source_low_q[DEPTH] == buffer_empty)
-    && (buffer_empty || source_low_q[read_ptr]));
+    && (buffer_empty || source_low_q[COUNT_BITS'(read_ptr)]));
 
 endmodule

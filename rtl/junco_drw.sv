@@ -61,21 +61,27 @@ module junco_drw #(
 
   localparam int N = NUM_SLICES;
 
-  // Stall distribution: two stages from the east end's stall register to
-  // every slice pin, and one more inside the slice. The east buffers hold
-  // L + 1 beats plus the stages between the chain end and the buffer: the
-  // merge register at the write port, two at the metadata port.
+  // The write chain's stall travels west one slice a cycle, and the last
+  // slice sees the east end's stall register through its pin register, so
+  // L_WRITE = 2 beats still arrive after the stall is set. The metadata
+  // request stall reaches every slice in equal time: two stages along the
+  // strip and the slice's pin register. Each east buffer holds L + 1 beats
+  // plus the stages between the chain end and the buffer: the merge register
+  // at the write port, two at the metadata port.
+  localparam int L_WRITE           = 2;
   localparam int STALL_STAGES      = 2;
   localparam int SLICE_STALL_DELAY = 1;
-  localparam int L                 = STALL_STAGES + SLICE_STALL_DELAY;
-  localparam int WRITE_DEPTH       = L + 1 + 1;
-  localparam int MD_DEPTH          = L + 1 + 2;
+  localparam int L_MD              = STALL_STAGES + SLICE_STALL_DELAY;
+  localparam int WRITE_DEPTH       = L_WRITE + 1 + 1;
+  localparam int MD_DEPTH          = L_MD + 1 + 2;
 
   // Register stages of the signals that cross the whole strip: the job
   // registers west to east and the east end's empty flag east to west. The
-  // job start waits for the first, the drain wait covers the second.
+  // job start waits for the first. The drain wait covers the second, and a
+  // beat still in the chain once the east end is empty: up to three slots a
+  // slice ahead of it, and two cycles a slice for a stall to clear.
   localparam int STRIP_STAGES      = 4;
-  localparam int DRAIN_WAIT        = 2 * N + L + 4 + STRIP_STAGES;
+  localparam int DRAIN_WAIT        = 5 * N + L_WRITE + 4 + STRIP_STAGES;
 
   // ==========================================================================
   // Clocks and resets
@@ -577,12 +583,11 @@ module junco_drw #(
   logic [2:0]   mdrsp_slice [N+1];
   logic [63:0]  mdrsp_data  [N+1];
 
-  logic [N-1:0] slice_stall;
+  // Write chain stall, entry k from slice k (or the east end, k = N) to its
+  // west neighbour
+  logic         chain_stall [N+1];
   logic [N-1:0] slice_mdreq_stall;
-  logic         head_stall;
-  logic         east_stall;
   logic         east_md_stall;
-  logic         wr_stall_q;
   logic         md_stall_q;
   logic         write_port_empty;
   logic         md_port_empty;
@@ -590,7 +595,7 @@ module junco_drw #(
   drw_chain_head #(.NUM_SLICES(N)) u_chain_head (
     .clk         (clk),
     .rst_n       (west_rst_n),
-    .stall       (head_stall),
+    .stall       (chain_stall[0]),
     .chain_valid (chain_valid[0]),
     .chain_owner (chain_owner[0]),
     .chain_kind  (chain_kind[0]),
@@ -611,12 +616,8 @@ module junco_drw #(
   ) u_stall_tree (
     .clk               (clk),
     .rst_n             (east_rst_n),
-    .wr_stall_q        (wr_stall_q),
     .md_stall_q        (md_stall_q),
-    .slice_stall       (slice_stall),
     .slice_mdreq_stall (slice_mdreq_stall),
-    .head_stall        (head_stall),
-    .east_stall        (east_stall),
     .east_md_stall     (east_md_stall)
   );
 
@@ -634,11 +635,10 @@ module junco_drw #(
     .chain_tile  (chain_tile[N]),
     .chain_strb  (chain_strb[N]),
     .chain_data  (chain_data[N]),
-    .east_stall  (east_stall),
     .surf_base   (east_base),
     .md_base     (east_md_base),
     .port_empty  (write_port_empty),
-    .stall_q     (wr_stall_q),
+    .stall_q     (chain_stall[N]),
     .wr_valid    (wr_valid),
     .wr_ready    (wr_ready),
     .wr_addr     (wr_addr),
@@ -686,6 +686,21 @@ module junco_drw #(
   end
 
   assign write_empty = empty_pipe[STRIP_STAGES-1];
+
+  // Checks are armed once reset has been seen, so that a random state
+  // before the first reset is not judged.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // The drain wait must see every beat of a job reach the east end before
+  // the job is done, so no beat arrives there while no job runs.
+  late_beat: assert property (@(posedge clk) disable iff (east_rst_n !== 1'b1 || !checks_armed)
+    !job_busy |-> !chain_valid[N]);
 
   // ==========================================================================
   // BIST controller
@@ -860,7 +875,8 @@ module junco_drw #(
       .chain_out_data   (chain_data[k+1]),
       .busy             (slice_busy[k]),
       .busy_in          (8'(busy_stage2)),
-      .stall            (slice_stall[k]),
+      .chain_out_stall  (chain_stall[k+1]),
+      .chain_in_stall   (chain_stall[k]),
       .mdreq_in_valid   (mdreq_valid[k]),
       .mdreq_in_slice   (mdreq_slice[k]),
       .mdreq_in_word    (mdreq_word[k]),

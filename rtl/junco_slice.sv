@@ -83,7 +83,8 @@ module junco_slice (
   output logic [511:0]   chain_out_data,
   output logic           busy,
   input  logic [7:0]     busy_in,
-  input  logic           stall,
+  input  logic           chain_out_stall,
+  output logic           chain_in_stall,
 
   // Metadata request chain
   input  logic           mdreq_in_valid,
@@ -156,7 +157,7 @@ module junco_slice (
       bist_valid_q  <= 1'b0;
       bist_clear_q  <= 1'b0;
     end else begin
-      stall_q       <= stall;
+      stall_q       <= chain_out_stall;
       mdreq_stall_q <= mdreq_stall;
       bist_en_q     <= bist_en;
       bist_valid_q  <= bist_valid;
@@ -531,6 +532,7 @@ module junco_slice (
     .chain_out_data  (chain_out_data),
     .busy_in         (busy_in),
     .stall           (stall_q),
+    .stall_out       (chain_in_stall),
     .busy            (busy),
     .req_valid       (req_valid),
     .req_ready       (req_ready),
