@@ -326,17 +326,17 @@ receiver does not take.
 
 The stall travels west one slice a cycle. Every chain register always holds a
 slot, empty or with a beat, and passes it east in each cycle in which its
-registered ``chain_out_stall`` pin is low. Its neighbour to the west sees the
-stage's ``chain_in_stall`` only through its own pin register, so two more
-slots arrive after a stage raises it. Each stage therefore has a two-entry
-skid, and raises ``chain_in_stall`` as soon as its skid holds a slot. A copy
-of the neighbour's pin register in each stage tells it in which cycles a slot
-arrives, so no slot is taken twice. A stage with no slot to pass on takes an
-empty slot of its own, which it may fill. The chain head registers slice 0's
-stall in the same way, and the write port counts the last slice's pin
-register with a copy of its own. The write port buffer holds L + 1 beats
-and the merge stage, where L is the two cycles of the last hop (section
-5.9).
+``chain_out_stall`` pin register is low. The same register drives the
+stage's ``chain_in_stall`` pin, and the neighbour to the west registers that
+at its own pin, so one more slot arrives after a stage has stopped. A
+one-entry skid in each stage takes it. The skid holds exactly the stall of
+the cycle before, so it never overflows and a moving register always finds a
+slot, and the chain keeps its owner rotation across a stall. A copy of the
+neighbour's pin register in each stage tells it in which cycles a slot
+arrives, so no slot is taken twice. The chain head registers slice 0's stall
+in the same way, and the write port counts the last slice's pin register
+with a copy of its own. The write port buffer holds L + 1 beats and the merge
+stage, where L is the two cycles of the last hop (section 5.9).
 
 5.8 Metadata port
 -----------------
@@ -378,11 +378,11 @@ since the slice registers its chain outputs.
 
 The job is done when every slice has reported done and the east end has
 stayed empty for the drain wait. Once the east end is empty it stalls no
-longer, and a beat still in the chain has at most three slots a slice ahead
-of it and two cycles a slice for a stall to clear, plus the two cycles of the
-last hop and the four register stages of the empty flag along the strip.
-An assertion in the top checks that no beat reaches the east end while no
-job runs.
+longer, and a beat still in the chain has at most two slots a slice ahead of
+it and one cycle a slice for a stall to clear, plus the two cycles of the
+last hop and the four register stages of the empty flag along the strip,
+3N + 6 cycles. The wait of 5N + 10 keeps 2N + 4 cycles in hand. An assertion
+in the top checks that no beat reaches the east end while no job runs.
 
 6. Slice
 ========

@@ -78,8 +78,9 @@ module junco_drw #(
   // Register stages of the signals that cross the whole strip: the job
   // registers west to east and the east end's empty flag east to west. The
   // job start waits for the first. The drain wait covers the second, and a
-  // beat still in the chain once the east end is empty: up to three slots a
-  // slice ahead of it, and two cycles a slice for a stall to clear.
+  // beat still in the chain once the east end is empty: up to two slots a
+  // slice ahead of it, and a cycle a slice for a stall to clear, with 2N + 4
+  // cycles in hand.
   localparam int STRIP_STAGES      = 4;
   localparam int DRAIN_WAIT        = 5 * N + L_WRITE + 4 + STRIP_STAGES;
 

@@ -156,98 +156,59 @@ module slice_egress (
 
   // Every chain register always holds a slot, empty or with a beat. The
   // register passes its slot east in every cycle in which the registered
-  // stall from the east is low, and takes the next slot from the skid, or
-  // from the west when the skid is empty. The west neighbour sees this
-  // stage's stall_out through its own pin register, so a slot keeps coming
-  // for two cycles after stall_out rises; the skid holds those two, and
-  // stall_out rises as soon as the skid holds one. stall_mirror repeats the
-  // west neighbour's pin register, so both sides agree on every hand-over.
-  // With no slot to take, the register takes a bubble: an empty slot that
-  // no slice fills, marked by the kind bit, so the owner rotation of the
-  // filled slots is kept after a stall.
-
-  localparam int SKID = 2;
+  // stall from the east (stall) is low. That register also drives stall_out,
+  // so the stall travels west one slice a cycle, and the west neighbour,
+  // which registers it at its pin, passes one more slot after this stage
+  // has stopped. The skid takes that slot, and it holds exactly the last
+  // cycle's stall, so one entry is enough and a departing register always
+  // finds a slot. stall_mirror repeats the west neighbour's pin register, so
+  // both sides agree on every hand-over.
 
   logic         depart;
   logic         arrive;
   logic         stall_mirror;
-  logic [1:0]   skid_count;
-  logic         skid_head;
-  logic         skid_tail;
-  logic         skid_push;
-  logic         skid_pop;
+  logic         skid_full;
 
-  logic         skid_valid [SKID];
-  logic [2:0]   skid_owner [SKID];
-  logic         skid_kind  [SKID];
-  logic [2:0]   skid_slice [SKID];
-  logic [1:0]   skid_index [SKID];
-  logic [11:0]  skid_tile  [SKID];
-  logic [63:0]  skid_strb  [SKID];
-  logic [511:0] skid_data  [SKID];
+  logic         skid_valid;
+  logic [2:0]   skid_owner;
+  logic         skid_kind;
+  logic [2:0]   skid_slice;
+  logic [1:0]   skid_index;
+  logic [11:0]  skid_tile;
+  logic [63:0]  skid_strb;
+  logic [511:0] skid_data;
+  logic         skid_clk;
 
   assign depart    = !stall;
   assign arrive    = !stall_mirror;
-  assign skid_pop  = depart && (skid_count != 2'd0);
-  assign skid_push = arrive && ((skid_count != 2'd0) || !depart);
+  assign stall_out = stall;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stall_mirror <= 1'b0;
-      stall_out    <= 1'b0;
-      skid_count   <= '0;
-      skid_head    <= 1'b0;
-      skid_tail    <= 1'b0;
+      skid_full    <= 1'b0;
     end else begin
-      stall_mirror <= stall_out;
-      stall_out    <= (skid_count + 2'(skid_push) - 2'(skid_pop)) != 2'd0;
-      skid_count   <= skid_count + 2'(skid_push) - 2'(skid_pop);
-      if (skid_push) begin
-        skid_tail <= !skid_tail;
-      end
-      if (skid_pop) begin
-        skid_head <= !skid_head;
-      end
+      stall_mirror <= stall;
+      skid_full    <= !depart && (arrive || skid_full);
     end
   end
 
-  for (genvar e = 0; e < SKID; e++) begin : gen_skid
-    logic         skid_clk;
-    logic         entry_valid;
-    logic [2:0]   entry_owner;
-    logic         entry_kind;
-    logic [2:0]   entry_slice;
-    logic [1:0]   entry_index;
-    logic [11:0]  entry_tile;
-    logic [63:0]  entry_strb;
-    logic [511:0] entry_data;
+  junco_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (arrive && !depart),
+    .test_enable (scan_en),
+    .gclk        (skid_clk)
+  );
 
-    junco_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (skid_push && skid_tail == 1'(e)),
-      .test_enable (scan_en),
-      .gclk        (skid_clk)
-    );
-
-    always_ff @(posedge skid_clk) begin
-      entry_valid <= chain_in_valid;
-      entry_owner <= chain_in_owner;
-      entry_kind  <= chain_in_kind;
-      entry_slice <= chain_in_slice;
-      entry_index <= chain_in_index;
-      entry_tile  <= chain_in_tile;
-      entry_strb  <= chain_in_strb;
-      entry_data  <= chain_in_data;
-    end
-
-    assign skid_valid[e] = entry_valid;
-    assign skid_owner[e] = entry_owner;
-    assign skid_kind[e]  = entry_kind;
-    assign skid_slice[e] = entry_slice;
-    assign skid_index[e] = entry_index;
-    assign skid_tile[e]  = entry_tile;
-    assign skid_strb[e]  = entry_strb;
-    assign skid_data[e]  = entry_data;
+  always_ff @(posedge skid_clk) begin
+    skid_valid <= chain_in_valid;
+    skid_owner <= chain_in_owner;
+    skid_kind  <= chain_in_kind;
+    skid_slice <= chain_in_slice;
+    skid_index <= chain_in_index;
+    skid_tile  <= chain_in_tile;
+    skid_strb  <= chain_in_strb;
+    skid_data  <= chain_in_data;
   end
 
   // Slot that the chain register takes when it moves
@@ -260,30 +221,17 @@ module slice_egress (
   logic [63:0]  next_strb;
   logic [511:0] next_data;
 
-  always_comb begin
-    if (skid_count != 2'd0) begin
-      next_valid = skid_valid[skid_head];
-      next_owner = skid_owner[skid_head];
-      next_kind  = skid_kind[skid_head];
-      next_slice = skid_slice[skid_head];
-      next_index = skid_index[skid_head];
-      next_tile  = skid_tile[skid_head];
-      next_strb  = skid_strb[skid_head];
-      next_data  = skid_data[skid_head];
-    end else begin
-      next_valid   = arrive && chain_in_valid;
-      next_owner   = chain_in_owner;
-      next_kind    = arrive ? chain_in_kind : 1'b1;
-      next_slice   = chain_in_slice;
-      next_index   = chain_in_index;
-      next_tile    = chain_in_tile;
-      next_strb    = chain_in_strb;
-      next_data    = chain_in_data;
-    end
-  end
+  assign next_valid = skid_full ? skid_valid : chain_in_valid;
+  assign next_owner = skid_full ? skid_owner : chain_in_owner;
+  assign next_kind  = skid_full ? skid_kind  : chain_in_kind;
+  assign next_slice = skid_full ? skid_slice : chain_in_slice;
+  assign next_index = skid_full ? skid_index : chain_in_index;
+  assign next_tile  = skid_full ? skid_tile  : chain_in_tile;
+  assign next_strb  = skid_full ? skid_strb  : chain_in_strb;
+  assign next_data  = skid_full ? skid_data  : chain_in_data;
 
-  // A slot may be taken when it is empty, not a bubble, and either owned by
-  // this slice or owned by a slice whose busy line is low. The owner test is registered
+  // A slot may be taken when it is empty and either owned by this slice or
+  // owned by a slice whose busy line is low. The owner test is registered
   // per owner at the pins, so the slot's owner field only selects one bit.
   // Tile beats go before write-backs.
 
@@ -304,7 +252,7 @@ module slice_egress (
   end
 
   assign have_beat   = (have_tile || wb_valid) && depart;
-  assign insert      = !next_valid && !next_kind && owner_open[next_owner] && have_beat;
+  assign insert      = !next_valid && owner_open[next_owner] && have_beat;
   assign insert_meta = insert && !have_tile;
   assign fifo_pop    = insert && have_tile;
   assign wb_ready    = insert_meta;
@@ -326,31 +274,26 @@ module slice_egress (
   end
 
   // The data multiplexer is steered by the slot's valid bit alone, so the
-  // owner test only reaches the valid bit, the kind bit and the FIFO
-  // pointer. An empty slot that is not taken carries the offered beat as
-  // don't-care data, and keeps its kind, which marks a bubble.
+  // owner test only reaches the valid bit and the FIFO pointer. An empty slot
+  // that is not taken carries the offered beat as don't-care data.
   always_ff @(posedge chain_clk) begin
     chain_out_owner <= next_owner;
-    if (next_valid || !insert) begin
-      chain_out_kind <= next_kind;
-    end else if (have_tile) begin
-      chain_out_kind <= KIND_TILE;
-    end else begin
-      chain_out_kind <= KIND_META;
-    end
     if (next_valid || !have_beat) begin
+      chain_out_kind  <= next_kind;
       chain_out_slice <= next_slice;
       chain_out_index <= next_index;
       chain_out_tile  <= next_tile;
       chain_out_strb  <= next_strb;
       chain_out_data  <= next_data;
     end else if (have_tile) begin
+      chain_out_kind  <= KIND_TILE;
       chain_out_slice <= slice_id;
       chain_out_index <= fifo_index[fifo_rd_ptr];
       chain_out_tile  <= fifo_q[fifo_rd_ptr];
       chain_out_strb  <= fifo_strb[fifo_rd_ptr];
       chain_out_data  <= fifo_data[fifo_rd_ptr];
     end else begin
+      chain_out_kind  <= KIND_META;
       chain_out_slice <= slice_id;
       chain_out_index <= 2'd0;
       chain_out_tile  <= {4'd0, wb_word};
@@ -430,7 +373,12 @@ module slice_egress (
     end
   end
 
+  // A slot arrives while the register holds only into an empty skid, and a
+  // moving register always finds a slot
   skid_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
-    !(skid_push && !skid_pop && skid_count == 2'(SKID)));
+    !(arrive && !depart && skid_full));
+
+  skid_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    depart |-> (skid_full || arrive));
 
 endmodule
