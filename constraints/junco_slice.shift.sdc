@@ -49,11 +49,28 @@ set_output_delay {*}$outside -min 0    [get_ports scan_out*]
 set_input_delay  {*}$outside -max 600  [get_ports scan_en]
 set_input_delay  {*}$outside -min 0    [get_ports scan_en]
 
-# Functional ports keep their functional budgets
-set func_inputs [get_ports {lane0_* lane1_* chain_in_* busy_in* stall mdreq_in_* mdreq_stall mdrsp_in_*
+# Functional ports keep their functional budgets, the hold budget of the
+# hops between neighbours included
+set output_kept    50
+set input_earliest 8
+
+set hop_inputs  [get_ports {lane0_in_* lane1_in_* chain_in_valid chain_in_owner* chain_in_kind chain_in_slice*
+                             chain_in_index* chain_in_tile* chain_in_strb* chain_in_data* chain_out_stall
+                             mdreq_in_* mdrsp_in_*}]
+set hop_outputs [get_ports {lane0_out_* lane1_out_* chain_out_valid chain_out_owner* chain_out_kind chain_out_slice*
+                             chain_out_index* chain_out_tile* chain_out_strb* chain_out_data* chain_in_stall
+                             mdreq_out_* mdrsp_out_*}]
+set_input_delay  {*}$outside -max 600 $hop_inputs
+# earliest change of a neighbour's output
+set_input_delay  {*}$outside -min $input_earliest $hop_inputs
+set_output_delay {*}$outside -max 600 $hop_outputs
+# kept for the neighbour's input budget
+set_output_delay {*}$outside -min -$output_kept $hop_outputs
+
+set func_inputs [get_ports {busy_in* mdreq_stall
                             bist_en bist_valid bist_write bist_mem* bist_addr* bist_data* bist_clear
                             rst_n slice_id*}]
-set func_outputs [get_ports {chain_out_* busy mdreq_out_* mdrsp_out_* hold done bist_fail}]
+set func_outputs [get_ports {busy hold done bist_fail}]
 set_input_delay  {*}$outside -max 600 $func_inputs
 set_input_delay  {*}$outside -min 0   $func_inputs
 set_output_delay {*}$outside -max 600 $func_outputs

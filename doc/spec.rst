@@ -589,7 +589,34 @@ slice chain and lane ports          600 ps            400 ps
 ==================================  ================  =================
 
 A hop between slices across a 6 um gap has about 150 ps for neighbour skew,
-uncertainty and OCV. Setup uncertainty is 30 ps on ``clk`` and 300 ps on
+uncertainty and OCV.
+
+The hold budget of a hop is set the same way at both levels, so that hold on
+a hop is repaired once, inside the slice. Every neighbour keeps its outputs
+for G after its clock: a slice holds it by a minimum output delay of -G on
+its lane and chain outputs, and the top holds its registers that drive slice
+0 and take the last slice's outputs to the same figure. The receiving
+slice's inputs then change no earlier than D after the mean clock, derived
+in the following table from the fast corner.
+
+==================================================  ======  ===============================
+Term                                                ps      Source
+==================================================  ======  ===============================
+least clock-to-output of a neighbour, G             50      routed slice at FF: 39.8 to
+                                                            49.8; top registers 43.3
+neighbour clock skew                                -20     planned for the top's tree
+5% early and 5% late on the clock path below the    -21.7   0.1 x (166.5 slice tree at
+shared spine                                                FF + 50 top branch)
+hold uncertainty                                    0       counted once, by the input's
+                                                            own check (8 ps)
+earliest input change, D                            8       G less the above, rounded down
+==================================================  ======  ===============================
+
+The branch of 50 ps assumes that neighbouring slices share the top's tree
+down to about 50 ps above their clock pins. Where two neighbours split
+higher, the hop loses the difference at 10% and is checked in flat timing.
+The status lines (``busy``, ``hold``, ``done``, ``mdreq_stall``) run to and
+from the top's own pipeline registers and keep a minimum delay of 0. Setup uncertainty is 30 ps on ``clk`` and 300 ps on
 ``apb_clk``, hold uncertainty 8 ps, with 5% OCV on cells and nets and 10% on the
 SRAMs. SLVT cells are at most 25% of each level.
 
@@ -655,9 +682,14 @@ In the slice the two staging SRAMs stand back to back against the north edge,
 pins facing outward (R0 west, MY east), and the validity and metadata SRAMs
 back to back against the south edge. The SRAMs stand on a 2.16 um grid, so
 that their M4 pins meet the routing tracks, and the two SRAMs of a pair keep
-the M4 wide-metal spacing between them. Lane 0 and the scan lines enter from the
-north, lane 1, clock, reset and status lines from the south, and the chains
-from west to east at equal heights.
+the M4 wide-metal spacing between them. The lanes and chains pass from the
+west edge to the east edge, every pin at the height of its partner, on M4 and
+M6 in turn: the lanes in a band beside the staging SRAMs (722 pins an edge),
+the write and metadata chains in a band between the SRAM rows (679 pins an
+edge). The input unit is held between the lane pins and the staging SRAMs,
+so the lanes cross the slice on their output side, over the staging SRAMs on
+M6. The scan lines leave from the north edge, and clock, reset, BIST and
+status lines from the south.
 
 At the top the slices stand on a 0.144 x 0.192 um grid, the least common
 multiples of the M3 and M5 track pitches in x and of the M4 and M6 pitches in

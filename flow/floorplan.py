@@ -130,25 +130,48 @@ def plan_slice(args, sizes):
         place["y"] = round(place["y"], 3)
         place["width"], place["height"] = sizes[place["master"]]
 
-    # Lane 0 and the scan lines enter from the north, lane 1, clock, reset,
-    # test and the slice's own status lines from the south, and the chains
-    # from west to east.  North and south pins keep clear of the SRAMs.
+    # The lanes and chains pass through the slice from the west edge to the
+    # east edge, each pin at the height of its partner, in two bands. The
+    # lanes enter beside the staging SRAMs, and their slot registers stand at
+    # the pins, so the lanes cross over the SRAMs on M6 on the output side.
+    # The chains face the packer and egress between the SRAM rows. Scan
+    # lines leave by the north edge, clock, reset, test and the slice's own
+    # status lines by the south edge, clear of the SRAMs.
     stage_left = seam - stage_w - args.halo
     stage_right = seam + stage_w + args.halo
     lower_left = seam - valid_w - args.halo
     lower_right = seam + meta_w + args.halo
     band_bottom = south_y + max(valid_h, meta_h)
-    band_center = (band_bottom + north_y) / 2
     pins = {
-        "north": {"patterns": ["lane0_*", "scan_in*", "scan_out*"],
+        "north": {"patterns": ["scan_in*", "scan_out*"],
                   "regions": [f"top:2-{micron(stage_left)}", f"top:{micron(stage_right)}-{micron(die_w - 2)}"]},
-        "south": {"patterns": ["lane1_*", "clk", "rst_n", "scan_en", "bist_*", "hold", "busy", "busy_in*",
-                               "stall", "mdreq_stall", "done", "slice_id*"],
+        "south": {"patterns": ["clk", "rst_n", "scan_en", "bist_*", "hold", "busy", "busy_in*", "mdreq_stall",
+                               "done", "slice_id*"],
                   "regions": [f"bottom:2-{micron(lower_left)}", f"bottom:{micron(lower_right)}-{micron(die_w - 2)}"]},
-        "chain": {"west": ["chain_in_", "mdreq_in_", "mdrsp_out_"],
-                  "east": ["chain_out_", "mdreq_out_", "mdrsp_in_"],
-                  "center_y": round(band_center, 3)},
+        "bands": [
+            {"name": "lane", "west": ["lane0_in_", "lane1_in_"], "east": ["lane0_out_", "lane1_out_"],
+             "low": round(north_y, 3), "high": round(core[3] - 1.0, 3)},
+            {"name": "chain", "west": ["chain_in_", "mdreq_in_", "mdrsp_out_"],
+             "east": ["chain_out_", "mdreq_out_", "mdrsp_in_"],
+             "low": round(band_bottom + args.halo, 3), "high": round(north_y - args.halo, 3)},
+        ],
     }
+
+    # The input unit stands between the lane pins and the staging SRAMs, clear
+    # of a strip along the west SRAM's pins, which the stage unit drives, and
+    # of a strip along the edge for the port buffers. Left alone, the placer
+    # puts it on either side of the SRAMs from run to run. A region keeps
+    # every other cell out, the clock and repair buffers of its own cells
+    # included, so it is cut into bands of rows with a gap between them for
+    # those buffers.
+    x0, x1 = core[0] + args.port_strip, stage_left - args.sram_strip
+    y_low = north_y - args.input_reach
+    strips = []
+    top = core[3]
+    while top - args.region_band > y_low:
+        strips.append([round(x0, 3), round(top - args.region_band, 3), round(x1, 3), round(top, 3)])
+        top -= args.region_band + args.region_gap
+    regions = [{"name": "input_unit", "prefix": "u_input.", "boxes": strips}]
 
     return {
         "level": "slice",
@@ -165,6 +188,7 @@ def plan_slice(args, sizes):
         "macros": placement,
         "halo": args.halo,
         "pins": pins,
+        "regions": regions,
         "max_routing_layer": "M6",
     }
 
@@ -202,10 +226,30 @@ def lef_pins(path):
     return pins
 
 
+# Output pins of every cell of some LEF files
+def lef_outputs(paths):
+    outputs = {}
+    for path in paths:
+        master = None
+        pin = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                master = words[1]
+                outputs[master] = set()
+            elif master and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif master and len(words) >= 2 and words[0] == "DIRECTION" and words[1].startswith("OUTPUT"):
+                outputs[master].add(pin)
+    return outputs
+
+
 # Leaf cells of the synthesized top by instance path, with their area, whether
-# they are registers, and the nets of their own module that they touch.
-def netlist_cells(path, sizes):
+# they are registers, and the nets of their own module that they touch. Given
+# the cells' output pins, each cell also lists the nets that it drives.
+def netlist_cells(path, sizes, outputs=None):
     modules = {}
+    ports = {}
     module = None
     instance = None
     for line in open(path):
@@ -215,27 +259,40 @@ def netlist_cells(path, sizes):
         if words[0] == "module":
             module = words[1].split("(")[0]
             modules[module] = []
+            ports[module] = set()
         elif words[0] == "endmodule":
             module = None
+        elif module and words[0] == "output":
+            ports[module].add(words[-1].rstrip(";"))
         elif module and len(words) >= 2 and words[0] not in ("input", "output", "inout", "wire", "assign") \
                 and (words[1].startswith("\\") or re.match(r"[\w$]+$", words[1])) and line.rstrip().endswith("("):
             instance = (words[0], words[1].lstrip("\\"), [])
             modules[module].append(instance)
         elif instance and words[0].startswith("."):
-            net = re.match(r"\.\w+\((.*)\),?$", line.strip())
-            if net and net[1]:
-                instance[2].append(net[1].strip())
+            net = re.match(r"\.(\w+)\((.*)\),?$", line.strip())
+            if net and net[2]:
+                instance[2].append((net[1], net[2].strip()))
 
     cells = []
 
     def walk(module, prefix):
-        for master, name, nets in modules[module]:
+        for master, name, pins in modules[module]:
             if master in modules:
                 walk(master, f"{prefix}{name}/")
             elif master in sizes:
                 width, height = sizes[master]
                 register = master.startswith(("DFF", "SDF"))
-                cells.append((prefix + name, width * height, register, [prefix + net for net in nets]))
+                nets = [prefix + net for _, net in pins]
+                if outputs is None:
+                    cells.append((prefix + name, width * height, register, nets))
+                    continue
+                driven = [prefix + net for pin, net in pins if pin in outputs.get(master, ())]
+                cells.append((prefix + name, width * height, register, nets, driven))
+                # Nets are named within their module, so a net that leaves
+                # through an output port gets a load of no area in its place.
+                for net in driven:
+                    if net[len(prefix):].split("[")[0] in ports[module]:
+                        cells.append((f"{net}:port", 0.0, False, [net], []))
 
     walk("junco_drw", "")
     return cells
@@ -545,8 +602,139 @@ def plan_regions(args, slices, die_w, die_h):
 
 
 # ----------------------------------------------------------------------------
+# End-region budget
+# ----------------------------------------------------------------------------
+# The west region holds each lane's wide path in the half of its rows that
+# faces the lane's pins on slice 0, and the east region holds the write and
+# metadata ports. Each path is sized from its synthesized cells as the unit
+# areas are, and held to its rows at the placement density.
+MASK_UNITS = ("u_rotator/", "u_masks/")
+BEAT_REGISTER = re.compile(r"(?:stage1_|stage2_|out_)(?:data|mask0|mask1|offset)\[\d+\]\$")
+ROTATED_DATA = re.compile(r"out_data\[\d+\]\$")
+LATE_ENTRY = re.compile(r"gen_entry\[(?:[2-9]|\d\d+)\]\.")
+EAST_UNITS = ("u_write_port/", "u_md_port/")
+
+
+# Logic of a unit joins a set of cells when every load of every net that it
+# drives lies in the set.
+def feeding_only(cells, members, unit):
+    loads = {}
+    for name, _, _, nets, driven in cells:
+        for net in set(nets) - set(driven):
+            loads.setdefault(net, set()).add(name)
+    logic = [(name, driven) for name, _, register, _, driven in cells
+             if not register and driven and name.startswith(unit)]
+    members = set(members)
+    grown = True
+    while grown:
+        grown = False
+        for name, driven in logic:
+            if name not in members and all(loads.get(net) and loads[net] <= members for net in driven):
+                members.add(name)
+                grown = True
+    return members
+
+
+# Rows of each end region: the strip beside the slices less the row halo,
+# over the slices' height and the halo above and below
+def end_rows(slices, die_w, halo_x, halo_y):
+    first, last = slices[0], slices[-1]
+    low = snap_down(first["y"] - halo_y, ROW_HEIGHT)
+    rows = round((snap_up(first["y"] + first["height"] + halo_y, ROW_HEIGHT) - low) / ROW_HEIGHT)
+    west = snap_down(first["x"] - halo_x, SITE_WIDTH)
+    east = snap_down(die_w, SITE_WIDTH) - snap_up(last["x"] + last["width"] + halo_x, SITE_WIDTH)
+    return {"west lane 0": (west, rows // 2), "west lane 1": (west, rows - rows // 2), "east": (east, rows)}
+
+
+# Cell area of each end region's units as synthesized, and with the
+# rotation moved into the slices (west) or with two entries in the write
+# port's buffer (east)
+def end_demand(cells, scan_growth, growth):
+    area = {name: (cell_area + (scan_growth if register else 0.0)) * growth
+            for name, cell_area, register, _, _ in cells}
+    registers = [name for name, _, register, _, _ in cells if register]
+    demand = {}
+    units = {}
+    for lane in (0, 1):
+        ingress = f"gen_ingress[{lane}]."
+        mapper = ingress + "u_mapper/"
+        stage = f"u_distributor/u_lane{lane}_stage/"
+        masks = tuple(ingress + unit for unit in MASK_UNITS)
+        beat = [name for name in registers if name.startswith(mapper) and BEAT_REGISTER.match(name[len(mapper):])]
+        parts = {
+            "port": {name for name in area if name.startswith(ingress + "u_port/")},
+            "row masks": {name for name in area if name.startswith(masks)},
+            "mapper beat": feeding_only(cells, beat, mapper),
+            "lane stage": {name for name in area if name.startswith(stage)},
+        }
+        shift = set()
+        for unit in masks:
+            rotated = [name for name in registers if name.startswith(unit) and ROTATED_DATA.search(name)]
+            shift |= feeding_only(cells, rotated, unit) - set(rotated)
+        path = set().union(*parts.values())
+        region = f"west lane {lane}"
+        units[region] = {part: sum(area[name] for name in names) for part, names in parts.items()}
+        demand[region] = {"as synthesized": sum(area[name] for name in path),
+                          "rotation in the slices": sum(area[name] for name in path - shift)}
+    parts = {unit.rstrip("/"): {name for name in area if name.startswith(unit)} for unit in EAST_UNITS}
+    write_port = EAST_UNITS[0]
+    late = [name for name in registers if name.startswith(write_port) and LATE_ENTRY.match(name[len(write_port):])]
+    late = feeding_only(cells, late, write_port)
+    east = set().union(*parts.values())
+    units["east"] = {part: sum(area[name] for name in names) for part, names in parts.items()}
+    demand["east"] = {"as synthesized": sum(area[name] for name in east),
+                      "two-entry write buffer": sum(area[name] for name in east - late)}
+    return demand, units
+
+
+# Budget table of both end regions, and the regions that the netlist
+# overfills. A unit with no cells fails too, since its region would pass
+# on a renamed instance.
+def end_budget(netlist, lef_paths, slices, die_w, halo, density, growth):
+    sizes = lef_sizes(lef_paths)
+    scan_growth = (sizes["SDFHx1_ASAP7_75t_L"][0] - sizes["DFFHQNx1_ASAP7_75t_L"][0]) * ROW_HEIGHT
+    tap_width = sizes["TAPCELL_ASAP7_75t_L"][0]
+    cells = netlist_cells(netlist, sizes, lef_outputs(lef_paths))
+    demand, units = end_demand(cells, scan_growth, growth)
+
+    lines = [f"{'region':<12} {'case':<24} {'rows um2':>9} {'capacity':>9} {'demand':>9} {'margin':>9}"]
+    failures = []
+    for region, (width, rows) in end_rows(slices, die_w, *halo).items():
+        # Every row piece has a tap at each end.
+        row_area = width * rows * ROW_HEIGHT
+        capacity = (width - 2 * tap_width) * rows * ROW_HEIGHT * density
+        for case, need in demand[region].items():
+            lines.append(f"{region:<12} {case:<24} {row_area:9.1f} {capacity:9.1f} {need:9.1f} {capacity - need:+9.1f}")
+        need = demand[region]["as synthesized"]
+        empty = [part for part, value in units[region].items() if value == 0.0]
+        if empty:
+            failures.append((region, f"no cells of {', '.join(empty)} in the netlist"))
+        elif need > capacity:
+            failures.append((region, f"{need:.1f} um2 of cells over {capacity:.1f} um2 of rows at density "
+                                     f"{density}, {need - capacity:.1f} um2 too many"))
+    lines.append("")
+    for region, parts in units.items():
+        lines.append(f"{region:<12} " + ", ".join(f"{part} {value:.1f}" for part, value in parts.items()))
+    return lines, failures
+
+
+# ----------------------------------------------------------------------------
 # Top outline
 # ----------------------------------------------------------------------------
+# Slices sit on the track grid at most one channel from the west and south
+# edges, and the die ends one channel past the last slice, so no gap grows
+# past the channel by snapping.
+def top_slices(count, slice_w, slice_h, channel, gap, wide_gaps):
+    slices = []
+    x = channel
+    for index in range(count):
+        slices.append({"index": index, "x": round(snap_down(x, SLICE_X_GRID), 3),
+                       "y": round(snap_down(channel, SLICE_Y_GRID), 3),
+                       "width": slice_w, "height": slice_h, "orient": "R0"})
+        x = slices[-1]["x"] + slice_w + (channel if index in wide_gaps else gap)
+    return slices, slices[-1]["x"] + slice_w + channel, slices[0]["y"] + slice_h + channel
+
+
 def plan_top(args):
     block = json.load(open(args.slice_outline))
     count = json.load(open(args.count)) if args.count else {"cells": 0, "cell_area_um2": 0.0}
@@ -554,19 +742,18 @@ def plan_top(args):
     slice_h = block["die"][3]
     channel = args.channel
     gap = args.slice_gap
+    slices, die_w, die_h = top_slices(args.num_slices, slice_w, slice_h, channel, gap, args.wide_gaps)
 
-    # Slices sit on the track grid at most one channel from the west and
-    # south edges, and the die ends one channel past the last slice, so no
-    # gap grows past the channel by snapping.
-    slices = []
-    x = channel
-    for index in range(args.num_slices):
-        slices.append({"index": index, "x": round(snap_down(x, SLICE_X_GRID), 3),
-                       "y": round(snap_down(channel, SLICE_Y_GRID), 3),
-                       "width": slice_w, "height": slice_h, "orient": "R0"})
-        x = slices[-1]["x"] + slice_w + (channel if index in args.wide_gaps else gap)
-    die_w = slices[-1]["x"] + slice_w + channel
-    die_h = slices[0]["y"] + slice_h + channel
+    # The end regions must hold their units before anything is placed.
+    if args.count:
+        if args.place_density <= 0:
+            sys.exit("top: no placement density for the end-region budget")
+        netlist = os.path.join(os.path.dirname(args.count), "netlist.v")
+        lines, failures = end_budget(netlist, os.environ["SC_LEF"].split(), slices, die_w,
+                                     (args.top_halo_x, args.top_halo_y), args.place_density, args.growth)
+        print("\n".join(lines))
+        if failures:
+            sys.exit("\n".join(f"end region {region}: {detail}" for region, detail in failures))
 
     pins = {
         "west": ["lz0_*", "lz1_*", "apb_*", "scan_*", "test_mode", "clk", "rst_n"],
@@ -643,51 +830,122 @@ def slice_tcl(plan):
         "  }",
         "}",
         "",
-        "# Chain pins, west and east at equal heights",
-        f"set chain_center {micron(plan['pins']['chain']['center_y'])}",
-        "set west_ports {}",
     ]
-    west = plan["pins"]["chain"]["west"]
-    east = plan["pins"]["chain"]["east"]
+    for region in plan["regions"]:
+        lines += [
+            f"# Cells of {region['prefix'].rstrip('.')} held in their bands",
+            "set block [ord::get_db_block]",
+            f"set region [odb::dbRegion_create $block {region['name']}]",
+        ]
+        for box in region["boxes"]:
+            lines.append("odb::dbBox_create $region " + " ".join(f"[ord::microns_to_dbu {micron(v)}]" for v in box))
+        lines += [
+            f"set group [odb::dbGroup_create $region {region['name']}]",
+            "set members {}",
+            "foreach inst [$block getInsts] {",
+            f"  if {{[string match {region['prefix']}* [$inst getName]]}} {{",
+            "    dict set members $inst 1",
+            "  }",
+            "}",
+            "set registers [dict size $members]",
+            "",
+            "# The unit's logic is not named after it, so a cell joins when all that it",
+            "# drives goes to the unit or all that drives it comes from the unit.",
+            "set grown 1",
+            "while {$grown} {",
+            "  set grown 0",
+            "  foreach inst [$block getInsts] {",
+            "    if {[dict exists $members $inst] || [[$inst getMaster] isBlock] || [string match u_* [$inst getName]]} {",
+            "      continue",
+            "    }",
+            "    set loads 0",
+            "    set drivers 0",
+            "    set all_loads 1",
+            "    set all_drivers 1",
+            "    foreach iterm [$inst getITerms] {",
+            "      set net [$iterm getNet]",
+            "      if {$net eq \"NULL\" || [$net isSpecial]} {",
+            "        continue",
+            "      }",
+            "      set ported [expr {[llength [$net getBTerms]] > 0}]",
+            "      foreach other [$net getITerms] {",
+            "        if {[$iterm isOutputSignal] && [$other isInputSignal]} {",
+            "          incr loads",
+            "          set all_loads [expr {$all_loads && !$ported && [dict exists $members [$other getInst]]}]",
+            "        } elseif {[$iterm isInputSignal] && [$other isOutputSignal]} {",
+            "          incr drivers",
+            "          set all_drivers [expr {$all_drivers && !$ported && [dict exists $members [$other getInst]]}]",
+            "        }",
+            "      }",
+            "    }",
+            "    if {($all_loads && $loads > 0) || ($all_drivers && $drivers > 0)} {",
+            "      dict set members $inst 1",
+            "      set grown 1",
+            "    }",
+            "  }",
+            "}",
+            "set area 0",
+            "foreach inst [dict keys $members] {",
+            "  $group addInst $inst",
+            "  set master [$inst getMaster]",
+            "  set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]",
+            "}",
+            f"puts [format \"region {region['name']}: $registers registers, [dict size $members] cells, %.0f um2\" $area]",
+            "",
+        ]
     lines += [
-        f"set chain_west {{{' '.join(west)}}}",
-        f"set chain_east {{{' '.join(east)}}}",
-        "foreach prefix $chain_west {",
-        "  set names [lmap port [get_ports -quiet ${prefix}*] {get_name $port}]",
-        "  set west_ports [concat $west_ports [lsort -dictionary $names]]",
-        "}",
-        "set step 0.096",
-        "set first [expr {$chain_center - [llength $west_ports] * $step / 2.0}]",
-        "set index 0",
-        "foreach west_name $west_ports {",
-        "  set east_name $west_name",
-        "  foreach from $chain_west to $chain_east {",
-        "    if {[string first $from $west_name] == 0} {",
-        "      set east_name $to[string range $west_name [string length $from] end]",
+        "# West and east pins in bands, each pair at one height",
+        "proc place_band {west_prefixes east_prefixes low high} {",
+        "  set west_ports {}",
+        "  foreach prefix $west_prefixes {",
+        "    set names [lmap port [get_ports -quiet ${prefix}*] {get_name $port}]",
+        "    set west_ports [concat $west_ports [lsort -dictionary $names]]",
+        "  }",
+        "  set count [llength $west_ports]",
+        "  set step [expr {($high - $low) / $count}]",
+        "  if {$step < 0.096} {",
+        "    error \"band $low-$high takes $count pin pairs, [format %.3f $step] um apart\"",
+        "  }",
+        "  set index 0",
+        "  foreach west_name $west_ports {",
+        "    set east_name {}",
+        "    foreach from $west_prefixes to $east_prefixes {",
+        "      if {[string first $from $west_name] == 0} {",
+        "        set east_name $to[string range $west_name [string length $from] end]",
+        "      }",
         "    }",
-        "  }",
-        "  if {[get_ports -quiet $east_name] eq \"\"} {",
-        "    error \"chain port $west_name has no partner $east_name\"",
-        "  }",
-        "  # M4 tracks lie on 0.012 + 0.048k and M6 tracks on 0.016 + 0.064k.",
-        "  if {$index % 2 == 0} {",
+        "    if {[get_ports -quiet $east_name] eq \"\"} {",
+        "      error \"port $west_name has no partner $east_name\"",
+        "    }",
+        "    # M4 tracks lie on 0.012 + 0.048k and M6 tracks on 0.016 + 0.064k.",
+        "    set y [expr {$low + ($index + 0.5) * $step}]",
         "    set layer M4",
-        "    set y [expr {0.012 + 0.048 * round(($first + $index * $step - 0.012) / 0.048)}]",
-        "  } else {",
-        "    set layer M6",
-        "    set y [expr {0.016 + 0.064 * round(($first + $index * $step - 0.016) / 0.064)}]",
-        "    # An M6 pin under a supply strap pair of the slice grid (offset, pitch and",
-        "    # span from flow/pdn.tcl, with 0.2 um clearance) moves to M4.",
-        f"    set phase [expr {{fmod($y - {STRAP_Y0} + 0.2, {STRAP_PITCH})}}]",
-        f"    if {{$phase < {STRAP_SPAN} + 0.4}} {{",
-        "      set layer M4",
-        "      set y [expr {0.012 + 0.048 * round(($first + $index * $step - 0.012) / 0.048)}]",
+        "    if {$index % 2 == 1} {",
+        "      # An M6 pin under a supply strap pair of the slice grid (offset, pitch",
+        "      # and span from flow/pdn.tcl, with 0.2 um clearance) moves to M4.",
+        f"      set phase [expr {{fmod($y - {STRAP_Y0} + 0.2, {STRAP_PITCH})}}]",
+        f"      if {{$phase >= {STRAP_SPAN} + 0.4}} {{",
+        "        set layer M6",
+        "      }",
         "    }",
+        "    if {$layer eq \"M4\"} {",
+        "      set y [expr {0.012 + 0.048 * round(($y - 0.012) / 0.048)}]",
+        "    } else {",
+        "      set y [expr {0.016 + 0.064 * round(($y - 0.016) / 0.064)}]",
+        "    }",
+        "    place_pin -pin_name $west_name -layer $layer -location [list 0 $y] -force_to_die_boundary",
+        f"    place_pin -pin_name $east_name -layer $layer -location [list {micron(plan['die'][2])} $y] "
+        "-force_to_die_boundary",
+        "    incr index",
         "  }",
-        f"  place_pin -pin_name $west_name -layer $layer -location [list 0 $y] -force_to_die_boundary",
-        f"  place_pin -pin_name $east_name -layer $layer -location [list {micron(plan['die'][2])} $y] -force_to_die_boundary",
-        "  incr index",
+        "  puts \"band [join $west_prefixes]: $count pairs from $low to $high um, [format %.3f $step] um apart\"",
         "}",
+        "",
+    ]
+    for band in plan["pins"]["bands"]:
+        lines.append(f"place_band {{{' '.join(band['west'])}}} {{{' '.join(band['east'])}}} "
+                     f"{micron(band['low'])} {micron(band['high'])}")
+    lines += [
         "",
         "# Edge pins by interface",
     ]
@@ -931,10 +1189,22 @@ def main():
     parser.add_argument("--channel", type=float, default=12.0)
     parser.add_argument("--aspect", type=float, default=float(os.environ.get("DIE_ASPECT", 4)))
     parser.add_argument("--halo", type=float, default=2.0)
+    parser.add_argument("--input-reach", type=float, default=60.0,
+                        help="reach of the slice's input unit below the staging SRAMs (um)")
+    parser.add_argument("--sram-strip", type=float, default=6.0,
+                        help="strip along the west staging SRAM's pins left to the stage unit (um)")
+    parser.add_argument("--port-strip", type=float, default=4.0,
+                        help="strip along the west edge left to the slice's port buffers (um)")
+    parser.add_argument("--region-band", type=float, default=8.1,
+                        help="height of each band of the input unit's region (um)")
+    parser.add_argument("--region-gap", type=float, default=1.08,
+                        help="gap between the bands, for clock and repair buffers (um)")
     parser.add_argument("--top-halo-x", type=float, default=3.0)
     parser.add_argument("--top-halo-y", type=float, default=1.0)
     parser.add_argument("--core-margin", type=float, default=1.08)
     parser.add_argument("--region-density", type=float, default=float(os.environ.get("TOP_REGION_DENSITY", 0)))
+    parser.add_argument("--place-density", type=float, default=float(os.environ.get("TOP_PLACE_DENSITY", 0)),
+                        help="density at which the end regions must hold their units (top only)")
     parser.add_argument("--lef", nargs="+", default=[])
     parser.add_argument("--out", required=True)
     args = parser.parse_args()

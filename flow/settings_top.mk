@@ -25,8 +25,9 @@ TOP_EAST_PIN_SPAN        := 60
 TOP_ROWS_HALO_X          := 1
 
 # The placer spreads every unit to this density. At the slice's 0.62 the
-# write port spread 150 um west over the lanes' last stretch.
-TOP_PLACE_DENSITY        := 0.85
+# write port spread 150 um west over the lanes' last stretch. The floorplan
+# stops when an end region's units would not fit its rows at this density.
+export TOP_PLACE_DENSITY := 0.85
 
 # ============================================================================
 # Top clock tree, routing and final stages

@@ -26,7 +26,7 @@ TOP_SDC_SOURCES   := constraints/junco_drw.func.sdc
 .DELETE_ON_ERROR:
 .PHONY: synth-slice synth-top floorplan-slice global-place-slice place-slice abstract-slice \
         floorplan-top place-top equiv-slice equiv-top timing-placed-top check-floorplan check-floorplan-top \
-        flow-images flow-images-routed FORCE
+        flow-images flow-images-routed check-budget-top FORCE
 
 # ----------------------------------------------------------------------------
 # Stage keys
@@ -161,7 +161,7 @@ $(TOP_DIR)/floorplan.key: $(TOP_DIR)/synth/netlist.v $(TOP_SLICE_VIEWS)/junco_sl
 	$(call stage_key,$(TOP_DIR)/synth/netlist.v $(TOP_SLICE_VIEWS)/junco_slice.lef $(TOP_SLICE_VIEWS)/junco_slice_slow.lib \
 	  $(TOP_SDC) $(TOP_SDC_SOURCES) flow/floorplan.py flow/bumps.py flow/run_floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl \
 	  $(FLOW_SCRIPTS),$(NUM_SLICES) $(TOP_WIDE_GAPS) $(TOP_EAST_DENSITY) $(TOP_EAST_PIN_SPAN) \
-	  $(TOP_ROWS_HALO_X) $(TOP_ROWS_HALO_Y) $(TOP_REGION_DENSITY))
+	  $(TOP_ROWS_HALO_X) $(TOP_ROWS_HALO_Y) $(TOP_REGION_DENSITY) $(TOP_PLACE_DENSITY))
 
 $(TOP_DIR)/floorplan/floorplan.odb: $(TOP_DIR)/floorplan.key
 	mkdir -p $(TOP_DIR)/floorplan
@@ -217,6 +217,19 @@ check-floorplan: $(SLICE_DIR)/$(CHECK_STAGE)/$(CHECK_STAGE).odb
 	$(CHECK_RUN) top --def $(CHECK_CASE)/bad_top.def --lef $(CHECK_CASE)/slice_size.lef \
 	  --chains $(CHECK_CASE)/bad_chains.txt --num-slices 6 --max-layer M7 --routing-layers M2-M7 \
 	  --expect-failures $(CHECK_CASE)/expected_failures.txt
+	$(CHECK_RUN) slice --def $(CHECK_CASE)/bad_slice.def --lef $(SC_LEF) $(SRAM_LEFS) \
+	  --chains $(CHECK_CASE)/bad_slice_chains.txt --utilization 50 --max-layer M6 --routing-layers M2-M6 \
+	  --scan-chains 1 --expect-failures $(CHECK_CASE)/expected_slice_failures.txt
+	$(CHECK_RUN) budget --netlist $(CHECK_CASE)/budget_top.v --lef $(SC_LEF) \
+	  --slice-outline $(CHECK_CASE)/budget_slice.json --num-slices 6 --top-halo-x 1 --top-halo-y 1 \
+	  --density 0.85 --growth 1.04 --expect-failures $(CHECK_CASE)/budget_failures.txt
+
+# End regions of the top against their units' synthesized areas
+check-budget-top: $(TOP_DIR)/synth/netlist.v $(SLICE_DIR)/floorplan/floorplan.odb
+	$(CHECK_RUN) budget --netlist $(TOP_DIR)/synth/netlist.v --lef $(SC_LEF) \
+	  --slice-outline $(SLICE_DIR)/floorplan/outline.json --num-slices $(NUM_SLICES) \
+	  --wide-gaps $(TOP_WIDE_GAPS) --top-halo-x $(TOP_ROWS_HALO_X) --top-halo-y $(TOP_ROWS_HALO_Y) \
+	  --density $(TOP_PLACE_DENSITY) --growth $(PLACED_AREA_GROWTH)
 
 check-floorplan-top: $(TOP_DIR)/place/place.odb
 	$(CHECK_RUN) top --def $(TOP_DIR)/place/place.def --lef $(SC_LEF) $(TOP_SLICE_VIEWS)/junco_slice.lef \

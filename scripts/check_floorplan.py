@@ -6,6 +6,8 @@
 import argparse
 import bisect
 import fnmatch
+import json
+import os
 import re
 import sys
 from collections import defaultdict
@@ -17,17 +19,19 @@ LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 SRAM_Y_GRID = 2.16
 
 SLICE_SIDES = {
-    "north": ["lane0_*", "scan_in*", "scan_out*"],
-    "south": ["lane1_*", "clk", "rst_n", "scan_en", "bist_*", "hold", "busy", "busy_in*", "stall",
-              "mdreq_stall", "done", "slice_id*"],
-    "west": ["chain_in_*", "mdreq_in_*", "mdrsp_out_*"],
-    "east": ["chain_out_*", "mdreq_out_*", "mdrsp_in_*"],
+    "north": ["scan_in*", "scan_out*"],
+    "south": ["clk", "rst_n", "scan_en", "bist_*", "hold", "busy", "busy_in*", "mdreq_stall", "done",
+              "slice_id*"],
+    "west": ["lane0_in_*", "lane1_in_*", "chain_in_*", "mdreq_in_*", "mdrsp_out_*"],
+    "east": ["lane0_out_*", "lane1_out_*", "chain_out_*", "mdreq_out_*", "mdrsp_in_*"],
 }
 TOP_SIDES = {
     "west": ["lz0_*", "lz1_*", "apb_*", "scan_*", "test_mode", "clk", "rst_n"],
     "east": ["wr_*", "md_*"],
 }
-CHAIN_PAIRS = [("chain_in_", "chain_out_"), ("mdreq_in_", "mdreq_out_"), ("mdrsp_out_", "mdrsp_in_")]
+# West and east partners of the pins that pass through the slice
+PASS_PAIRS = [("lane0_in_", "lane0_out_"), ("lane1_in_", "lane1_out_"), ("chain_in_", "chain_out_"),
+              ("mdreq_in_", "mdreq_out_"), ("mdrsp_out_", "mdrsp_in_")]
 
 
 # ----------------------------------------------------------------------------
@@ -314,14 +318,24 @@ def check_slice(args, result, die, rows, components, pins, sizes):
     check_taps(result, components, sizes, "TAPCELL", args.tap_distance)
 
     check_pins(result, pins, die, SLICE_SIDES, args.max_layer)
+    check_pairs(result, pins)
+
+
+# Each west pin of a pass-through pair has its east partner at its height and
+# on its layer, so that the hop to the next slice runs straight across the
+# gap, and no east pin is left without a west partner.
+def check_pairs(result, pins):
     uneven = []
-    for west, east in CHAIN_PAIRS:
-        for name, (_layer, place, _box) in pins.items():
+    for west, east in PASS_PAIRS:
+        for name, (layer, place, _box) in pins.items():
             if name.startswith(west) and place:
                 partner = pins.get(east + name[len(west):])
-                if not partner or not partner[1] or abs(partner[1][1] - place[1]) > 0.01:
+                if not partner or not partner[1] or abs(partner[1][1] - place[1]) > 0.01 or partner[0] != layer:
                     uneven.append(name)
-    result.check("chain heights", not uneven, f"{len(uneven)} chain pins without a partner at equal height")
+            elif name.startswith(east) and west + name[len(east):] not in pins:
+                uneven.append(name)
+    result.check("pair heights", not uneven, f"{len(uneven)} pass-through pins without a partner at equal height "
+                 f"on their layer {uneven[:3]}")
 
 
 def check_top(args, result, die, rows, components, pins, sizes):
@@ -345,7 +359,58 @@ def check_top(args, result, die, rows, components, pins, sizes):
     check_pins(result, pins, die, TOP_SIDES, args.max_layer)
 
 
+# ----------------------------------------------------------------------------
+# End-region budget of the top
+# ----------------------------------------------------------------------------
+# Read from the synthesized netlist and the slice outline, before any layout
+def check_budget():
+    sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+    import floorplan
+
+    parser = argparse.ArgumentParser()
+    parser.add_argument("level", choices=["budget"])
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lef", nargs="+", required=True, help="standard cell LEFs")
+    parser.add_argument("--slice-outline", required=True)
+    parser.add_argument("--num-slices", type=int, required=True)
+    parser.add_argument("--slice-gap", type=float, default=6.0)
+    parser.add_argument("--channel", type=float, default=12.0)
+    parser.add_argument("--wide-gaps", type=int, nargs="*", default=[])
+    parser.add_argument("--top-halo-x", type=float, default=3.0)
+    parser.add_argument("--top-halo-y", type=float, default=1.0)
+    parser.add_argument("--density", type=float, required=True, help="the top's placement density")
+    parser.add_argument("--growth", type=float, required=True, help="placed area over synthesized area")
+    parser.add_argument("--expect-failures", help="a case that must overfill exactly these regions")
+    args = parser.parse_args()
+
+    outline = json.load(open(args.slice_outline))
+    slices, die_w, _die_h = floorplan.top_slices(args.num_slices, outline["die"][2], outline["die"][3],
+                                                 args.channel, args.slice_gap, args.wide_gaps)
+    lines, failures = floorplan.end_budget(args.netlist, args.lef, slices, die_w,
+                                           (args.top_halo_x, args.top_halo_y), args.density, args.growth)
+    print(f"budget: {args.netlist}, {args.num_slices} slices, density {args.density}, growth {args.growth}")
+    print("\n".join(lines))
+    for region, detail in failures:
+        print(f"FAIL  {region}: {detail}")
+
+    regions = [region for region, _ in failures]
+    if args.expect_failures:
+        expected = [line.strip() for line in open(args.expect_failures)
+                    if line.strip() and not line.startswith("#")]
+        if sorted(expected) != sorted(regions):
+            print(f"the case overfilled {regions}, expected {expected}")
+            sys.exit(1)
+        print(f"the case overfilled {len(expected)} regions as expected")
+        return
+    if failures:
+        sys.exit(1)
+    print("end regions hold their units")
+
+
 def main():
+    if sys.argv[1:2] == ["budget"]:
+        check_budget()
+        return
     parser = argparse.ArgumentParser()
     parser.add_argument("level", choices=["slice", "top"])
     parser.add_argument("--def", dest="def_file", required=True)

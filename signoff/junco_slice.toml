@@ -51,6 +51,58 @@ name      = "scan_out*"
 modes     = ["shift"]
 output_ns = [0.0, 5.0]
 
+# The inputs of the hops between neighbours change no earlier than 8 ps
+# after the mean clock: the 50 ps that every neighbour keeps its outputs,
+# less the neighbour skew and the derates on the unshared clock path
+# (specification, section 9).
+[[timing.port]]
+name      = "lane0_in_*"
+modes     = ["func", "shift"]
+input_ns  = [0.008, 0.6]
+output_ns = [0.0, 0.6]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "lane1_in_*"
+modes     = ["func", "shift"]
+input_ns  = [0.008, 0.6]
+output_ns = [0.0, 0.6]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "chain_in_*"
+modes     = ["func", "shift"]
+input_ns  = [0.008, 0.6]
+output_ns = [0.0, 0.6]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "chain_out_stall"
+modes     = ["func", "shift"]
+input_ns  = [0.008, 0.6]
+output_ns = [0.0, 0.6]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "mdreq_in_*"
+modes     = ["func", "shift"]
+input_ns  = [0.008, 0.6]
+output_ns = [0.0, 0.6]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "mdrsp_in_*"
+modes     = ["func", "shift"]
+input_ns  = [0.008, 0.6]
+output_ns = [0.0, 0.6]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
 [[timing.port]]
 name      = "*"
 modes     = ["func", "shift"]
