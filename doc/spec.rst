@@ -683,13 +683,18 @@ pins facing outward (R0 west, MY east), and the validity and metadata SRAMs
 back to back against the south edge. The SRAMs stand on a 2.16 um grid, so
 that their M4 pins meet the routing tracks, and the two SRAMs of a pair keep
 the M4 wide-metal spacing between them. The lanes and chains pass from the
-west edge to the east edge, every pin at the height of its partner, on M4 and
-M6 in turn: the lanes in a band beside the staging SRAMs (722 pins an edge),
-the write and metadata chains in a band between the SRAM rows (679 pins an
-edge). The input unit is held between the lane pins and the staging SRAMs,
-so the lanes cross the slice on their output side, over the staging SRAMs on
-M6. The scan lines leave from the north edge, and clock, reset, BIST and
-status lines from the south.
+west edge to the east edge, every pin at the height of its partner, so that
+each hop runs straight across its gap and each end region of the top can
+keep a bit's registers at that bit's height. The 361 pins of lane 0 lie on
+M4 over the south half of the edge and those of lane 1 over the north half,
+in bit order. The 679 pins of the write and metadata chains lie on M6 over
+the full height, between the supply straps: write bytes 0 to 31 with their
+strobes, then the chain's control and the metadata chains, then bytes 32 to
+63. The input unit is held between the lane pins and the staging SRAMs, with
+lane 0's slot registers in a strip along the west edge, so the lanes cross
+the slice on their output side, over the SRAMs on M6. The scan lines leave
+from the north edge, and clock, reset, BIST and status lines from the
+south.
 
 At the top the slices stand on a 0.144 x 0.192 um grid, the least common
 multiples of the M3 and M5 track pitches in x and of the M4 and M6 pitches in

@@ -131,45 +131,63 @@ def plan_slice(args, sizes):
         place["width"], place["height"] = sizes[place["master"]]
 
     # The lanes and chains pass through the slice from the west edge to the
-    # east edge, each pin at the height of its partner, in two bands. The
-    # lanes enter beside the staging SRAMs, and their slot registers stand at
-    # the pins, so the lanes cross over the SRAMs on M6 on the output side.
-    # The chains face the packer and egress between the SRAM rows. Scan
+    # east edge, each pin at the height of its partner. Lane 0 takes the south
+    # half of both edges and lane 1 the north half, on M4 in bit order, so
+    # that the top can build each lane's path bit by bit at the height of its
+    # pins. The write and metadata chains take the full height on M6 between
+    # the supply straps, the lower half of the write data bytes at the south,
+    # the upper half at the north and the chains' control in the middle. Scan
     # lines leave by the north edge, clock, reset, test and the slice's own
     # status lines by the south edge, clear of the SRAMs.
     stage_left = seam - stage_w - args.halo
     stage_right = seam + stage_w + args.halo
     lower_left = seam - valid_w - args.halo
     lower_right = seam + meta_w + args.halo
-    band_bottom = south_y + max(valid_h, meta_h)
+    edge_low = core[1] + 1.0
+    edge_high = core[3] - 1.0
+    middle = (edge_low + edge_high) / 2
+    # M6 pins keep 0.2 um from the straps on either side.
+    free = []
+    bottom = edge_low
+    strap = STRAP_Y0
+    while bottom < edge_high:
+        top = min(strap - 0.2, edge_high)
+        if top > bottom:
+            free.append([round(bottom, 3), round(top, 3)])
+        bottom = strap + STRAP_SPAN + 0.2
+        strap += STRAP_PITCH
     pins = {
         "north": {"patterns": ["scan_in*", "scan_out*"],
                   "regions": [f"top:2-{micron(stage_left)}", f"top:{micron(stage_right)}-{micron(die_w - 2)}"]},
         "south": {"patterns": ["clk", "rst_n", "scan_en", "bist_*", "hold", "busy", "busy_in*", "mdreq_stall",
                                "done", "slice_id*"],
                   "regions": [f"bottom:2-{micron(lower_left)}", f"bottom:{micron(lower_right)}-{micron(die_w - 2)}"]},
-        "bands": [
-            {"name": "lane", "west": ["lane0_in_", "lane1_in_"], "east": ["lane0_out_", "lane1_out_"],
-             "low": round(north_y, 3), "high": round(core[3] - 1.0, 3)},
-            {"name": "chain", "west": ["chain_in_", "mdreq_in_", "mdrsp_out_"],
-             "east": ["chain_out_", "mdreq_out_", "mdrsp_in_"],
-             "low": round(band_bottom + args.halo, 3), "high": round(north_y - args.halo, 3)},
+        "pass": [
+            {"name": "lane 0", "west": ["lane0_in_"], "east": ["lane0_out_"], "layer": "M4",
+             "windows": [[round(edge_low, 3), round(middle, 3)]]},
+            {"name": "lane 1", "west": ["lane1_in_"], "east": ["lane1_out_"], "layer": "M4",
+             "windows": [[round(middle, 3), round(edge_high, 3)]]},
+            {"name": "chains", "west": ["chain_in_", "mdreq_in_", "mdrsp_out_"],
+             "east": ["chain_out_", "mdreq_out_", "mdrsp_in_"], "layer": "M6", "bytes": "chain_in_",
+             "windows": free},
         ],
     }
 
     # The input unit stands between the lane pins and the staging SRAMs, clear
     # of a strip along the west SRAM's pins, which the stage unit drives, and
-    # of a strip along the edge for the port buffers. Left alone, the placer
-    # puts it on either side of the SRAMs from run to run. A region keeps
-    # every other cell out, the clock and repair buffers of its own cells
-    # included, so it is cut into bands of rows with a gap between them for
-    # those buffers.
+    # of a strip along the edge for the port buffers. Below its block a narrow
+    # strip along the edge takes the slot registers of lane 0 at their pins.
+    # Left alone, the placer puts the unit on either side of the SRAMs from
+    # run to run. A region keeps every other cell out, the clock and repair
+    # buffers of its own cells included, so it is cut into bands of rows with
+    # a gap between them for those buffers.
     x0, x1 = core[0] + args.port_strip, stage_left - args.sram_strip
     y_low = north_y - args.input_reach
     strips = []
     top = core[3]
-    while top - args.region_band > y_low:
-        strips.append([round(x0, 3), round(top - args.region_band, 3), round(x1, 3), round(top, 3)])
+    while top - args.region_band > edge_low - args.region_band / 2:
+        right = x1 if top - args.region_band > y_low else x0 + args.slot_strip
+        strips.append([round(x0, 3), round(max(top - args.region_band, core[1]), 3), round(right, 3), round(top, 3)])
         top -= args.region_band + args.region_gap
     regions = [{"name": "input_unit", "prefix": "u_input.", "boxes": strips}]
 
@@ -893,58 +911,92 @@ def slice_tcl(plan):
             f"puts [format \"region {region['name']}: $registers registers, [dict size $members] cells, %.0f um2\" $area]",
             "",
         ]
-    lines += [
-        "# West and east pins in bands, each pair at one height",
-        "proc place_band {west_prefixes east_prefixes low high} {",
-        "  set west_ports {}",
-        "  foreach prefix $west_prefixes {",
-        "    set names [lmap port [get_ports -quiet ${prefix}*] {get_name $port}]",
-        "    set west_ports [concat $west_ports [lsort -dictionary $names]]",
-        "  }",
-        "  set count [llength $west_ports]",
-        "  set step [expr {($high - $low) / $count}]",
-        "  if {$step < 0.096} {",
-        "    error \"band $low-$high takes $count pin pairs, [format %.3f $step] um apart\"",
-        "  }",
-        "  set index 0",
-        "  foreach west_name $west_ports {",
-        "    set east_name {}",
-        "    foreach from $west_prefixes to $east_prefixes {",
-        "      if {[string first $from $west_name] == 0} {",
-        "        set east_name $to[string range $west_name [string length $from] end]",
-        "      }",
-        "    }",
-        "    if {[get_ports -quiet $east_name] eq \"\"} {",
-        "      error \"port $west_name has no partner $east_name\"",
-        "    }",
-        "    # M4 tracks lie on 0.012 + 0.048k and M6 tracks on 0.016 + 0.064k.",
-        "    set y [expr {$low + ($index + 0.5) * $step}]",
-        "    set layer M4",
-        "    if {$index % 2 == 1} {",
-        "      # An M6 pin under a supply strap pair of the slice grid (offset, pitch",
-        "      # and span from flow/pdn.tcl, with 0.2 um clearance) moves to M4.",
-        f"      set phase [expr {{fmod($y - {STRAP_Y0} + 0.2, {STRAP_PITCH})}}]",
-        f"      if {{$phase >= {STRAP_SPAN} + 0.4}} {{",
-        "        set layer M6",
-        "      }",
-        "    }",
-        "    if {$layer eq \"M4\"} {",
-        "      set y [expr {0.012 + 0.048 * round(($y - 0.012) / 0.048)}]",
-        "    } else {",
-        "      set y [expr {0.016 + 0.064 * round(($y - 0.016) / 0.064)}]",
-        "    }",
-        "    place_pin -pin_name $west_name -layer $layer -location [list 0 $y] -force_to_die_boundary",
-        f"    place_pin -pin_name $east_name -layer $layer -location [list {micron(plan['die'][2])} $y] "
-        "-force_to_die_boundary",
-        "    incr index",
-        "  }",
-        "  puts \"band [join $west_prefixes]: $count pairs from $low to $high um, [format %.3f $step] um apart\"",
-        "}",
-        "",
-    ]
-    for band in plan["pins"]["bands"]:
-        lines.append(f"place_band {{{' '.join(band['west'])}}} {{{' '.join(band['east'])}}} "
-                     f"{micron(band['low'])} {micron(band['high'])}")
+    pass_tcl = r"""# Pass-through pins
+proc pass_ports {prefixes} {
+  set names {}
+  foreach prefix $prefixes {
+    set found [lmap port [get_ports -quiet ${prefix}*] {get_name $port}]
+    set names [concat $names [lsort -dictionary $found]]
+  }
+  return $names
+}
+
+# Data bytes of a chain, each followed by its strobe, the lower half of them
+# first and the upper half last
+proc byte_order {names prefix} {
+  set bytes {}
+  set other {}
+  foreach name $names {
+    if {[string first ${prefix}data\[ $name] == 0} {
+      scan [string range $name [string length ${prefix}data\[] end] %d bit
+      dict lappend bytes [expr {$bit / 8}] $name
+    } elseif {[string first ${prefix}strb\[ $name] == 0} {
+      scan [string range $name [string length ${prefix}strb\[] end] %d byte
+      dict lappend bytes $byte $name
+    } else {
+      lappend other $name
+    }
+  }
+  set lower {}
+  set upper {}
+  set half [expr {[dict size $bytes] / 2}]
+  foreach byte [lsort -integer [dict keys $bytes]] {
+    if {$byte < $half} {
+      lappend lower {*}[dict get $bytes $byte]
+    } else {
+      lappend upper {*}[dict get $bytes $byte]
+    }
+  }
+  return [concat $lower $other $upper]
+}
+
+# Pairs spread evenly over the tracks of their windows, at least two tracks
+# apart. M4 tracks lie on 0.012 + 0.048k um and M6 tracks on 0.016 + 0.064k um.
+proc place_pairs {name west_names west_prefixes east_prefixes layer windows} {
+  array set grid {M4 {0.012 0.048} M6 {0.016 0.064}}
+  lassign $grid($layer) offset pitch
+  set tracks {}
+  foreach window $windows {
+    lassign $window low high
+    set k [expr {int(ceil(($low - $offset) / $pitch))}]
+    while {$offset + $k * $pitch <= $high} {
+      lappend tracks [format %.3f [expr {$offset + $k * $pitch}]]
+      incr k
+    }
+  }
+  set count [llength $west_names]
+  if {$count == 0 || [llength $tracks] < 2 * $count} {
+    error "$name: $count pin pairs for [llength $tracks] $layer tracks"
+  }
+  set index 0
+  foreach west_name $west_names {
+    set east_name {}
+    foreach from $west_prefixes to $east_prefixes {
+      if {[string first $from $west_name] == 0} {
+        set east_name $to[string range $west_name [string length $from] end]
+      }
+    }
+    if {[get_ports -quiet $east_name] eq ""} {
+      error "port $west_name has no partner $east_name"
+    }
+    set y [lindex $tracks [expr {int(($index + 0.5) * [llength $tracks] / $count)}]]
+    place_pin -pin_name $west_name -layer $layer -location [list 0 $y] -force_to_die_boundary
+    place_pin -pin_name $east_name -layer $layer -location [list DIE_WIDTH $y] -force_to_die_boundary
+    incr index
+  }
+  puts [format "%s: %d pairs on %d %s tracks from %s to %s um" $name $count [llength $tracks] $layer \
+    [lindex $tracks 0] [lindex $tracks end]]
+}
+"""
+    lines += pass_tcl.replace("DIE_WIDTH", micron(plan["die"][2])).split("\n")
+    for group in plan["pins"]["pass"]:
+        west = " ".join(group["west"])
+        east = " ".join(group["east"])
+        names = f"[pass_ports {{{west}}}]"
+        if "bytes" in group:
+            names = f"[byte_order {names} {group['bytes']}]"
+        windows = " ".join(f"{{{micron(low)} {micron(high)}}}" for low, high in group["windows"])
+        lines.append(f"place_pairs {{{group['name']}}} {names} {{{west}}} {{{east}}} {group['layer']} {{{windows}}}")
     lines += [
         "",
         "# Edge pins by interface",
@@ -1195,6 +1247,8 @@ def main():
                         help="strip along the west staging SRAM's pins left to the stage unit (um)")
     parser.add_argument("--port-strip", type=float, default=4.0,
                         help="strip along the west edge left to the slice's port buffers (um)")
+    parser.add_argument("--slot-strip", type=float, default=4.0,
+                        help="width of the input unit's strip for lane 0's slot registers (um)")
     parser.add_argument("--region-band", type=float, default=8.1,
                         help="height of each band of the input unit's region (um)")
     parser.add_argument("--region-gap", type=float, default=1.08,

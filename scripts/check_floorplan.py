@@ -32,6 +32,10 @@ TOP_SIDES = {
 # West and east partners of the pins that pass through the slice
 PASS_PAIRS = [("lane0_in_", "lane0_out_"), ("lane1_in_", "lane1_out_"), ("chain_in_", "chain_out_"),
               ("mdreq_in_", "mdreq_out_"), ("mdrsp_out_", "mdrsp_in_")]
+PASS_PREFIXES = tuple(prefix for pair in PASS_PAIRS for prefix in pair)
+CHAIN_PREFIXES = PASS_PREFIXES[4:]
+# Least share of the edge's height that the chain pins must span
+CHAIN_SPAN = 0.9
 
 
 # ----------------------------------------------------------------------------
@@ -319,6 +323,7 @@ def check_slice(args, result, die, rows, components, pins, sizes):
 
     check_pins(result, pins, die, SLICE_SIDES, args.max_layer)
     check_pairs(result, pins)
+    check_pass_order(result, pins, die)
 
 
 # Each west pin of a pass-through pair has its east partner at its height and
@@ -336,6 +341,46 @@ def check_pairs(result, pins):
                 uneven.append(name)
     result.check("pair heights", not uneven, f"{len(uneven)} pass-through pins without a partner at equal height "
                  f"on their layer {uneven[:3]}")
+
+
+# Lane 0 stands in the south half of the edges and lane 1 in the north half,
+# every pass-through bus in bit order from south to north, and the chains
+# span the edges' height. The top builds each lane's path and the write port
+# bit by bit at the heights of these pins.
+def check_pass_order(result, pins, die):
+    middle = (die[1] + die[3]) / 2
+    lanes = 0
+    astray = []
+    buses = defaultdict(list)
+    chains = []
+    for name, (_layer, place, _box) in pins.items():
+        if not place or not name.startswith(PASS_PREFIXES):
+            continue
+        for prefix, south in (("lane0_", True), ("lane1_", False)):
+            if name.startswith(prefix):
+                lanes += 1
+                if (place[1] < middle) != south:
+                    astray.append(name)
+        bit = re.fullmatch(r"(\w+)\[(\d+)\]", name)
+        if bit:
+            buses[bit[1]].append((int(bit[2]), place[1]))
+        if name.startswith(CHAIN_PREFIXES):
+            chains.append(place[1])
+    result.check("lane halves", lanes > 0 and not astray,
+                 f"{len(astray)} of {lanes} lane pins outside their lane's half of the edge {astray[:3]}")
+
+    unordered = []
+    for bus, bits in sorted(buses.items()):
+        bits.sort()
+        if any(upper[1] <= lower[1] for lower, upper in zip(bits, bits[1:])):
+            unordered.append(bus)
+    result.check("bit order", bool(buses) and not unordered,
+                 f"{len(unordered)} of {len(buses)} pass-through buses out of bit order {unordered[:3]}")
+
+    height = die[3] - die[1]
+    span = max(chains) - min(chains) if chains else 0.0
+    result.check("chain span", span >= CHAIN_SPAN * height,
+                 f"chain pins over {span:.1f} um of {height:.1f} um, at least {100 * CHAIN_SPAN:.0f}% wanted")
 
 
 def check_top(args, result, die, rows, components, pins, sizes):

@@ -23,7 +23,7 @@ COMPONENTS 7 ;
     - u_input.g_slot[0].valid_reg SDFHx1_ASAP7_75t_L + PLACED ( 1080 60210 ) N ;
     - u_input.g_slot[1].valid_reg SDFHx1_ASAP7_75t_L + PLACED ( 3024 60210 ) N ;
 END COMPONENTS
-PINS 12 ;
+PINS 16 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
       + PORT + LAYER M5 ( -12 -12 ) ( 12 12 ) + PLACED ( 5000 0 ) N ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
@@ -44,6 +44,14 @@ PINS 12 ;
       + PORT + LAYER M4 ( -12 -12 ) ( 12 12 ) + PLACED ( 60000 101008 ) N ;
     - chain_out_valid + NET chain_out_valid + DIRECTION OUTPUT + USE SIGNAL
       + PORT + LAYER M4 ( -12 -12 ) ( 12 12 ) + PLACED ( 60000 70044 ) N ;
+    - lane1_in_data[0] + NET lane1_in_data[0] + DIRECTION INPUT + USE SIGNAL
+      + PORT + LAYER M4 ( -12 -12 ) ( 12 12 ) + PLACED ( 0 110004 ) N ;
+    - lane1_out_data[0] + NET lane1_out_data[0] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT + LAYER M4 ( -12 -12 ) ( 12 12 ) + PLACED ( 60000 110004 ) N ;
+    - lane1_in_data[1] + NET lane1_in_data[1] + DIRECTION INPUT + USE SIGNAL
+      + PORT + LAYER M4 ( -12 -12 ) ( 12 12 ) + PLACED ( 0 105012 ) N ;
+    - lane1_out_data[1] + NET lane1_out_data[1] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT + LAYER M4 ( -12 -12 ) ( 12 12 ) + PLACED ( 60000 105012 ) N ;
     - lane0_in_kind[0] + NET lane0_in_kind[0] + DIRECTION INPUT + USE SIGNAL
       + PORT + LAYER M4 ( -12 -12 ) ( 12 12 ) + PLACED ( 0 102012 ) N ;
     - lane0_out_kind[0] + NET lane0_out_kind[0] + DIRECTION OUTPUT + USE SIGNAL
