@@ -215,32 +215,40 @@ def plan_slice(args, sizes):
 # Top unit areas and seeds
 # ----------------------------------------------------------------------------
 # The top is synthesized with its units kept as modules, so every cell carries
-# the instance path of its unit. Each unit gets an area next to the slice pins
-# it drives, sized from its cells at the region density, and its cells start
-# global placement there. Registers of the pipelines that cross the strip
-# start at their share of the way between both ends.
-LANE_STAGE = re.compile(r"gen_lane\[(\d)\]\.gen_stage\[(\d)\]\.")
-WRITE_BYTE = re.compile(r"(?:data_q|word_q|wr_data|e1_data)\[(\d+)\]\$")
-WRITE_STROBE = re.compile(r"(?:strb_q|wr_strb|e1_strb|m_strb)\[(\d+)\]\$")
-MERGE_WORD = re.compile(r"gen_merge_word\[(\d+)\]\.word_q\[(\d+)\]\$")
-GATED_BYTE = re.compile(r"gen_(?:capture_|out_)?word\[(\d+)\]\.data_q\[(\d+)\]\$")
-GATED_STROBE = re.compile(r"gen_(?:capture_|out_)?word\[(\d+)\]\.strb_q\[(\d+)\]\$")
-LANE_FIELD = re.compile(r"(?:stage1_|stage2_|out_)(data|mask0|mask1|tile0|tile1|slice0|slice1|row|kind)\[(\d+)\]\$")
-# Height of the gap's end where each lane's mapper control starts (um)
-MAPPER_GAP_SPAN = 40.0
-# Register stages of the stall from the east end to a slice pin (junco_drw.sv)
+# the instance path of its unit. The wide paths are built bit by bit: every
+# register of a lane's data and offset starts at the height of its bit's pin
+# on slice 0's west edge, and every data and strobe register of the write
+# port at the height of its bit's pin on the last slice's east edge, with the
+# stages in data-flow order across the end region. The narrow units start in
+# boxes at the channels' ends, and the registers of the pipelines that cross
+# the strip at their share of the way between both ends.
+LANE_REGISTER = re.compile(r"gen_ingress\[(\d)\]\.(u_\w+/[a-z]+\d?_)([a-z]+\d?)(?:\[(\d+)\])?\$")
+LANE_STAGE_REGISTER = re.compile(r"u_distributor/u_lane(\d)_stage/out_([a-z]+\d?)(?:\[(\d+)\])?\$")
+LANE_COLUMNS = {"u_port/entry0_": 0, "u_port/entry1_": 1, "u_masks/out_": 2, "u_mapper/stage1_": 3,
+                "u_mapper/stage2_": 4, "u_mapper/out_": 5}
+LANE_STAGE_COLUMN = 6
+MERGE_BIT = re.compile(r"u_write_port/gen_merge_word\[(\d+)\]\.word_q\[(\d+)\]\$")
+ENTRY_BIT = re.compile(r"u_write_port/gen_entry\[(\d+)\]\.gen_word\[(\d+)\]\.(data|strb)_q\[(\d+)\]\$")
+OUTPUT_BIT = re.compile(r"u_write_port/gen_out_word\[(\d+)\]\.(data|strb)_q\[(\d+)\]\$")
+MERGE_STROBE = re.compile(r"u_write_port/m_strb\[(\d+)\]\$")
+OUTPUT_SOURCE = re.compile(r"u_write_port/source_(low|high)_q\[")
+HEAD_REGISTER = re.compile(r"(?:stage2_|out_)\w")
+# Register stages of the metadata stall from the east end to a slice pin
+# (junco_drw.sv)
 STALL_STAGES = 2
 WEST_CONTROL = ("u_job_control/", "u_bist_ctrl/", "u_chain_head/", "u_apb_regs.", "u_cdc.", "u_reset.",
                 "u_apb_clock_mux")
+REGISTER_FILE = ("u_apb_regs.", "u_cdc.", "u_apb_clock_mux")
 
 
-# Pin places of a block's LEF, lower left corner of the first shape
+# Pin places of a block's LEF: x of the first shape's lower left corner, the
+# middle of its height, and its layer
 def lef_pins(path):
     pins = {}
     for match in re.finditer(r"PIN (\S+)\n(.*?)END \1", open(path).read(), re.S):
-        rect = re.search(r"RECT\s+([\d.\-]+)\s+([\d.\-]+)", match[2])
-        if rect:
-            pins[match[1]] = (float(rect[1]), float(rect[2]))
+        shape = re.search(r"LAYER\s+(\S+)\s*;\s*RECT\s+([\d.\-]+)\s+([\d.\-]+)\s+[\d.\-]+\s+([\d.\-]+)", match[2])
+        if shape:
+            pins[match[1]] = (float(shape[2]), (float(shape[3]) + float(shape[4])) / 2, shape[1])
     return pins
 
 
@@ -316,94 +324,71 @@ def netlist_cells(path, sizes, outputs=None):
     return cells
 
 
-# A write port logic cell joins a data half when every register and cell next
-# to it on a net of at most 40 pins lies in that half. The multiplexer trees
-# are a few cells deep, so a few passes reach their middle. The rest is the
-# port's control and stays in the east strip.
-def write_port_halves(cells, groups):
-    pins = {}
-    for name, _, _, nets in cells:
-        if name.startswith("u_write_port/"):
-            for net in nets:
-                pins.setdefault(net, []).append(name)
-    logic = [(name, nets) for name, _, register, nets in cells if name.startswith("u_write_port/") and not register]
-    for _ in range(4):
-        for name, nets in logic:
-            if name in groups:
-                continue
-            near = {groups.get(other) for net in nets if len(pins[net]) <= 40 for other in pins[net]}
-            near.discard(None)
-            if len(near) == 1 and near <= {"east_north", "east_south"}:
-                groups[name] = near.pop()
-    for name, _ in logic:
-        groups.setdefault(name, "east")
+# Lane, column and slice pin of a register of a lane's wide path
+def lane_register(name):
+    match = LANE_REGISTER.match(name)
+    if match and match[2] in LANE_COLUMNS and match[3] in ("data", "offset"):
+        lane, column, field, bit = int(match[1]), LANE_COLUMNS[match[2]], match[3], match[4]
+    else:
+        match = LANE_STAGE_REGISTER.match(name)
+        if not match:
+            return None
+        lane, column, field, bit = int(match[1]), LANE_STAGE_COLUMN, match[2], match[3]
+    pin = f"lane{lane}_in_{field}" + (f"[{bit}]" if bit is not None else "")
+    return lane, column, pin
 
 
-# Byte of a write port data or strobe register, or None for its control
-def write_port_byte(name):
-    local = name.split("/", 1)[1]
-    byte = None
-    if MERGE_WORD.search(local):
-        word, bit = (int(v) for v in MERGE_WORD.search(local).groups())
-        byte = (64 * word + bit) // 8
-    elif GATED_BYTE.search(local):
-        word, bit = (int(v) for v in GATED_BYTE.search(local).groups())
-        byte = 8 * word + bit // 8
-    elif GATED_STROBE.search(local):
-        word, bit = (int(v) for v in GATED_STROBE.search(local).groups())
-        byte = 8 * word + bit
-    elif WRITE_BYTE.search(local):
-        byte = int(WRITE_BYTE.search(local)[1]) // 8
-    elif WRITE_STROBE.search(local):
-        byte = int(WRITE_STROBE.search(local)[1])
-    if local.startswith("source_low_q"):
-        byte = 0
-    elif local.startswith("source_high_q"):
-        byte = 32
-    return byte
+# Stage and last slice's pin of a write port data or strobe register. The
+# merge register is stage -1 and the output register stage None.
+def write_register(name):
+    match = MERGE_BIT.match(name)
+    if match:
+        return -1, f"chain_out_data[{64 * int(match[1]) + int(match[2])}]"
+    match = MERGE_STROBE.match(name)
+    if match:
+        return -1, f"chain_out_strb[{match[1]}]"
+    match = ENTRY_BIT.match(name)
+    if match:
+        entry, word, kind, bit = (int(match[1]), int(match[2]), match[3], int(match[4]))
+        return entry, f"chain_out_{kind}[{(64 if kind == 'data' else 8) * word + bit}]"
+    match = OUTPUT_BIT.match(name)
+    if match:
+        word, kind, bit = int(match[1]), match[2], int(match[3])
+        return None, f"chain_out_{kind}[{(64 if kind == 'data' else 8) * word + bit}]"
+    return None
 
 
-# The write port's bytes 0..31 go to the south channel and 32..63 to the north
-# channel, with their output pins on the same half of the east edge, and each
-# half takes its own copy of the output register's source. The control stays
-# in the east strip.
-def write_port_group(name):
-    byte = write_port_byte(name)
-    if byte is None:
-        return "east"
-    return "east_south" if byte < 32 else "east_north"
-
-
-def group_of(name, register):
-    if name.startswith("gen_ingress["):
-        lane = name[len("gen_ingress[")]
-        unit = name.split("/", 1)[0].split(".")[1]
-        if unit == "u_port":
-            return f"lane{lane}_port"
-        if unit == "u_rotator":
-            return f"lane{lane}_rotator"
-        return f"lane{lane}_mapper"
-    for lane in (0, 1):
-        if name.startswith(f"u_distributor/u_lane{lane}_stage/"):
-            return f"lane{lane}_mapper"
-    stage = LANE_STAGE.match(name)
-    if stage:
-        return f"lane{stage[1]}_stage{int(stage[2]) + 1}"
-    if name.startswith("u_distributor/"):
-        return "west"
+# Narrow units by where they stand. The distributor's loop, with the
+# mapper's head and look-ahead slots that it reads, stands at the south
+# channel's west end. Each lane's narrow front end (port control, byte masks,
+# address, window and division) stands at the west end of the channel beside
+# its lane's half, lane 0 after the loop in the south channel and lane 1 in
+# the north channel. The job, test and reset control follows lane 0's front
+# end, beside the distributor and the slices' control pins on their south
+# edges. The APB registers and their crossings follow lane 1's front end, so
+# that the APB lines keep out of the loop's stretch of channel. The metadata
+# port stands at the south channel's east end and the write port's control
+# in the east region at the height of the chain's control pins.
+def group_of(name, register, ingress):
+    if name in ingress:
+        return ingress[name]
+    if name.startswith("u_distributor/") and not name.startswith("u_distributor/u_lane"):
+        return "loop"
+    if name.startswith(REGISTER_FILE):
+        return "register file"
     if name.startswith(WEST_CONTROL):
-        return "west_control"
+        return "control"
     if name.startswith("u_md_port/"):
-        return "east"
-    if name.startswith("u_write_port/"):
-        return write_port_group(name) if register else None
+        return "metadata"
+    if name.startswith("u_write_port/") and register:
+        return "write control"
     return None
 
 
 # Place of a pipeline register as a share of the way from its source to its
-# sink, given as an x and a channel (0 north, 1 south, None the east strip).
+# sink, given as an x and a channel (0 north, 1 south, None the east region).
 def pipeline_point(name, ends):
-    west, east, slice_x = ends
+    west, east, metadata, slice_x = ends
     stage = re.search(r"(?:pipe|stage)\[(\d+)\]", name)
     index = int(stage[1]) if stage else 0
 
@@ -424,12 +409,12 @@ def pipeline_point(name, ends):
     match = re.match(r"(md_base_pipe|base_pipe)\[(\d+)\]", name)
     if match:
         stage = int(match[2])
-        if stage == 3:
-            return east, None
-        return between(west, east, (stage + 1) / 4), 0 if match[1] == "base_pipe" else 1
+        if match[1] == "base_pipe":
+            return (east, None) if stage == 3 else (between(west, east, (stage + 1) / 4), 1)
+        return between(west, metadata, (stage + 1) / 4), 1
     match = re.match(r"empty_pipe\[(\d+)\]", name)
     if match:
-        return between(east, west, int(match[1]) / 3), 0
+        return between(east, west, int(match[1]) / 3), 1
     match = re.match(r"u_reset\.gen_slice\[(\d+)\]\.slice_pipe\[(\d)\]", name)
     if match:
         return between(west, slice_x[int(match[1])], (int(match[2]) + 1) / 2), 1
@@ -438,183 +423,157 @@ def pipeline_point(name, ends):
         return between(west, east, (int(match[1]) + 1) / 2), 1
     match = re.match(r"u_stall_tree/gen_slice\[(\d+)\]\.\w+_pipe\[(\d)\]", name)
     if match:
-        return between(east, slice_x[int(match[1])], (int(match[2]) + 1) / STALL_STAGES), 1
-    match = re.match(r"u_stall_tree/head_pipe\[(\d)\]", name)
-    if match:
-        return between(east, west, (int(match[1]) + 1) / (STALL_STAGES + 1)), 1
+        return between(metadata, slice_x[int(match[1])], (int(match[2]) + 1) / STALL_STAGES), 1
     if name.startswith("u_stall_tree/"):
-        return east, 1
+        return metadata, 1
     return None
 
 
+# Height in the die of the last slice's chain control pins (valid, owner,
+# kind, tile and the like), where the write port keeps its control
+def chain_control_height(pins, last):
+    heights = [y for name, (_, y, _) in pins.items()
+               if name.startswith("chain_out_") and not name.startswith(("chain_out_data[", "chain_out_strb["))]
+    return last["y"] + sum(heights) / len(heights)
+
+
 def plan_regions(args, slices, die_w, die_h):
-    sizes = lef_sizes(os.environ["SC_LEF"].split())
+    lef_paths = os.environ["SC_LEF"].split()
+    sizes = lef_sizes(lef_paths)
     scan_growth = (sizes["SDFHx1_ASAP7_75t_L"][0] - sizes["DFFHQNx1_ASAP7_75t_L"][0]) * ROW_HEIGHT
+    register_width = sizes["SDFHx1_ASAP7_75t_L"][0]
     netlist = os.path.join(os.path.dirname(args.count), "netlist.v")
-    cells = netlist_cells(netlist, sizes)
+    cells = netlist_cells(netlist, sizes, lef_outputs(lef_paths))
+    pins = lef_pins(args.slice_lef)
 
     first, last = slices[0], slices[-1]
-    south_top = first["y"]
-    north_bottom = first["y"] + first["height"]
-    west_right = first["x"]
-    east_left = last["x"] + last["width"]
-    row_band = snap_down(south_top - args.top_halo_y, ROW_HEIGHT)
-    strip_width = snap_down(west_right - args.top_halo_x, SITE_WIDTH)
-    # The control pins of a slice lie on its south edge, some 40 % of the way
-    # along it from the west.
-    ends = (west_right / 2, (east_left + die_w) / 2, [s["x"] + s["width"] * 0.4 for s in slices])
+    south_top = snap_down(first["y"] - args.top_halo_y, ROW_HEIGHT)
+    north_bottom = snap_up(first["y"] + first["height"] + args.top_halo_y, ROW_HEIGHT)
+    west_right = snap_down(first["x"] - args.top_halo_x, SITE_WIDTH)
+    east_left = snap_up(last["x"] + last["width"] + args.top_halo_x, SITE_WIDTH)
+    middle = first["y"] + first["height"] / 2
+    control_y = chain_control_height(pins, last)
 
-    pipeline = []
+    ingress = {}
+    for lane in (0, 1):
+        parts = lane_parts(cells, lane)
+        narrow = set().union(*(parts[part] for part in NARROW_PARTS))
+        mapper = f"gen_ingress[{lane}].u_mapper/"
+        head = [name for name in narrow if name.startswith(mapper) and HEAD_REGISTER.match(name[len(mapper):])]
+        head = (feeding_only(cells, head, mapper) | fed_only(cells, head, mapper)) & narrow
+        for name in narrow:
+            ingress[name] = "loop" if name in head else f"lane{lane} front"
+    # Cells by kind. The pipelines' places follow from the boxes below, so
+    # here they are only recognised, with the ends all at the origin.
+    area = {}
     groups = {}
-    for name, _, register, _ in cells:
-        point = pipeline_point(name, ends) if register or name.startswith("u_stall_tree/") else None
-        if point:
-            pipeline.append((name, point))
+    pipeline = []
+    wide = []
+    origin = (0.0, 0.0, 0.0, [0.0] * len(slices))
+    for name, cell_area, register, _, _ in cells:
+        if name.endswith(":port"):
             continue
-        group = group_of(name, register)
+        placed_area = (cell_area + (scan_growth if register else 0.0)) * args.growth
+        lane_place = lane_register(name) if register else None
+        if register and (lane_place or write_register(name) or OUTPUT_SOURCE.match(name)):
+            wide.append(name)
+            group = f"lane{lane_place[0]} wide" if lane_place else "write port"
+            area[group] = area.get(group, 0.0) + placed_area
+            continue
+        if (register or name.startswith("u_stall_tree/")) and pipeline_point(name, origin):
+            pipeline.append(name)
+            continue
+        group = group_of(name, register, ingress)
         if group:
             groups[name] = group
-    write_port_halves(cells, groups)
+            area[group] = area.get(group, 0.0) + placed_area
 
-    area = {}
-    grouped = []
-    registers = {name for name, _, register, _ in cells if register}
-    for name, cell_area, register, _ in cells:
-        if name in groups:
-            placed = (cell_area + (scan_growth if register else 0.0)) * args.growth
-            area[groups[name]] = area.get(groups[name], 0.0) + placed
-            grouped.append((name, groups[name]))
+    # Boxes of the narrow units. The loop is packed at the placement density
+    # to keep it short, the other units at the channels' west ends get the
+    # region density, so that the repair, clock and hold cells there find
+    # room, and the east end's units their own.
+    def length(group, height, density):
+        return snap_up(area[group] / density / height, SITE_WIDTH)
 
-    density = args.region_density
-
-    def channel(lane):
-        return (north_bottom, die_h) if lane == 0 else (0.0, south_top)
-
-    def length(group):
-        return snap_up(area[group] / density / row_band, SITE_WIDTH)
-
-    middle = (south_top + north_bottom) / 2
-    control_half = area["west_control"] / density / strip_width / 2
-    regions = []
-    # Each lane's port stands in the west strip next to its channel, with
-    # its rotator beside it (the seeds below). The channel's west end up to
-    # the first lane pin of slice 0 is left to the mapper's logic. The lane's
-    # field registers of the mapper and of the first lane stage start over
-    # their own slice 0 pins, so the lane leaves them bit by bit, and the
-    # mapper's other registers start in the wide gap after slice 0 with the
-    # distributor, which serves both lanes.
-    pins = lef_pins(args.slice_lef)
-    lane_span = {}
-    band = {}
-    for lane in (0, 1):
-        low, high = channel(lane)
-        xs = [x for name, (x, _) in pins.items() if name.startswith(f"lane{lane}_")]
-        rotator_right = snap_down(first["x"] + min(xs) - 0.5, SITE_WIDTH)
-        # The registers of the lane's fields stand over the pins that they
-        # feed, so the mapper ends at slice 0's last lane pin.
-        mapper_right = snap_up(first["x"] + max(xs) + 1.0, SITE_WIDTH)
-        lane_span[lane] = (min(xs), max(xs), rotator_right, mapper_right)
-        regions.append({"name": f"lane{lane}_rotator", "boxes": [[0.0, low, rotator_right, high]]})
-        regions.append({"name": f"lane{lane}_mapper", "boxes": [[rotator_right, low, mapper_right, high]]})
-        band[lane] = area[f"lane{lane}_port"] / density / strip_width
-        port_low = north_bottom - band[lane] if lane == 0 else south_top
-        regions.append({"name": f"lane{lane}_port", "boxes": [[0.0, port_low, west_right, port_low + band[lane]]]})
-    gap_left = first["x"] + first["width"]
-    gap_right = slices[1]["x"]
-    regions.append({"name": "west", "boxes": [[gap_left, south_top, gap_right, north_bottom]]})
-    regions.append({"name": "west_control",
-                    "boxes": [[0.0, middle - control_half, west_right, middle + control_half]]})
-    regions.append({"name": "east", "boxes": [[east_left, south_top, die_w, north_bottom]],
-                    "capacity": strip_width * (north_bottom - south_top) * density})
-    east_reach = {}
-    for group, lane in (("east_north", 0), ("east_south", 1)):
-        low, high = channel(lane)
-        east_reach[lane] = die_w - snap_up(area[group] / args.east_density / row_band, SITE_WIDTH)
-        regions.append({"name": group, "boxes": [[east_reach[lane], low, die_w, high]]})
-
-    # Lane stages 2 and 3 feed the slices that read them and the next stage,
-    # all east of them, so each stands over the lane pins of its first
-    # reader: its field registers over their own pins (seeds below), the rest
-    # of it from that slice's first lane pin on.
-    count = len(slices)
-    first_reader = {1: slices[0]}
-    for stage in (2, 3):
-        first_reader[stage] = [s for s in slices if (3 * s["index"]) // count == stage - 1][0]
-    for lane in (0, 1):
-        low, high = channel(lane)
-        xs = [x for name, (x, _) in pins.items() if name.startswith(f"lane{lane}_")]
-        for stage in (2, 3):
-            left = first_reader[stage]["x"] + min(xs)
-            regions.append({"name": f"lane{lane}_stage{stage}",
-                            "boxes": [[left, low, left + length(f"lane{lane}_stage{stage}"), high]]})
-
+    loop_length = length("loop", south_top, args.place_density)
+    front_length = length("lane0 front", south_top, args.region_density)
+    north_length = length("lane1 front", die_h - north_bottom, args.region_density)
+    control_x = loop_length + front_length
+    west_boxes = [
+        {"name": "loop", "boxes": [[0.0, 0.0, loop_length, south_top]]},
+        {"name": "lane0 front", "boxes": [[loop_length, 0.0, control_x, south_top]]},
+        {"name": "control", "boxes": [[control_x, 0.0, control_x + length("control", south_top, args.region_density),
+                                       south_top]]},
+        {"name": "lane1 front", "boxes": [[0.0, north_bottom, north_length, die_h]]},
+        {"name": "register file",
+         "boxes": [[north_length, north_bottom, north_length + length("register file", die_h - north_bottom,
+                                                                     args.region_density), die_h]]},
+    ]
+    metadata_length = length("metadata", south_top, args.east_density)
+    control_height = area["write control"] / args.east_density / (die_w - east_left)
+    regions = [
+        {"name": "lane0 wide", "boxes": [[0.0, south_top, west_right, middle]]},
+        {"name": "lane1 wide", "boxes": [[0.0, middle, west_right, north_bottom]]},
+        *west_boxes,
+        {"name": "write port", "boxes": [[east_left, south_top, die_w, north_bottom]]},
+        {"name": "write control", "boxes": [[east_left, control_y - control_height / 2, die_w,
+                                             control_y + control_height / 2]]},
+        {"name": "metadata", "boxes": [[die_w - metadata_length, 0.0, die_w, south_top]]},
+    ]
     for region in regions:
         region["area_um2"] = round(area.get(region["name"], 0.0), 1)
         region["boxes"] = [[round(v, 3) for v in box] for box in region["boxes"]]
-        if region.get("capacity") is not None and region["area_um2"] > region["capacity"]:
-            sys.exit(f"region {region['name']}: {region['area_um2']:.0f} um2 of cells over "
-                     f"{region['capacity']:.0f} um2 at density {density}")
 
-    # Seeds, drawn the same way on every run. The write port takes its beats
-    # in and sends them out at the east end, so it is bit-sliced: each byte's
-    # capture, merge, entry and output registers start in a column of their
-    # own across the channel, bytes 0 and 32 at the east end, and its
-    # multiplexers start at the mean place of their registers. Only the words'
-    # copies and the control then run along the channel. The output source
-    # copies start at the middle column.
+    # Seeds, drawn the same way on every run. A wide register stands in its
+    # bit's row, and its stage gives its column: the port's entries at the LZ
+    # pins, the lane stage at slice 0's pins, the write port's merge register
+    # at the last slice's pins and its output register at the wr_ pins.
     random = Random(1)
     boxes = {region["name"]: region["boxes"][0] for region in regions}
+    entries = 1 + max(int(ENTRY_BIT.match(name)[1]) for name in wide if ENTRY_BIT.match(name))
+    west_step = (west_right - register_width) / LANE_STAGE_COLUMN
+    east_step = (die_w - east_left - register_width) / (entries + 1)
+    source_y = {}
+    for half in ("low", "high"):
+        heights = [y for name, (_, y, _) in pins.items() if name.startswith("chain_out_data[")
+                   and (int(name.split("[")[1].rstrip("]")) < 256) == (half == "low")]
+        source_y[half] = last["y"] + sum(heights) / len(heights)
+
+    def row_of(block, pin):
+        if pin not in pins:
+            sys.exit(f"top: no slice pin {pin} for its wide path")
+        return block["y"] + pins[pin][1] - ROW_HEIGHT / 2
+
+    # The pipelines start at the control, whose lines run east along the south
+    # channel, and the slices' control pins lie on their south edges, some
+    # 40 % of the way along them from the west.
+    control = boxes["control"]
+    ends = ((control[0] + control[2]) / 2, (east_left + die_w) / 2, die_w - metadata_length / 2,
+            [s["x"] + s["width"] * 0.4 for s in slices])
+
     seeds = []
-    for name, group in grouped:
+    for name in sorted(wide):
+        lane_place = lane_register(name)
+        write_place = write_register(name)
+        if lane_place:
+            _, column, pin = lane_place
+            seeds.append((name, column * west_step + random.uniform(-0.2, 0.2), row_of(first, pin)))
+        elif write_place:
+            stage, pin = write_place
+            column = 0 if stage == -1 else entries + 1 if stage is None else stage + 1
+            seeds.append((name, east_left + column * east_step + random.uniform(-0.2, 0.2), row_of(last, pin)))
+        else:
+            half = OUTPUT_SOURCE.match(name)[1]
+            seeds.append((name, random.uniform(east_left, die_w - 1.5), source_y[half] + random.uniform(-2.0, 2.0)))
+    for name, group in sorted(groups.items()):
         x0, y0, x1, y1 = boxes[group]
-        stage = LANE_STAGE.match(name)
-        field = LANE_FIELD.search(name) if name in registers else None
-        if stage and field:
-            # A lane stage's register starts over its bit's pin on the first
-            # slice that reads the stage, so the lane only runs east.
-            lane, index = int(stage[1]), int(stage[2]) + 1
-            pin = f"lane{lane}_{field[1]}[{field[2]}]"
-            pin_x = first_reader[index]["x"] + pins[pin if pin in pins else f"lane{lane}_{field[1]}"][0]
-            seeds.append((name, pin_x + random.uniform(-0.5, 0.5), random.uniform(y0, y1 - 0.3)))
-            continue
-        if group.endswith("_mapper"):
-            if name not in registers:
-                continue
-            lane = group[4]
-            field = LANE_FIELD.search(name)
-            if field:
-                pin = f"lane{lane}_{field[1]}[{field[2]}]"
-                pin_x = pins[pin if pin in pins else f"lane{lane}_{field[1]}"][0]
-                low_x, high_x, x0, x1 = lane_span[int(lane)]
-                x = first["x"] + pin_x
-                seeds.append((name, x + random.uniform(-0.5, 0.5), random.uniform(y0, y1 - 0.3)))
-                continue
-            if name.startswith("gen_ingress"):
-                # The mapper's other registers (address, window check and the
-                # next slot's fields) feed the distributor, so they start in
-                # the gap at their lane's end of it.
-                gap_x0, gap_y0, gap_x1, gap_y1 = boxes["west"]
-                x0, x1 = gap_x0 + 1.0, gap_x1 - 1.0
-                y0, y1 = (gap_y1 - MAPPER_GAP_SPAN, gap_y1) if lane == "0" else (gap_y0, gap_y0 + MAPPER_GAP_SPAN)
-        if group.endswith("_rotator"):
-            # The rotator starts in the west strip next to its port, and sends
-            # its beat into the channel already rotated.
-            port_x0, port_y0, port_x1, port_y1 = boxes[group.replace("rotator", "port")]
-            x0, x1 = 0.0, port_x1 - 1.0
-            band_height = area[group] / density / strip_width
-            y0, y1 = (port_y0 - band_height, port_y0) if group.startswith("lane0") else (port_y1, port_y1 + band_height)
-        if group in ("east_north", "east_south"):
-            if name not in registers:
-                continue
-            column = write_port_byte(name) % 32
-            if name.split("/", 1)[1].startswith(("source_low_q", "source_high_q")):
-                column = 16
-            step = (x1 - x0) / 32
-            x1 -= column * step
-            x0 = x1 - step
         seeds.append((name, random.uniform(x0, x1 - 1.5), random.uniform(y0, y1 - 0.3)))
-    for name, (x, lane) in pipeline:
-        low, high = channel(lane) if lane is not None else (middle - 20.0, middle + 20.0)
+    for name in pipeline:
+        x, lane = pipeline_point(name, ends)
+        if lane is None:
+            low, high = control_y - 10.0, control_y + 10.0
+        else:
+            low, high = (north_bottom, die_h) if lane == 0 else (0.0, south_top)
         seeds.append((name, x + random.uniform(-2.0, 2.0), random.uniform(low, high - 0.3)))
     return regions, seeds
 
@@ -622,15 +581,19 @@ def plan_regions(args, slices, die_w, die_h):
 # ----------------------------------------------------------------------------
 # End-region budget
 # ----------------------------------------------------------------------------
-# The west region holds each lane's wide path in the half of its rows that
-# faces the lane's pins on slice 0, and the east region holds the write and
-# metadata ports. Each path is sized from its synthesized cells as the unit
-# areas are, and held to its rows at the placement density.
-MASK_UNITS = ("u_rotator/", "u_masks/")
-BEAT_REGISTER = re.compile(r"(?:stage1_|stage2_|out_)(?:data|mask0|mask1|offset)\[\d+\]\$")
-ROTATED_DATA = re.compile(r"out_data\[\d+\]\$")
-LATE_ENTRY = re.compile(r"gen_entry\[(?:[2-9]|\d\d+)\]\.")
-EAST_UNITS = ("u_write_port/", "u_md_port/")
+# The west region holds each lane's data and offset, bit by bit from the LZ
+# pins to the lane stage at slice 0's pins, in the half of its rows that faces
+# the lane's pins. The byte masks are control of the distributor's one-cycle
+# loop (the open-row mirror and the head and look-ahead slots), so their
+# registers stand with the distributor at the channels' west end, together
+# with the other narrow registers of the port and the mapper and the logic
+# that feeds only them. The metadata port is narrow and stands at the south
+# channel's east end, which leaves the east region to the write port.
+WIDE_REGISTERS = (("u_port/", re.compile(r"entry\d_data\[")),
+                  ("u_masks/", re.compile(r"out_data\[")),
+                  ("u_mapper/", re.compile(r"(?:stage1_|stage2_|out_)(?:data|offset)\[")))
+WIDE_PARTS = ("port data", "row data", "mapper beat")
+NARROW_PARTS = ("port control", "row masks", "mapper control")
 
 
 # Logic of a unit joins a set of cells when every load of every net that it
@@ -653,8 +616,30 @@ def feeding_only(cells, members, unit):
     return members
 
 
+# Logic of a unit joins a set of cells when every driver of every net that
+# it reads lies in the set.
+def fed_only(cells, members, unit):
+    drivers = {}
+    for name, _, _, _, driven in cells:
+        for net in driven:
+            drivers.setdefault(net, set()).add(name)
+    logic = [(name, set(nets) - set(driven)) for name, _, register, nets, driven in cells
+             if not register and name.startswith(unit)]
+    members = set(members)
+    grown = True
+    while grown:
+        grown = False
+        for name, inputs in logic:
+            if name not in members and inputs and all(drivers.get(net) and drivers[net] <= members
+                                                      for net in inputs):
+                members.add(name)
+                grown = True
+    return members
+
+
 # Rows of each end region: the strip beside the slices less the row halo,
-# over the slices' height and the halo above and below
+# over the slices' height and the halo above and below. Lane 0's pins lie on
+# the south half of slice 0's west edge, so it takes the lower half of rows.
 def end_rows(slices, die_w, halo_x, halo_y):
     first, last = slices[0], slices[-1]
     low = snap_down(first["y"] - halo_y, ROW_HEIGHT)
@@ -664,66 +649,68 @@ def end_rows(slices, die_w, halo_x, halo_y):
     return {"west lane 0": (west, rows // 2), "west lane 1": (west, rows - rows // 2), "east": (east, rows)}
 
 
-# Cell area of each end region's units as synthesized, and with the
-# rotation moved into the slices (west) or with two entries in the write
-# port's buffer (east)
+# Cells of the wide and narrow parts of a lane's ingress. A unit's narrow
+# part is every register that is not on the data path, the logic that feeds
+# only those registers and the logic that only they feed.
+def lane_parts(cells, lane):
+    ingress = f"gen_ingress[{lane}]."
+    parts = {}
+    for (unit, wide), wide_part, narrow_part in zip(WIDE_REGISTERS, WIDE_PARTS, NARROW_PARTS):
+        prefix = ingress + unit
+        members = {name for name, _, _, _, _ in cells if name.startswith(prefix)}
+        narrow = [name for name, _, register, _, _ in cells
+                  if register and name.startswith(prefix) and not wide.match(name[len(prefix):])]
+        narrow = feeding_only(cells, narrow, prefix) | fed_only(cells, narrow, prefix)
+        parts[wide_part] = members - narrow
+        parts[narrow_part] = members & narrow
+    parts["lane stage"] = {name for name, _, _, _, _ in cells
+                           if name.startswith(f"u_distributor/u_lane{lane}_stage/")}
+    return parts
+
+
+# Placed cell area of each end region's parts, and of the narrow units that
+# stand at the channels' ends
 def end_demand(cells, scan_growth, growth):
     area = {name: (cell_area + (scan_growth if register else 0.0)) * growth
             for name, cell_area, register, _, _ in cells}
-    registers = [name for name, _, register, _, _ in cells if register]
-    demand = {}
     units = {}
+    channel_units = {"west end, loop": {}, "west end, control": {}, "south, east end": {}}
     for lane in (0, 1):
-        ingress = f"gen_ingress[{lane}]."
-        mapper = ingress + "u_mapper/"
-        stage = f"u_distributor/u_lane{lane}_stage/"
-        masks = tuple(ingress + unit for unit in MASK_UNITS)
-        beat = [name for name in registers if name.startswith(mapper) and BEAT_REGISTER.match(name[len(mapper):])]
-        parts = {
-            "port": {name for name in area if name.startswith(ingress + "u_port/")},
-            "row masks": {name for name in area if name.startswith(masks)},
-            "mapper beat": feeding_only(cells, beat, mapper),
-            "lane stage": {name for name in area if name.startswith(stage)},
-        }
-        shift = set()
-        for unit in masks:
-            rotated = [name for name in registers if name.startswith(unit) and ROTATED_DATA.search(name)]
-            shift |= feeding_only(cells, rotated, unit) - set(rotated)
-        path = set().union(*parts.values())
-        region = f"west lane {lane}"
-        units[region] = {part: sum(area[name] for name in names) for part, names in parts.items()}
-        demand[region] = {"as synthesized": sum(area[name] for name in path),
-                          "rotation in the slices": sum(area[name] for name in path - shift)}
-    parts = {unit.rstrip("/"): {name for name in area if name.startswith(unit)} for unit in EAST_UNITS}
-    write_port = EAST_UNITS[0]
-    late = [name for name in registers if name.startswith(write_port) and LATE_ENTRY.match(name[len(write_port):])]
-    late = feeding_only(cells, late, write_port)
-    east = set().union(*parts.values())
-    units["east"] = {part: sum(area[name] for name in names) for part, names in parts.items()}
-    demand["east"] = {"as synthesized": sum(area[name] for name in east),
-                      "two-entry write buffer": sum(area[name] for name in east - late)}
-    return demand, units
+        parts = lane_parts(cells, lane)
+        units[f"west lane {lane}"] = {part: sum(area[name] for name in parts[part])
+                                      for part in WIDE_PARTS + ("lane stage",)}
+        channel_units["west end, loop"][f"lane {lane} narrow"] = sum(
+            area[name] for part in NARROW_PARTS for name in parts[part])
+    units["east"] = {"write port": sum(value for name, value in area.items() if name.startswith("u_write_port/"))}
+    channel_units["west end, loop"]["distributor"] = sum(
+        value for name, value in area.items()
+        if name.startswith("u_distributor/") and not name.startswith("u_distributor/u_lane"))
+    channel_units["west end, control"]["control"] = sum(
+        value for name, value in area.items() if name.startswith(WEST_CONTROL))
+    channel_units["south, east end"]["metadata port"] = sum(
+        value for name, value in area.items() if name.startswith("u_md_port/"))
+    return units, channel_units
 
 
 # Budget table of both end regions, and the regions that the netlist
-# overfills. A unit with no cells fails too, since its region would pass
-# on a renamed instance.
+# overfills. A part with no cells fails too, since its region would pass
+# on a renamed instance. The narrow units are listed with the length of
+# channel that they take at the density.
 def end_budget(netlist, lef_paths, slices, die_w, halo, density, growth):
     sizes = lef_sizes(lef_paths)
     scan_growth = (sizes["SDFHx1_ASAP7_75t_L"][0] - sizes["DFFHQNx1_ASAP7_75t_L"][0]) * ROW_HEIGHT
     tap_width = sizes["TAPCELL_ASAP7_75t_L"][0]
     cells = netlist_cells(netlist, sizes, lef_outputs(lef_paths))
-    demand, units = end_demand(cells, scan_growth, growth)
+    units, channel_units = end_demand(cells, scan_growth, growth)
 
-    lines = [f"{'region':<12} {'case':<24} {'rows um2':>9} {'capacity':>9} {'demand':>9} {'margin':>9}"]
+    lines = [f"{'region':<12} {'rows um2':>9} {'capacity':>9} {'demand':>9} {'margin':>9}"]
     failures = []
     for region, (width, rows) in end_rows(slices, die_w, *halo).items():
         # Every row piece has a tap at each end.
         row_area = width * rows * ROW_HEIGHT
         capacity = (width - 2 * tap_width) * rows * ROW_HEIGHT * density
-        for case, need in demand[region].items():
-            lines.append(f"{region:<12} {case:<24} {row_area:9.1f} {capacity:9.1f} {need:9.1f} {capacity - need:+9.1f}")
-        need = demand[region]["as synthesized"]
+        need = sum(units[region].values())
+        lines.append(f"{region:<12} {row_area:9.1f} {capacity:9.1f} {need:9.1f} {capacity - need:+9.1f}")
         empty = [part for part, value in units[region].items() if value == 0.0]
         if empty:
             failures.append((region, f"no cells of {', '.join(empty)} in the netlist"))
@@ -733,8 +720,16 @@ def end_budget(netlist, lef_paths, slices, die_w, halo, density, growth):
     lines.append("")
     for region, parts in units.items():
         lines.append(f"{region:<12} " + ", ".join(f"{part} {value:.1f}" for part, value in parts.items()))
-    return lines, failures
 
+    channel_height = snap_down(slices[0]["y"] - halo[1], ROW_HEIGHT)
+    lines.append("")
+    lines.append(f"{'channel':<18} {'demand':>9} {'length um':>9}")
+    for place, parts in channel_units.items():
+        need = sum(parts.values())
+        length = need / (channel_height * density)
+        detail = ", ".join(f"{part} {value:.1f}" for part, value in parts.items())
+        lines.append(f"{place:<18} {need:9.1f} {length:9.1f}  {detail}")
+    return lines, failures
 
 # ----------------------------------------------------------------------------
 # Top outline
@@ -751,6 +746,40 @@ def top_slices(count, slice_w, slice_h, channel, gap, wide_gaps):
                        "width": slice_w, "height": slice_h, "orient": "R0"})
         x = slices[-1]["x"] + slice_w + (channel if index in wide_gaps else gap)
     return slices, slices[-1]["x"] + slice_w + channel, slices[0]["y"] + slice_h + channel
+
+
+# The LZ data pins stand on the west edge at the heights of slice 0's lane
+# pins, and the write data and strobe pins on the east edge at the heights of
+# the last slice's chain pins, each on its partner's layer, so that every bit
+# of both wide paths runs straight across its end region. The narrow ports
+# take a stretch of their edge beside the unit that they serve, on the west
+# edge only beside the channels, so that they draw no narrow cell into the
+# west region.
+def top_pins(args, slices, die_w, die_h):
+    pins = lef_pins(args.slice_lef)
+    first, last = slices[0], slices[-1]
+    fixed = []
+    for name, (_, y, layer) in sorted(pins.items()):
+        match = re.match(r"lane(\d)_in_data(\[\d+\])$", name)
+        if match:
+            fixed.append([f"lz{match[1]}_data{match[2]}", layer, 0.0, round(first["y"] + y, 3)])
+        match = re.match(r"chain_out_(data|strb)(\[\d+\])$", name)
+        if match:
+            fixed.append([f"wr_{match[1]}{match[2]}", layer, round(die_w, 3), round(last["y"] + y, 3)])
+    span = args.east_pin_span
+    control_y = chain_control_height(pins, last)
+    south, north = first["y"], first["y"] + first["height"]
+    return {
+        "fixed": fixed,
+        "groups": [
+            {"patterns": ["lz0_*", "clk", "rst_n"], "region": f"left:0-{micron(south)}"},
+            {"patterns": ["lz1_*", "apb_*", "scan_*", "test_mode"],
+             "region": f"left:{micron(north - span / 2)}-{micron(die_h)}"},
+            {"patterns": ["md_*"], "region": f"right:0-{micron(south)}"},
+            {"patterns": ["wr_*"],
+             "region": f"right:{micron(control_y - span / 2)}-{micron(control_y + span / 2)}"},
+        ],
+    }
 
 
 def plan_top(args):
@@ -773,10 +802,7 @@ def plan_top(args):
         if failures:
             sys.exit("\n".join(f"end region {region}: {detail}" for region, detail in failures))
 
-    pins = {
-        "west": ["lz0_*", "lz1_*", "apb_*", "scan_*", "test_mode", "clk", "rst_n"],
-        "east": ["wr_*", "md_*"],
-    }
+    pins = top_pins(args, slices, die_w, die_h)
     channel_area = die_w * die_h - args.num_slices * slice_w * slice_h
     regions, seeds = plan_regions(args, slices, die_w, die_h) if args.regions else ([], [])
     return {
@@ -793,7 +819,6 @@ def plan_top(args):
         "halo": [args.top_halo_x, args.top_halo_y],
         "pins": pins,
         "max_routing_layer": "M7",
-        "east_pin_span": args.east_pin_span,
         "regions": regions,
     }, seeds
 
@@ -1174,39 +1199,35 @@ def top_tcl(plan):
     if plan["regions"]:
         lines += seed_tcl()
     lines += [
-        "# Pins: west and east edges only",
+        "# Wide path pins at their partners' heights",
+        "set fixed {",
     ]
-    for side in ("west", "east"):
-        lines.append(f"set ports_{side} {{}}")
-        lines.append(f"foreach pattern {{{' '.join(plan['pins'][side])}}} {{")
-        lines.append(f"  foreach port [get_ports -quiet $pattern] {{ lappend ports_{side} [get_name $port] }}")
-        lines.append("}")
+    for name, layer, x, y in plan["pins"]["fixed"]:
+        lines.append(f"  {{{name}}} {layer} {micron(x)} {micron(y)}")
     lines += [
-        "set_io_pin_constraint -pin_names $ports_west -region left:*",
-        "",
-        "# Write data and strobes leave beside their half of the write port, bytes",
-        "# 32 to 63 at the upper end of the east edge and bytes 0 to 31 at the lower.",
-        "set ports_upper {}",
-        "set ports_lower {}",
-        "set ports_other {}",
-        "foreach name $ports_east {",
-        "  if {[regexp {^wr_data\\[(\\d+)\\]$} $name -> bit]} {",
-        "    set byte [expr {$bit / 8}]",
-        "  } elseif {![regexp {^wr_strb\\[(\\d+)\\]$} $name -> byte]} {",
-        "    lappend ports_other $name",
-        "    continue",
-        "  }",
-        "  if {$byte < 32} {",
-        "    lappend ports_lower $name",
-        "  } else {",
-        "    lappend ports_upper $name",
-        "  }",
         "}",
-        f"set_io_pin_constraint -pin_names $ports_upper -region right:{micron(plan['die'][3] - plan['east_pin_span'])}-{micron(plan['die'][3])}",
-        f"set_io_pin_constraint -pin_names $ports_lower -region right:0-{micron(plan['east_pin_span'])}",
-        "set_io_pin_constraint -pin_names $ports_other -region right:*",
+        "foreach {name layer x y} $fixed {",
+        "  place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary",
+        "}",
         "",
-        "set placed_ports [concat $ports_west $ports_east]",
+        "# Other pins by interface, beside the units that they serve",
+        "set placed_ports [lmap {name layer x y} $fixed {set name}]",
+    ]
+    for group in plan["pins"]["groups"]:
+        lines += [
+            "set ports {}",
+            f"foreach pattern {{{' '.join(group['patterns'])}}} {{",
+            "  foreach port [get_ports -quiet $pattern] {",
+            "    if {[lsearch -exact $placed_ports [get_name $port]] < 0} {",
+            "      lappend ports [get_name $port]",
+            "    }",
+            "  }",
+            "}",
+            f"set_io_pin_constraint -pin_names $ports -region {group['region']}",
+            "set placed_ports [concat $placed_ports $ports]",
+        ]
+    lines += [
+        "",
         "foreach bterm [[ord::get_db_block] getBTerms] {",
         "  set name [$bterm getName]",
         "  if {[lsearch -exact $placed_ports $name] < 0} {",
@@ -1229,9 +1250,9 @@ def main():
     parser.add_argument("--slice-outline", help="outline.json of the slice (top only)")
     parser.add_argument("--slice-lef", help="LEF view of the slice (top only)")
     parser.add_argument("--east-density", type=float, default=0.6,
-                        help="density at which the write port's halves are sized (top only)")
+                        help="density at which the east end's narrow units are sized (top only)")
     parser.add_argument("--east-pin-span", type=float, default=60.0,
-                        help="length of the east edge at each end that takes a half's write data pins")
+                        help="length of an end edge that takes the pins of one narrow unit (top only)")
     parser.add_argument("--wide-gaps", type=int, nargs="*", default=[],
                         help="slices followed by a gap of the channel width (top only)")
     parser.add_argument("--num-slices", type=int, default=int(os.environ.get("NUM_SLICES", 8)))

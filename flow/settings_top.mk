@@ -7,19 +7,19 @@
 # ============================================================================
 # Top floorplan and placement
 # ============================================================================
-# Slices followed by a gap as wide as a channel. The gap after slice 0 takes
-# the distributor, since the west strip holds the two ports and the control.
-TOP_WIDE_GAPS            := 0
+# Slices followed by a gap as wide as a channel. None: every gap is 6 um,
+# since a unit in a gap would reach the west region only through 150 um or
+# more of channel, and nothing routes horizontally over a slice.
+TOP_WIDE_GAPS            :=
 
-# The write port's halves are sized at a high density and their data pins
-# kept to the last 60 um of the east edge at each end, so that the port sits
-# as far east as it can and as little of it as possible shares the channel
-# with the lane (runs/2026-12-top-route-3.rst).
+# The metadata port and the write port's control are seeded at this density
+# in the south channel's east end and the east region, and the write port's
+# control pins and the north-west pin group take this much edge (um).
 TOP_EAST_DENSITY         := 0.8
 TOP_EAST_PIN_SPAN        := 60
 
-# Rows stand 1 um from the slices' sides, so that the west strip and the wide
-# gap hold rows 11 and 10 um wide; the floorplan takes the rows and taps out
+# Rows stand 1 um from the slices' sides, so that the west and east regions
+# hold rows 11 um wide; the floorplan takes the rows and taps out
 # of the 6 um gaps, which carry the chains (runs/2026-12-top-route-4.rst).
 # This overrides the 3 um of flow/settings.mk, which the slice's stages hash.
 TOP_ROWS_HALO_X          := 1
