@@ -13,8 +13,8 @@ BENCH_BUILD   = $(BENCH_DIR)/build
 BENCH_BINARY  = $(BENCH_BUILD)/obj/Vjunco_drw_tb
 BENCH_SOURCES = design.json tb/bench.f $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv)
 
-.PHONY: bench-build bench-random bench-random-2state bench-random-4state bench-slices-6 bench-slices-7 \
-        check-ready-latency check-ready-latency-cases
+.PHONY: bench-build bench-random bench-random-2state bench-random-4state \
+        bench-slices-6 bench-slices-7 bench-slices-8 check-ready-latency check-ready-latency-cases
 
 # ----------------------------------------------------------------------------
 # Build
@@ -78,14 +78,15 @@ bench-random-4state: $(BENCH_BUILD)/files.f
 # ----------------------------------------------------------------------------
 # Other slice counts
 # ----------------------------------------------------------------------------
-bench-slices-6 bench-slices-7: bench-slices-%:
+bench-slices-6 bench-slices-7 bench-slices-8: bench-slices-%:
 	BENCH_DIR=$(abspath $(BENCH_DIR))/slices bash tb/run_bench.sh $* all
 
 # ----------------------------------------------------------------------------
 # Ready latency
 # ----------------------------------------------------------------------------
-# The bench times the fall of ready after each slice fill that it can place
-# from the ports, and prints the worst case of each run.
+# The bench times the fall of ready after every slice fill that it can place
+# from the ports and prints the worst case of each slice. The check wants a
+# fill of every slice over the runs.
 check-ready-latency: $(BENCH_BINARY)
 	mkdir -p $(BENCH_DIR)/latency
 	for run in $(BENCH_LATENCY_RUNS); do \
@@ -93,18 +94,23 @@ check-ready-latency: $(BENCH_BINARY)
 	done
 	$(PYTHON) scripts/check_ready_latency.py $(foreach run,$(BENCH_LATENCY_RUNS),$(BENCH_DIR)/latency/$(run).log)
 
-# Each bad log must fail the check, next to a good one; the good one alone
-# must pass
+# Each bad log must fail the check next to the good one, and each log with an
+# unfilled slice must fail alone; the good one alone must pass
+LATENCY_CASES        = tests/cases/ready_latency
+LATENCY_BAD_CASES    = over_limit missing garbled inconsistent missing_slice repeated_slice other_count
+LATENCY_UNFILLED     = no_fills unfilled_slice
+
 check-ready-latency-cases:
-	$(PYTHON) scripts/check_ready_latency.py tests/cases/ready_latency/good.log
-	@for case in over_limit missing garbled inconsistent; do \
-	  if $(PYTHON) scripts/check_ready_latency.py tests/cases/ready_latency/good.log \
-	       tests/cases/ready_latency/$$case.log > /dev/null; then \
+	$(PYTHON) scripts/check_ready_latency.py $(LATENCY_CASES)/good.log
+	@for case in $(LATENCY_BAD_CASES); do \
+	  if $(PYTHON) scripts/check_ready_latency.py $(LATENCY_CASES)/good.log $(LATENCY_CASES)/$$case.log > /dev/null; then \
 	    echo "the check passed the bad log $$case.log"; exit 1; \
 	  fi; \
 	  echo "$$case.log fails as it must"; \
 	done
-	@if $(PYTHON) scripts/check_ready_latency.py tests/cases/ready_latency/no_fills.log > /dev/null; then \
-	  echo "the check passed a log with no fill"; exit 1; \
-	fi
-	@echo "no_fills.log alone fails as it must"
+	@for case in $(LATENCY_UNFILLED); do \
+	  if $(PYTHON) scripts/check_ready_latency.py $(LATENCY_CASES)/$$case.log > /dev/null; then \
+	    echo "the check passed $$case.log alone"; exit 1; \
+	  fi; \
+	  echo "$$case.log alone fails as it must"; \
+	done

@@ -196,6 +196,9 @@ module junco_drw_tb;
   task automatic finish_bench();
     int total;
     total = errors + int'(memory.errors);
+`ifdef JUNCO_TB_PROBES
+    total += junco_tb_probe_pkg::errors;
+`endif
     if (total == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -406,13 +409,13 @@ module junco_drw_tb;
   // Ready latency
   // ==========================================================================
 
-  // A slice fills when its free slots fall to the reserve of 18, so on the
-  // drain of the first row of its fourteenth open tile. A fill probe sends
-  // only such rows, one a cycle on one lane, and the bench times the fill
-  // from the beat that the port took. INGRESS_CYCLES is the cycle count from
-  // that beat's handshake to its drain when nothing queues, to which slice k
-  // adds floor(3k / N) lane stages.
-  localparam int FILL_ROWS      = 14;
+  // Slice k fills when its free slots fall to its reserve of 16 + k, so on
+  // the drain of the first row of its (16 - k)th open tile. A fill probe
+  // sends only such rows, one a cycle on one lane, and the bench times the
+  // fill from the beat that the port took. INGRESS_CYCLES is the cycle count
+  // from that beat's handshake to its drain in slice 0 when nothing queues,
+  // and slice k sees the lane k cycles later.
+  localparam int RESERVE_BASE   = 16;
   localparam int INGRESS_CYCLES = 8;
   localparam int READY_LIMIT    = 4;
 
@@ -422,8 +425,10 @@ module junco_drw_tb;
   int     probe_beats;
   longint probe_fill_cycle;
   bit     probe_waiting;
-  int     fill_count;
-  int     fill_latency_max;
+  bit     probe_hold_seen;
+  longint probe_hold_fill;
+  int     fill_count [8];
+  int     fill_latency_max [8];
 
   initial begin
     probe_on = 1'b0;
@@ -432,8 +437,12 @@ module junco_drw_tb;
     probe_beats = 0;
     probe_fill_cycle = 0;
     probe_waiting = 1'b0;
-    fill_count = 0;
-    fill_latency_max = 0;
+    probe_hold_seen = 1'b0;
+    probe_hold_fill = 0;
+    foreach (fill_count[k]) begin
+      fill_count[k] = 0;
+      fill_latency_max[k] = 0;
+    end
   end
 
   // Cycle numbers count the edge that ends the cycle of the event
@@ -444,30 +453,48 @@ module junco_drw_tb;
       taken = probe_lane == 0 ? lz0_valid && lz0_ready : lz1_valid && lz1_ready;
       blocked = probe_lane == 0 ? lz0_valid && !lz0_ready : lz1_valid && !lz1_ready;
 
+`ifdef JUNCO_TB_PROBES
+      // The hold register rises in the cycle after the fill
+      if (!probe_hold_seen && junco_tb_probe_pkg::hold_level[probe_slice]) begin
+        probe_hold_seen = 1'b1;
+        probe_hold_fill = cycle - 2;
+      end
+`endif
+
       if (probe_waiting && blocked) begin
         int latency;
         latency = int'(cycle - 1 - probe_fill_cycle);
-        fill_count++;
-        if (latency > fill_latency_max || fill_count == 1) fill_latency_max = latency;
+        fill_count[probe_slice]++;
+        if (latency > fill_latency_max[probe_slice]) fill_latency_max[probe_slice] = latency;
         if (latency > READY_LIMIT)
           report($sformatf("slice %0d filled in cycle %0d and lane %0d ready fell %0d cycles later", probe_slice,
                            probe_fill_cycle, probe_lane, latency));
+`ifdef JUNCO_TB_PROBES
+        if (!probe_hold_seen)
+          report($sformatf("slice %0d: lane %0d ready fell with no hold from the slice", probe_slice, probe_lane));
+        else if (probe_hold_fill != probe_fill_cycle)
+          report($sformatf("slice %0d filled in cycle %0d by its hold register, the port timing gives cycle %0d",
+                           probe_slice, probe_hold_fill, probe_fill_cycle));
+`endif
         probe_waiting = 1'b0;
         probe_on = 1'b0;
       end
 
       if (taken) begin
         probe_beats++;
-        if (probe_beats == FILL_ROWS) begin
-          probe_fill_cycle = cycle - 1 + INGRESS_CYCLES + (3 * probe_slice) / slices;
+        if (probe_beats == RESERVE_BASE - probe_slice) begin
+          probe_fill_cycle = cycle - 1 + INGRESS_CYCLES + probe_slice;
           probe_waiting = 1'b1;
         end
       end
     end
   end
 
+  // One line a slice, for the ready-latency check
   function automatic void report_ready_latency();
-    $display("READY_LATENCY max %0d cycles over %0d fills", fill_latency_max, fill_count);
+    for (int slice = 0; slice < slices; slice++)
+      $display("READY_LATENCY slice %0d of %0d max %0d cycles over %0d fills", slice, slices,
+               fill_latency_max[slice], fill_count[slice]);
   endfunction
 
   int apb_reset_low_cycles;
@@ -545,6 +572,15 @@ module junco_drw_tb;
 
   initial foreach (meta_sent[i]) meta_sent[i] = 1'b0;
 
+  // Tiles written by this job and the one before, by address. A tile that
+  // both wrote was left partial at one job's end and written again by the
+  // next one.
+  bit     job_tiles [longint];
+  bit     previous_job_tiles [longint];
+  longint tiles_across_jobs;
+
+  initial tiles_across_jobs = 0;
+
   always @(posedge clk) begin
     if (monitors_on && rst_n && job_open && current_job != null && wr_valid === 1'b1 && wr_ready) begin
       longint location;
@@ -554,8 +590,14 @@ module junco_drw_tb;
           if (wr_strb[8*i +: 8] != 8'h00) meta_sent[int'(((location - md_region_low) / 8 + i) % slices)] = 1'b1;
         end
       end else if (location >= current_job.base && current_job.source.exists((location - current_job.base) >> 8)) begin
-        int slice;
+        int     slice;
+        longint tile_location;
         slice = int'(((location - current_job.base) >> 8) % slices);
+        tile_location = location & ~longint'(255);
+        if (!job_tiles.exists(tile_location)) begin
+          job_tiles[tile_location] = 1'b1;
+          if (previous_job_tiles.exists(tile_location)) tiles_across_jobs++;
+        end
         if (meta_sent[slice])
           report($sformatf("job %s: tile beat to %h after a metadata write-back of slice %0d", current_job.name,
                            location, slice));
@@ -610,6 +652,8 @@ module junco_drw_tb;
     memory.clear_marks();
     current_job = job;
     foreach (meta_sent[i]) meta_sent[i] = 1'b0;
+    previous_job_tiles = job_tiles;
+    job_tiles.delete();
     md_region_low = job.md_base;
     md_region_high = job.md_base + 8 * 4096 * slices;
     surface_beats = 0;
@@ -1037,29 +1081,31 @@ module junco_drw_tb;
     memory.set_write_ready(READY_ALWAYS, 100, 1);
   endtask
 
-  // Rows of new tiles of slice 0 on both lanes until the slots run out, then
-  // the rest of every tile
+  // Rows of new tiles of slice 0 and of the farthest slice on both lanes
+  // until the slots run out, then the rest of every tile
   task automatic test_eviction();
     junco_tb_job job;
     tile_t       surface [longint];
     int          tiles;
+    int          targets [2];
     longint      previous;
     tiles = 80;
+    targets = '{0, slices - 1};
     memory.md_latency_min = 10;
     memory.md_latency_max = 30;
     for (int pass = 0; pass < 2; pass++) begin
       job = new_job($sformatf("scatter.%0d", pass), 40'h40_0000_0000, 16'd0, 40'h50_0000_0000);
       surface.delete();
-      for (int k = 0; k < tiles; k++) surface[longint'(k) * slices] = make_tile(KIND_SMOOTH);
-      for (int k = 0; k < tiles; k++) begin
+      for (int k = 0; k < 2 * tiles; k++) surface[longint'(k / 2) * slices + targets[k % 2]] = make_tile(KIND_SMOOTH);
+      for (int k = 0; k < 2 * tiles; k++) begin
         longint tile;
-        tile = longint'(k) * slices;
-        send_range(job, k % 2, surface, tile * TILE_BYTES, tile * TILE_BYTES + ROW_BYTES);
+        tile = longint'(k / 2) * slices + targets[k % 2];
+        send_range(job, (k / 2) % 2, surface, tile * TILE_BYTES, tile * TILE_BYTES + ROW_BYTES);
       end
-      for (int k = 0; k < tiles; k++) begin
+      for (int k = 0; k < 2 * tiles; k++) begin
         longint tile;
-        tile = longint'(k) * slices;
-        send_range(job, k % 2, surface, tile * TILE_BYTES + ROW_BYTES, (tile + 1) * TILE_BYTES);
+        tile = longint'(k / 2) * slices + targets[k % 2];
+        send_range(job, (k / 2) % 2, surface, tile * TILE_BYTES + ROW_BYTES, (tile + 1) * TILE_BYTES);
       end
       close_lanes(job);
       job.exact = 1'b0;
@@ -1069,6 +1115,18 @@ module junco_drw_tb;
       $display("FIGURE eviction_raw_tiles_pass%0d %0d", pass, evicted_tiles - previous);
       memory.set_write_ready(READY_ALWAYS, 100, 1);
     end
+`ifdef JUNCO_TB_PROBES
+    // Here every evicted tile gets its later rows as a further tile
+    $display("FIGURE eviction_scatter_split_tiles %0d",
+             junco_tb_probe_pkg::split_tiles[targets[0]] + junco_tb_probe_pkg::split_tiles[targets[1]]);
+    foreach (targets[i]) begin
+      $display("FIGURE eviction_under_hold_slice%0d %0d", targets[i], junco_tb_probe_pkg::evictions[targets[i]]);
+      if (junco_tb_probe_pkg::evictions[targets[i]] == 0)
+        report($sformatf("no eviction under hold in slice %0d", targets[i]));
+    end
+`endif
+
+    run_steady_job();
 
     // Partial tiles on every slice that complete late, mixed with whole tiles
     job = surface_job("late", KIND_SMOOTH, 0, 40 * slices, 700, 100, 0, 40'h40_0000_0000, 40'h50_0000_0000, 1'b1);
@@ -1079,6 +1137,43 @@ module junco_drw_tb;
     run_case("split");
   endtask
 
+  // A steady stream that leaves every tile with its first six rows, so that
+  // every slice runs out of slots and evicts. Each tile's rows are sent
+  // together and never again, so an evicted tile must not take a further
+  // row, which would be one that was still in flight when its slice
+  // evicted it.
+  task automatic run_steady_job();
+    junco_tb_job job;
+    tile_t       surface [longint];
+    int          tiles;
+    longint      evictions;
+    longint      split;
+    tiles = 48 * slices;
+    job = new_job("steady", 40'h44_0000_0000, 16'd0, 40'h54_0000_0000);
+    for (longint tile = 0; tile < tiles; tile++) begin
+      surface[tile] = make_tile(KIND_SMOOTH);
+      send_range(job, int'(tile % 2), surface, tile * TILE_BYTES + 5, tile * TILE_BYTES + 6 * ROW_BYTES, 1'b1);
+    end
+    close_lanes(job);
+    job.exact = 1'b0;
+`ifdef JUNCO_TB_PROBES
+    junco_tb_probe_pkg::clear_counts();
+`endif
+    run_job(job);
+`ifdef JUNCO_TB_PROBES
+    evictions = 0;
+    split = 0;
+    for (int slice = 0; slice < slices; slice++) begin
+      evictions += junco_tb_probe_pkg::evictions[slice];
+      split += junco_tb_probe_pkg::split_tiles[slice];
+    end
+    $display("FIGURE eviction_steady_evictions %0d", evictions);
+    $display("FIGURE eviction_steady_split_tiles %0d", split);
+    if (evictions == 0) report("steady stream: no slice evicted");
+    if (split != 0) report($sformatf("steady stream: %0d evicted tiles took a later row", split));
+`endif
+  endtask
+
   task automatic test_backtoback();
     junco_tb_job jobs [3];
     longint      totals [3][2];
@@ -1086,6 +1181,7 @@ module junco_drw_tb;
     memory.write_delay_max = 200;
     memory.md_latency_min = 30;
     memory.md_latency_max = 80;
+    tiles_across_jobs = 0;
     run_case("b2b");
 
     // Three jobs on one surface and metadata base, each ending mid-tile where
@@ -1116,6 +1212,9 @@ module junco_drw_tb;
       wait_done(jobs[j], 200000);
       check_job(jobs[j]);
     end
+    $display("FIGURE backtoback_tiles_across_jobs %0d", tiles_across_jobs);
+    if (tiles_across_jobs < 3)
+      report($sformatf("%0d tiles written by two jobs in a row, the b2b case and the chain make 3", tiles_across_jobs));
 
     // One job for each slice with all its tiles there, so that each slice in
     // turn still packs and writes back after the others are done
@@ -1699,14 +1798,17 @@ module junco_drw_tb;
   // closes it, which only fits once the reserve has stopped lane 0. Slots far
   // above the reserve are taken, and every row of the low slots is written.
   // With flat set, tile k is flat with its own colour near grey, so a tile
-  // packed with the extremes of another one gets a wider code.
-  task automatic run_deep_job(int tiles, int early, int stall, int slice = 0, bit flat = 1'b0);
+  // packed with the extremes of another one gets a wider code. With
+  // skipped_row set, that row of every tile is never sent.
+  task automatic run_deep_job(int tiles, int early, int stall, int slice = 0, bit flat = 1'b0, int skipped_row = -1);
     junco_tb_job job;
     tile_t       surface [longint];
     longint      tile;
     longint      open_tile;
     longint      other;
-    job = new_job($sformatf("deep.%0d.%0d", slice, early), 40'h28_0000_0000, 16'd0, 40'h29_0000_0000);
+    int          peak_before;
+    job = new_job($sformatf("deep.%0d.%0d%s", slice, early, skipped_row > 0 ? $sformatf(".without_row%0d", skipped_row) : ""),
+                  40'h28_0000_0000, 16'd0, 40'h29_0000_0000);
     for (int k = 0; k <= tiles; k++) begin
       surface[longint'(k) * slices + slice] = make_tile(KIND_SMOOTH);
       if (flat) surface[longint'(k) * slices + slice] = {64{8'd128, 8'(120 + k / 16), 8'(120 + (k / 4) % 4), 8'(120 + k % 4)}};
@@ -1720,19 +1822,37 @@ module junco_drw_tb;
     end
     send_range(job, 1, surface, open_tile * TILE_BYTES, open_tile * TILE_BYTES + 16);
     send_range(job, 1, surface, other * TILE_BYTES, (other + 1) * TILE_BYTES);
-    send_range(job, 1, surface, open_tile * TILE_BYTES + 16, (open_tile + 1) * TILE_BYTES);
+    if (skipped_row < 1) begin
+      send_range(job, 1, surface, open_tile * TILE_BYTES + 16, (open_tile + 1) * TILE_BYTES);
+    end else begin
+      send_range(job, 1, surface, open_tile * TILE_BYTES + 16, open_tile * TILE_BYTES + skipped_row * ROW_BYTES);
+      send_range(job, 1, surface, open_tile * TILE_BYTES + (skipped_row + 1) * ROW_BYTES, (open_tile + 1) * TILE_BYTES);
+    end
     for (int k = 0; k < tiles; k++) begin
       tile = longint'(k) * slices + slice;
-      send_range(job, k % 2, surface, tile * TILE_BYTES + ROW_BYTES, (tile + 1) * TILE_BYTES);
+      if (skipped_row < 1) begin
+        send_range(job, k % 2, surface, tile * TILE_BYTES + ROW_BYTES, (tile + 1) * TILE_BYTES);
+      end else begin
+        send_range(job, k % 2, surface, tile * TILE_BYTES + ROW_BYTES, tile * TILE_BYTES + skipped_row * ROW_BYTES);
+        send_range(job, k % 2, surface, tile * TILE_BYTES + (skipped_row + 1) * ROW_BYTES, (tile + 1) * TILE_BYTES);
+      end
     end
     close_lanes(job);
     job.exact = 1'b0;
     program_job(job);
+`ifdef JUNCO_TB_PROBES
+    peak_before = junco_tb_probe_pkg::slots_peak[slice];
+    junco_tb_probe_pkg::slots_peak[slice] = 0;
+`endif
     memory.write_stall_until = memory.cycle + stall;
     start_job(job);
     wait_beats_taken(lz0.accepted_beats + lz0.queued(), lz1.accepted_beats + lz1.queued(), 50000);
     wait_done(job, 50000);
     check_job(job);
+`ifdef JUNCO_TB_PROBES
+    note($sformatf("job %s: %0d slots in use at most", job.name, junco_tb_probe_pkg::slots_peak[slice]));
+    if (peak_before > junco_tb_probe_pkg::slots_peak[slice]) junco_tb_probe_pkg::slots_peak[slice] = peak_before;
+`endif
   endtask
 
   // Tiles of slice 0 alone, four in progress at once (two on each lane, row
@@ -1800,13 +1920,15 @@ module junco_drw_tb;
     run_job(job);
   endtask
 
-  // Fourteen tiles of slice 0 bring its free slots down to the reserve: ten
-  // refreshed by later rows, one that got two rows early and then waits with
-  // a third held open on lane 0, and three new ones. The waiting tile is the
-  // oldest and must be the one evicted. A slice 1 beat closes the open row at
-  // a delay from the stop of lane 1, so that over the delays the row reaches
-  // the slice as its tile is handed over and must take a new slot.
-  task automatic run_oldest_job(int delay, bit check_order);
+  // Sixteen tiles of slice 0 bring its free slots down to its reserve of 16:
+  // some refreshed by later rows (twelve unless given), one that got two rows
+  // early and then waits with a third held open on lane 0, and new ones in
+  // the slots above. The waiting
+  // tile is the oldest and must be the one evicted. A slice 1 beat closes the
+  // open row at a delay from the stop of lane 1, so that over the delays the
+  // row reaches the slice as its tile is handed over and must take a new
+  // slot.
+  task automatic run_oldest_job(int delay, bit check_order, int refreshed = 32 - RESERVE_BASE - 4);
     junco_tb_job job;
     tile_t       surface [longint];
     longint      oldest;
@@ -1814,32 +1936,34 @@ module junco_drw_tb;
     longint      waited;
     longint      accepted_before;
     int          blocked;
-    job = new_job($sformatf("oldest.%0d", delay), 40'h38_0000_0000, 16'd0, 40'h39_0000_0000);
-    for (int q = 0; q < 14; q++) surface[longint'(q) * slices] = make_tile(KIND_FLAT);
+    int          tiles;
+    tiles = 32 - RESERVE_BASE;
+    job = new_job($sformatf("oldest.%0d.%0d", delay, refreshed), 40'h38_0000_0000, 16'd0, 40'h39_0000_0000);
+    for (int q = 0; q < tiles; q++) surface[longint'(q) * slices] = make_tile(KIND_FLAT);
     surface[1] = make_tile(KIND_FLAT);
-    oldest = 10 * slices;
+    oldest = longint'(refreshed) * slices;
 
-    // Lane 1: row 0 of ten tiles, two rows of the oldest, five refresh
-    // rounds, row 0 of three new tiles, a sixth refresh round that neither
-    // takes a slot nor completes a tile, then the rest
-    for (int q = 0; q < 10; q++) send_range(job, 1, surface, q * slices * TILE_BYTES, q * slices * TILE_BYTES + ROW_BYTES);
+    // Lane 1: row 0 of the refreshed tiles, two rows of the oldest, five
+    // refresh rounds, row 0 of the new tiles, a sixth refresh round that
+    // neither takes a slot nor completes a tile, then the rest
+    for (int q = 0; q < refreshed; q++) send_range(job, 1, surface, q * slices * TILE_BYTES, q * slices * TILE_BYTES + ROW_BYTES);
     send_range(job, 1, surface, oldest * TILE_BYTES, oldest * TILE_BYTES + 2 * ROW_BYTES);
     for (int row = 1; row < 6; row++) begin
-      for (int q = 0; q < 10; q++) begin
+      for (int q = 0; q < refreshed; q++) begin
         tile = longint'(q) * slices;
         send_range(job, 1, surface, tile * TILE_BYTES + row * ROW_BYTES, tile * TILE_BYTES + (row + 1) * ROW_BYTES);
       end
     end
-    for (int q = 11; q < 14; q++) send_range(job, 1, surface, q * slices * TILE_BYTES, q * slices * TILE_BYTES + ROW_BYTES);
-    for (int q = 0; q < 10; q++) begin
+    for (int q = refreshed + 1; q < tiles; q++) send_range(job, 1, surface, q * slices * TILE_BYTES, q * slices * TILE_BYTES + ROW_BYTES);
+    for (int q = 0; q < refreshed; q++) begin
       tile = longint'(q) * slices;
       send_range(job, 1, surface, tile * TILE_BYTES + 6 * ROW_BYTES, tile * TILE_BYTES + 7 * ROW_BYTES);
     end
-    for (int q = 11; q < 14; q++) begin
+    for (int q = refreshed + 1; q < tiles; q++) begin
       tile = longint'(q) * slices;
       send_range(job, 1, surface, tile * TILE_BYTES + ROW_BYTES, (tile + 1) * TILE_BYTES);
     end
-    for (int q = 0; q < 10; q++) begin
+    for (int q = 0; q < refreshed; q++) begin
       tile = longint'(q) * slices;
       send_range(job, 1, surface, tile * TILE_BYTES + 7 * ROW_BYTES, (tile + 1) * TILE_BYTES);
     end
@@ -2020,15 +2144,16 @@ module junco_drw_tb;
     close_lanes(job);
     job.exact = 1'b0;
     program_job(job);
-    fills_before = fill_count;
+    fills_before = fill_count[slice];
     probe_lane = lane;
     probe_slice = slice;
     probe_beats = 0;
     probe_waiting = 1'b0;
+    probe_hold_seen = 1'b0;
     probe_on = 1'b1;
     start_job(job);
     wait_beats_taken(lz0.accepted_beats + lz0.queued(), lz1.accepted_beats + lz1.queued(), 50000);
-    if (fill_count == fills_before) report($sformatf("job %s: lane %0d never stopped for the fill", job.name, lane));
+    if (fill_count[slice] == fills_before) report($sformatf("job %s: lane %0d never stopped for the fill", job.name, lane));
     probe_on = 1'b0;
     wait_done(job, 50000);
     check_job(job);
@@ -2047,13 +2172,71 @@ module junco_drw_tb;
     // depends on the lane timing, so a range of them is run
     for (int early = 6; early < 13; early++) run_deep_job(40, early, 400);
 
-    // The first slice that reads the lanes at their last stage goes deeper
-    // than slice 0, to 30 slots with six slices
-    for (int early = 7; early < 10; early++) run_deep_job(40, early, 400, (2 * slices + 2) / 3, 1'b1);
+    // Again with row 2 of every tile left out, so that the high slots hold
+    // partial tiles over the validity words of the complete tiles before
+    run_deep_job(40, 8, 400, 0, 1'b0, 2);
+
+    // The other slices with flat tiles. The farthest slice raises hold
+    // earliest, with the most rows still in flight behind it, and still
+    // goes as deep as slice 0 (30 slots with six slices).
+    for (int slice = 1; slice < slices; slice++) begin
+      for (int early = 7; early < 10; early++) run_deep_job(40, early, 400, slice, 1'b1);
+    end
+`ifdef JUNCO_TB_PROBES
+    if (report_slots("slots") == 0) report("no slice had 28 slots in use");
+`endif
     run_stale_job("stale");
+
+    // The late row against its tile's hand-over, with the oldest tile in
+    // slot 12 and then in slot 10
+`ifdef JUNCO_TB_PROBES
+    junco_tb_probe_pkg::handover_rows[0] = 0;
+`endif
     for (int delay = 0; delay < 20; delay++) run_oldest_job(delay, 1'b0);
+    for (int delay = 0; delay < 20; delay++) run_oldest_job(delay, 1'b0, 10);
+`ifdef JUNCO_TB_PROBES
+    $display("FIGURE slots_rows_at_handover %0d", junco_tb_probe_pkg::handover_rows[0]);
+    if (junco_tb_probe_pkg::handover_rows[0] == 0) report("no row met its tile's hand-over");
+`endif
     run_oldest_job(200, 1'b1);
+
+    // New tiles in slots 11 to 15, each of which must clear the age it
+    // gathered while free
+    run_oldest_job(200, 1'b1, 10);
   endtask
+
+`ifdef JUNCO_TB_PROBES
+  // ==========================================================================
+  // Monitors inside the slices
+  // ==========================================================================
+
+  // Every slice compares its lane inputs with the distributor's output in
+  // every cycle of a test, and its buffer must never pass 10 rows
+  function automatic void report_probes();
+    for (int slice = 0; slice < slices; slice++) begin
+      $display("FIGURE lane_checks_slice%0d %0d", slice, junco_tb_probe_pkg::lane_checks[slice]);
+      if (junco_tb_probe_pkg::lane_checks[slice] == 0) report($sformatf("slice %0d: no lane cycle was checked", slice));
+    end
+  endfunction
+
+  function automatic longint report_slots(string prefix);
+    longint deep;
+    string  slices_deep;
+    deep = 0;
+    slices_deep = "";
+    for (int slice = 0; slice < slices; slice++) begin
+      $display("FIGURE %s_peak_slots_slice%0d %0d", prefix, slice, junco_tb_probe_pkg::slots_peak[slice]);
+      $display("FIGURE %s_peak_buffer_rows_slice%0d %0d", prefix, slice, junco_tb_probe_pkg::buffer_peak[slice]);
+      if (junco_tb_probe_pkg::deep_cycles[slice] != 0) begin
+        deep += junco_tb_probe_pkg::deep_cycles[slice];
+        slices_deep = {slices_deep, $sformatf(" %0d", slice)};
+      end
+    end
+    $display("FIGURE %s_cycles_28_slots %0d", prefix, deep);
+    if (deep != 0) note($sformatf("28 or more slots in use in slices%s", slices_deep));
+    return deep;
+  endfunction
+`endif
 
   // ==========================================================================
   // Main
@@ -2094,6 +2277,11 @@ module junco_drw_tb;
     if (slices != SLICES) report($sformatf("NUM_SLICES reads %0d, built with %0d", slices, SLICES));
 `endif
     $display("test %s, %0d slices, clk %0.3f ns, apb_clk %0.3f ns", test_name, slices, clk_period_ns, apb_period_ns);
+`ifdef JUNCO_TB_PROBES
+    if (junco_tb_probe_pkg::slices_bound != slices || junco_tb_probe_pkg::sources_bound != 1)
+      report($sformatf("probes bound in %0d slices and %0d distributors, expected %0d and 1",
+                       junco_tb_probe_pkg::slices_bound, junco_tb_probe_pkg::sources_bound, slices));
+`endif
 
     case (test_name)
       "workload":   test_workload();
@@ -2115,6 +2303,9 @@ module junco_drw_tb;
              checked_tiles, codes_seen[0], codes_seen[1], codes_seen[2], codes_seen[3], evicted_tiles);
     $display("FIGURE cycles %0d", cycle);
     report_ready_latency();
+`ifdef JUNCO_TB_PROBES
+    report_probes();
+`endif
     if (checked_tiles == 0 && test_name != "bist_fault") report("no tile was checked");
     finish_bench();
   end

@@ -88,10 +88,11 @@ class junco_tb_job;
     return total;
   endfunction
 
-  // A slice stays above the reserve of 18 free slots with at most 13 tiles
+  // Slice k raises hold at 16 + k free slots, so it stays clear of the
+  // reserve with at most 15 - k tiles
   function bit eviction_free();
     for (int slice = 0; slice < slices; slice++) begin
-      if (tiles_in_slice(slice) > 13) return 1'b0;
+      if (tiles_in_slice(slice) > 15 - slice) return 1'b0;
     end
     return 1'b1;
   endfunction

@@ -9,6 +9,8 @@
 #   TEST    a test of the bench (workload, packing, eviction, backtoback,
 #           wrport, mdport, apb, reset, bist, bist_fault, backlog, slots) or
 #           "all"
+# The build adds the monitors inside the slices (tb/junco_tb_probes.sv, named
+# in tb/bench.f), which the sign-off bench leaves out.
 # SIM=four-state runs the four-state simulator (tools/sim4.sh) instead of
 # Verilator.
 # BENCH_DIR sets the build folder (default /var/cache/junco/bench).
@@ -16,7 +18,7 @@
 set -euo pipefail
 
 if [ $# -lt 2 ]; then
-  sed -n '6,15p' "$0"
+  sed -n '6,17p' "$0"
   exit 2
 fi
 
@@ -72,8 +74,10 @@ fi
 # Verilator
 # ============================================================================
 
+# The split functions let the C++ compile use all four threads
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY -Wno-ZERODLY \
-  --timescale 1ns/1ps --top-module junco_drw_tb -j 4 --Mdir "$build/obj" -o Vjunco_drw_tb \
+  --timescale 1ns/1ps --top-module junco_drw_tb -j 4 --output-split-cfuncs 1000 --output-groups 4 \
+  --Mdir "$build/obj" -o Vjunco_drw_tb \
   "${defines[@]}" -f "$build/files.f" > "$build/build.log" 2>&1 || {
   grep -E "%Error" "$build/build.log" | head -20
   echo "build failed, see $build/build.log"

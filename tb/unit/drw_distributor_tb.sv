@@ -84,14 +84,15 @@ module drw_distributor_tb;
   logic [5:0]   beat_count [2];
   logic         beat_last  [2];
 
-  logic         rot_valid [2];
-  logic [255:0] rot_data  [2];
-  logic [31:0]  rot_mask0 [2];
-  logic [31:0]  rot_mask1 [2];
-  logic         rot_last  [2];
+  logic         row_valid [2];
+  logic [255:0] row_data  [2];
+  logic [31:0]  row_mask0 [2];
+  logic [31:0]  row_mask1 [2];
+  logic         row_last  [2];
 
   logic         head_valid  [2];
   logic [255:0] head_data   [2];
+  logic [4:0]   head_offset [2];
   logic [31:0]  head_mask0  [2];
   logic [31:0]  head_mask1  [2];
   logic         head_any0   [2];
@@ -115,17 +116,19 @@ module drw_distributor_tb;
   logic [2:0]   ahead_slice1 [2];
   logic [11:0]  ahead_tile1  [2];
 
-  // lane slots at stages 1, 2 and 3
-  logic         lane_valid  [2][1:3];
-  logic [1:0]   lane_kind   [2][1:3];
-  logic [255:0] lane_data   [2][1:3];
-  logic [31:0]  lane_mask0  [2][1:3];
-  logic [31:0]  lane_mask1  [2][1:3];
-  logic [2:0]   lane_row    [2][1:3];
-  logic [2:0]   lane_slice0 [2][1:3];
-  logic [11:0]  lane_tile0  [2][1:3];
-  logic [2:0]   lane_slice1 [2][1:3];
-  logic [11:0]  lane_tile1  [2][1:3];
+  // Lane slots by stage: stage 1 is the distributor's output register and
+  // the input of slice 0, and slice s passes the lane on to stage s + 2
+  logic         lane_valid  [2][1:NUM_SLICES];
+  logic [1:0]   lane_kind   [2][1:NUM_SLICES];
+  logic [255:0] lane_data   [2][1:NUM_SLICES];
+  logic [4:0]   lane_offset [2][1:NUM_SLICES];
+  logic [31:0]  lane_mask0  [2][1:NUM_SLICES];
+  logic [31:0]  lane_mask1  [2][1:NUM_SLICES];
+  logic [2:0]   lane_row    [2][1:NUM_SLICES];
+  logic [2:0]   lane_slice0 [2][1:NUM_SLICES];
+  logic [11:0]  lane_tile0  [2][1:NUM_SLICES];
+  logic [2:0]   lane_slice1 [2][1:NUM_SLICES];
+  logic [11:0]  lane_tile1  [2][1:NUM_SLICES];
 
   drw_job_control #(
     .NUM_SLICES (NUM_SLICES),
@@ -179,7 +182,7 @@ module drw_distributor_tb;
       .beat_error (beat_error[lane])
     );
 
-    drw_rotator u_rotator (
+    drw_row_masks u_masks (
       .clk       (clk),
       .rst_n     (rst_n),
       .scan_en   (scan_en),
@@ -189,11 +192,11 @@ module drw_distributor_tb;
       .in_offset (beat_addr[lane][4:0]),
       .in_count  (beat_count[lane]),
       .in_last   (beat_last[lane]),
-      .out_valid (rot_valid[lane]),
-      .out_data  (rot_data[lane]),
-      .out_mask0 (rot_mask0[lane]),
-      .out_mask1 (rot_mask1[lane]),
-      .out_last  (rot_last[lane])
+      .out_valid (row_valid[lane]),
+      .out_data  (row_data[lane]),
+      .out_mask0 (row_mask0[lane]),
+      .out_mask1 (row_mask1[lane]),
+      .out_last  (row_last[lane])
     );
 
     drw_tile_mapper #(
@@ -207,13 +210,14 @@ module drw_distributor_tb;
       .job_window   (job_window),
       .next_valid   (beat_valid[lane]),
       .next_addr    (beat_addr[lane]),
-      .in_valid     (rot_valid[lane]),
-      .in_data      (rot_data[lane]),
-      .in_mask0     (rot_mask0[lane]),
-      .in_mask1     (rot_mask1[lane]),
-      .in_last      (rot_last[lane]),
+      .in_valid     (row_valid[lane]),
+      .in_data      (row_data[lane]),
+      .in_mask0     (row_mask0[lane]),
+      .in_mask1     (row_mask1[lane]),
+      .in_last      (row_last[lane]),
       .out_valid    (head_valid[lane]),
       .out_data     (head_data[lane]),
+      .out_offset   (head_offset[lane]),
       .out_mask0    (head_mask0[lane]),
       .out_mask1    (head_mask1[lane]),
       .out_any0     (head_any0[lane]),
@@ -239,32 +243,21 @@ module drw_distributor_tb;
       .ahead_tile1  (ahead_tile1[lane])
     );
 
-    for (genvar stage = 2; stage <= 3; stage++) begin : g_stage
-      drw_lane_stage u_stage (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .scan_en    (scan_en),
-        .in_valid   (lane_valid[lane][stage - 1]),
-        .in_kind    (lane_kind[lane][stage - 1]),
-        .in_data    (lane_data[lane][stage - 1]),
-        .in_mask0   (lane_mask0[lane][stage - 1]),
-        .in_mask1   (lane_mask1[lane][stage - 1]),
-        .in_row     (lane_row[lane][stage - 1]),
-        .in_slice0  (lane_slice0[lane][stage - 1]),
-        .in_tile0   (lane_tile0[lane][stage - 1]),
-        .in_slice1  (lane_slice1[lane][stage - 1]),
-        .in_tile1   (lane_tile1[lane][stage - 1]),
-        .out_valid  (lane_valid[lane][stage]),
-        .out_kind   (lane_kind[lane][stage]),
-        .out_data   (lane_data[lane][stage]),
-        .out_mask0  (lane_mask0[lane][stage]),
-        .out_mask1  (lane_mask1[lane][stage]),
-        .out_row    (lane_row[lane][stage]),
-        .out_slice0 (lane_slice0[lane][stage]),
-        .out_tile0  (lane_tile0[lane][stage]),
-        .out_slice1 (lane_slice1[lane][stage]),
-        .out_tile1  (lane_tile1[lane][stage])
-      );
+    // Each slice's slot registers: no enable, valid cleared by reset
+    for (genvar stage = 2; stage <= NUM_SLICES; stage++) begin : g_stage
+      always_ff @(posedge clk) begin
+        lane_valid[lane][stage]  <= rst_n && lane_valid[lane][stage - 1];
+        lane_kind[lane][stage]   <= lane_kind[lane][stage - 1];
+        lane_data[lane][stage]   <= lane_data[lane][stage - 1];
+        lane_offset[lane][stage] <= lane_offset[lane][stage - 1];
+        lane_mask0[lane][stage]  <= lane_mask0[lane][stage - 1];
+        lane_mask1[lane][stage]  <= lane_mask1[lane][stage - 1];
+        lane_row[lane][stage]    <= lane_row[lane][stage - 1];
+        lane_slice0[lane][stage] <= lane_slice0[lane][stage - 1];
+        lane_tile0[lane][stage]  <= lane_tile0[lane][stage - 1];
+        lane_slice1[lane][stage] <= lane_slice1[lane][stage - 1];
+        lane_tile1[lane][stage]  <= lane_tile1[lane][stage - 1];
+      end
     end
   end
 
@@ -276,6 +269,7 @@ module drw_distributor_tb;
     .scan_en       (scan_en),
     .head0_valid   (head_valid[0]),
     .head0_data    (head_data[0]),
+    .head0_offset  (head_offset[0]),
     .head0_mask0   (head_mask0[0]),
     .head0_mask1   (head_mask1[0]),
     .head0_any0    (head_any0[0]),
@@ -290,6 +284,7 @@ module drw_distributor_tb;
     .head0_last    (head_last[0]),
     .head1_valid   (head_valid[1]),
     .head1_data    (head_data[1]),
+    .head1_offset  (head_offset[1]),
     .head1_mask0   (head_mask0[1]),
     .head1_mask1   (head_mask1[1]),
     .head1_any0    (head_any0[1]),
@@ -333,6 +328,7 @@ module drw_distributor_tb;
     .lane0_valid   (lane_valid[0][1]),
     .lane0_kind    (lane_kind[0][1]),
     .lane0_data    (lane_data[0][1]),
+    .lane0_offset  (lane_offset[0][1]),
     .lane0_mask0   (lane_mask0[0][1]),
     .lane0_mask1   (lane_mask1[0][1]),
     .lane0_row     (lane_row[0][1]),
@@ -343,6 +339,7 @@ module drw_distributor_tb;
     .lane1_valid   (lane_valid[1][1]),
     .lane1_kind    (lane_kind[1][1]),
     .lane1_data    (lane_data[1][1]),
+    .lane1_offset  (lane_offset[1][1]),
     .lane1_mask0   (lane_mask0[1][1]),
     .lane1_mask1   (lane_mask1[1][1]),
     .lane1_row     (lane_row[1][1]),
@@ -508,6 +505,14 @@ module drw_distributor_tb;
     arrivals.push_back(entry);
   endfunction
 
+  // The lane carries the beat in its own byte order; byte i goes to row
+  // byte lane (offset + i) mod 32
+  function automatic logic [255:0] row_lanes(logic [255:0] beat, logic [4:0] offset);
+    logic [255:0] lanes;
+    for (int i = 0; i < 32; i++) lanes[8 * ((i + int'(offset)) % 32) +: 8] = beat[8 * i +: 8];
+    return lanes;
+  endfunction
+
   function automatic void take_slot(int slice, int lane, int stage, ref buffer_row_t arrivals[$]);
     open_row_t pieces[$];
     open_row_t piece;
@@ -539,7 +544,7 @@ module drw_distributor_tb;
       piece.valid = 1'b1;
       piece.tile  = int'(lane_tile0[lane][stage]);
       piece.row   = int'(lane_row[lane][stage]);
-      piece.data  = lane_data[lane][stage];
+      piece.data  = row_lanes(lane_data[lane][stage], lane_offset[lane][stage]);
       piece.mask  = lane_mask0[lane][stage];
       pieces.push_back(piece);
     end
@@ -547,7 +552,7 @@ module drw_distributor_tb;
       piece.valid = 1'b1;
       piece.tile  = int'(lane_tile1[lane][stage]);
       piece.row   = (int'(lane_row[lane][stage]) + 1) % 8;
-      piece.data  = lane_data[lane][stage];
+      piece.data  = row_lanes(lane_data[lane][stage], lane_offset[lane][stage]);
       piece.mask  = lane_mask1[lane][stage];
       pieces.push_back(piece);
     end
@@ -614,7 +619,7 @@ module drw_distributor_tb;
         buffer_row_t arrivals[$];
         buffer_row_t head_entry;
         int          stage;
-        stage = 1 + (3 * s) / NUM_SLICES;
+        stage = 1 + s;
         arrivals.delete();
 
         if ((lane_valid[0][stage] && (lane_kind[0][stage] == KIND_START)) || (lane_valid[1][stage] && (lane_kind[1][stage] == KIND_START))) begin

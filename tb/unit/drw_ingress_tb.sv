@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// drw_ingress_tb.sv  LZ port, rotator and tile mapper testbench
+// drw_ingress_tb.sv  LZ port, row masks and tile mapper testbench
 // ----------------------------------------------------------------------------
 
 `timescale 1ns / 1ps
@@ -45,14 +45,15 @@ module drw_ingress_tb;
   logic         beat_last;
   logic         beat_error;
 
-  logic         rot_valid;
-  logic [255:0] rot_data;
-  logic [31:0]  rot_mask0;
-  logic [31:0]  rot_mask1;
-  logic         rot_last;
+  logic         row_valid;
+  logic [255:0] row_data;
+  logic [31:0]  row_mask0;
+  logic [31:0]  row_mask1;
+  logic         row_last;
 
   logic         out_valid;
   logic [255:0] out_data;
+  logic [4:0]   out_offset;
   logic [31:0]  out_mask0;
   logic [31:0]  out_mask1;
   logic         out_any0;
@@ -89,7 +90,7 @@ module drw_ingress_tb;
     .beat_error (beat_error)
   );
 
-  drw_rotator u_rotator (
+  drw_row_masks u_masks (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
@@ -99,11 +100,11 @@ module drw_ingress_tb;
     .in_offset (beat_addr[4:0]),
     .in_count  (beat_count),
     .in_last   (beat_last),
-    .out_valid (rot_valid),
-    .out_data  (rot_data),
-    .out_mask0 (rot_mask0),
-    .out_mask1 (rot_mask1),
-    .out_last  (rot_last)
+    .out_valid (row_valid),
+    .out_data  (row_data),
+    .out_mask0 (row_mask0),
+    .out_mask1 (row_mask1),
+    .out_last  (row_last)
   );
 
   drw_tile_mapper #(
@@ -117,13 +118,14 @@ module drw_ingress_tb;
     .job_window   (job_window),
     .next_valid   (beat_valid),
     .next_addr    (beat_addr),
-    .in_valid     (rot_valid),
-    .in_data      (rot_data),
-    .in_mask0     (rot_mask0),
-    .in_mask1     (rot_mask1),
-    .in_last      (rot_last),
+    .in_valid     (row_valid),
+    .in_data      (row_data),
+    .in_mask0     (row_mask0),
+    .in_mask1     (row_mask1),
+    .in_last      (row_last),
     .out_valid    (out_valid),
     .out_data     (out_data),
+    .out_offset   (out_offset),
     .out_mask0    (out_mask0),
     .out_mask1    (out_mask1),
     .out_any0     (out_any0),
@@ -160,8 +162,11 @@ module drw_ingress_tb;
     logic         last;
   } beat_t;
 
+  // data in row byte lanes, which the slices make from the beat and its
+  // offset
   typedef struct {
     logic [255:0] data;
+    logic [4:0]   offset;
     logic [31:0]  mask0;
     logic [31:0]  mask1;
     logic [2:0]   row;
@@ -211,6 +216,7 @@ module drw_ingress_tb;
     for (int i = 0; i < 32; i++) begin
       slot.data[8 * ((offset + i) % 32) +: 8] = beat.data[8 * i +: 8];
     end
+    slot.offset = 5'(offset);
     for (int j = 0; j < 32; j++) begin
       slot.mask0[j] = (j >= offset) && (j < end_lane);
       slot.mask1[j] = (j + 32) < end_lane;
@@ -315,9 +321,14 @@ module drw_ingress_tb;
         if ((out_any0 !== (slot.mask0 != 0)) || (out_any1 !== (slot.mask1 != 0)) || (out_full0 !== (&slot.mask0)) || (out_full1 !== (&slot.mask1))) begin
           fail("mask summary flags differ from the masks");
         end
-        for (int j = 0; j < 32; j++) begin
-          if (lanes[j] && (out_data[8 * j +: 8] !== slot.data[8 * j +: 8])) begin
-            fail($sformatf("byte lane %0d is %h, expected %h", j, out_data[8 * j +: 8], slot.data[8 * j +: 8]));
+        if (out_offset !== slot.offset) begin
+          fail($sformatf("offset %0d, expected %0d", out_offset, slot.offset));
+        end
+        for (int i = 0; i < 32; i++) begin
+          int j;
+          j = (i + int'(slot.offset)) % 32;
+          if (lanes[j] && (out_data[8 * i +: 8] !== slot.data[8 * j +: 8])) begin
+            fail($sformatf("byte lane %0d is %h, expected %h", j, out_data[8 * i +: 8], slot.data[8 * j +: 8]));
           end
         end
         if (out_row !== slot.row) begin

@@ -16,10 +16,15 @@ module tb;
   localparam bit [1:0] KIND_START = 2'd2;
   localparam bit [1:0] KIND_END   = 2'd3;
 
+  // data holds the bytes in row byte lanes, as the open-row rules use them,
+  // and beat the same bytes in the beat's own order, as the lane carries
+  // them with the row offset
   typedef struct {
     bit         valid;
     bit [1:0]   kind;
     bit [255:0] data;
+    bit [255:0] beat;
+    bit [4:0]   offset;
     bit [31:0]  mask0;
     bit [31:0]  mask1;
     bit [2:0]   row;
@@ -64,7 +69,8 @@ module tb;
     .slice_id     (3'(SLICE)),
     .lane0_valid  (lane[0].valid),
     .lane0_kind   (lane[0].kind),
-    .lane0_data   (lane[0].data),
+    .lane0_data   (lane[0].beat),
+    .lane0_offset (lane[0].offset),
     .lane0_mask0  (lane[0].mask0),
     .lane0_mask1  (lane[0].mask1),
     .lane0_row    (lane[0].row),
@@ -74,7 +80,8 @@ module tb;
     .lane0_tile1  (lane[0].tile1),
     .lane1_valid  (lane[1].valid),
     .lane1_kind   (lane[1].kind),
-    .lane1_data   (lane[1].data),
+    .lane1_data   (lane[1].beat),
+    .lane1_offset (lane[1].offset),
     .lane1_mask0  (lane[1].mask0),
     .lane1_mask1  (lane[1].mask1),
     .lane1_row    (lane[1].row),
@@ -149,6 +156,10 @@ module tb;
           slot.mask1[offset + i - 32] = 1'b1;
         end
       end
+      slot.offset = 5'(offset);
+    end
+    for (int i = 0; i < 32; i++) begin
+      slot.beat[8*i +: 8] = slot.data[8*((i + int'(slot.offset)) % 32) +: 8];
     end
     return slot;
   endfunction

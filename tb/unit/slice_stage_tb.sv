@@ -12,16 +12,22 @@ module tb;
   localparam int SLICE   = 5;
   localparam int LIMIT   = 10;
   localparam int SLOTS   = 32;
-  localparam int RESERVE = 18;
+  localparam int RESERVE = 16 + SLICE;
+  localparam int WINDOW  = 14 + SLICE;
 
   localparam bit [1:0] KIND_DATA  = 2'd1;
   localparam bit [1:0] KIND_START = 2'd2;
   localparam bit [1:0] KIND_END   = 2'd3;
 
+  // data holds the bytes in row byte lanes, as the open-row rules use them,
+  // and beat the same bytes in the beat's own order, as the lane carries
+  // them with the row offset
   typedef struct {
     bit         valid;
     bit [1:0]   kind;
     bit [255:0] data;
+    bit [255:0] beat;
+    bit [4:0]   offset;
     bit [31:0]  mask0;
     bit [31:0]  mask1;
     bit [2:0]   row;
@@ -116,7 +122,8 @@ module tb;
     .slice_id     (3'(SLICE)),
     .lane0_valid  (lane[0].valid),
     .lane0_kind   (lane[0].kind),
-    .lane0_data   (lane[0].data),
+    .lane0_data   (lane[0].beat),
+    .lane0_offset (lane[0].offset),
     .lane0_mask0  (lane[0].mask0),
     .lane0_mask1  (lane[0].mask1),
     .lane0_row    (lane[0].row),
@@ -126,7 +133,8 @@ module tb;
     .lane0_tile1  (lane[0].tile1),
     .lane1_valid  (lane[1].valid),
     .lane1_kind   (lane[1].kind),
-    .lane1_data   (lane[1].data),
+    .lane1_data   (lane[1].beat),
+    .lane1_offset (lane[1].offset),
     .lane1_mask0  (lane[1].mask0),
     .lane1_mask1  (lane[1].mask1),
     .lane1_row    (lane[1].row),
@@ -149,6 +157,7 @@ module tb;
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (1'b0),
+    .slice_id      (3'(SLICE)),
     .row_valid     (row_valid),
     .row_ready     (row_ready),
     .row_q         (row_q),
@@ -297,6 +306,10 @@ module tb;
           slot.mask1[offset + i - 32] = 1'b1;
         end
       end
+      slot.offset = 5'(offset);
+    end
+    for (int i = 0; i < 32; i++) begin
+      slot.beat[8*i +: 8] = slot.data[8*((i + int'(slot.offset)) % 32) +: 8];
     end
     return slot;
   endfunction
@@ -709,7 +722,7 @@ module tb;
               flushed++;
             end else begin
               evictions++;
-              if (hold_run <= 16 || !pack_idle) begin
+              if (hold_run <= WINDOW || !pack_idle) begin
                 $error("eviction of q=%0d after %0d cycles of hold, pack_idle=%0b", tile_q, hold_run, pack_idle);
                 errors++;
               end
