@@ -46,8 +46,9 @@ The findings of the first review are given in the following table.
    * - 2
      - A hold reserve of 12 slots leaves rows with no slot after hold rises.
      - serious
-     - R = 18, derived from the buffer, the open rows and the hold and lane
-       latencies (specification 5.5).
+     - A reserve derived from the buffer, the open rows and the hold and
+       lane latencies: 18 at first, 16 + k in slice k since the lanes pass
+       through the slices (specification 5.5).
      - RTL assertion against allocation without a free slot in
        ``slice_stage``; ``eviction`` (scattered new tiles on one slice);
        ``run_slice_stage.sh``.
@@ -97,7 +98,8 @@ The findings of the first review are given in the following table.
    * - 8
      - Evicting at every hold writes tiles raw that would complete.
      - serious
-     - Eviction only after hold has been high for more than 16 cycles with
+     - Eviction only after hold has been high for longer than the in-flight
+       window (16 cycles at first, 14 + k in slice k since the revision) with
        no complete tile waiting and the packer idle (specification 6.3).
      - ``wrport`` (flat tiles with ``wr_ready`` one cycle in eight: one beat
        a tile, every code 1); ``slots`` (the tile marked oldest ends raw and
@@ -274,3 +276,91 @@ netlist simulations found are given in the following table.
        overflow; the west end needs a floorplan or RTL change
        (specification 11.3).
      - ``runs/2026-12-top-route-2.rst``.
+
+5. Review of the revision
+=========================
+
+The revision that moves both lanes through the slices (specification 2, 5.2,
+5.5, 5.7, 5.9, 6.3 and 9) was reviewed against the requirements, the
+specification and the run records of the first full pass, for faults where
+the parts meet. Its findings are given in the following table. The end-region
+budget that finding R1 asked for then took the plan's two fallbacks: each
+slice rotates its own bytes, and the write chain's stall travels one slice a
+cycle with a skid in each slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - The 12 um end regions cannot hold the logic put in them: the west
+       region holds about 2,150 um2 of cells at the placement density, and
+       the ingress of both lanes and the control need about twice that; the
+       write and metadata ports exceed the east region likewise.
+     - serious
+     - The west region holds only the wide data path, the narrow control
+       stands in the channels' west ends, and each end region is budgeted
+       from the synthesized unit areas before the floorplan. Both fallbacks
+       of the plan are taken: the lane carries the unrotated beat and its
+       offset, and the write chain's stall travels one slice a cycle, so the
+       write buffer holds four beats instead of five.
+     - End-region area check (``make check-budget-top``; its over-full case
+       fails): passes with the masks and the metadata port in the channel
+       ends. Top global route: open, the west region overflows once the
+       clock tree and hold cells are in. Distributor loop at SS after the
+       tree: +46.7 ps (``runs/2026-12-lanes-through-slices.rst``).
+   * - R2
+     - The hop hold budget left out the clock derates and the top's
+       neighbours, so hops between slices missed hold by 40 to 50 ps and the
+       top's hold cells went back into the channels.
+     - serious
+     - Minimum external delay of every lane and chain port from the least
+       clock-to-output delay of any neighbour, less skew, derates and hold
+       uncertainty; a minimum-delay constraint on the slice's outputs holds
+       that delay (specification 9).
+     - Flat timing at FF, TT and SS with the propagated top tree, reporting
+       hold on every slice-to-slice, distributor-to-slice-0 and
+       metadata-port-to-last-slice pin pair, with no top hold cell on a net
+       that ends on a slice lane or chain pin: not yet run, since the top
+       is not routed on the revised RTL.
+   * - R3
+     - A buffer count delayed by the lane latency lags the slots that it
+       charges, so a slice's input buffer can overrun.
+     - minor
+     - The count is charged when a slot is sent, and slice k's buffer runs
+       the same sequence 1 + k cycles later (specification 5.4).
+     - The buffer-overrun assertion in every slice; ``eviction`` with the
+       farthest slice in the scattered new-tile run (passes at 6, 7 and 8
+       slices).
+   * - R4
+     - An eviction threshold of 16 cycles falls below the in-flight window
+       of the far slices, so partial tiles whose rows are still in the lane
+       are written raw.
+     - minor
+     - Slice k evicts after more than 14 + k cycles of ``hold``, its own
+       window (specification 6.3).
+     - ``eviction`` counts raw tiles that later receive a row of the same
+       tile: 0 under a steady stream, 212 evictions.
+   * - R5
+     - A lane's pass through a slice with one register stage cannot be
+       registered on both sides.
+     - minor
+     - The output side, from the slot registers to the east pins, is the
+       unregistered crossing, and it fits the slice's 400 ps (specification
+       9).
+     - The slice's port timing at SS in functional mode: the sign-off slack
+       check of the slice passes (setup +26.5 ps).
+   * - R6
+     - About 2,000 wires cross the slice past its SRAM column.
+     - minor
+     - The slice's trial route confirms the crossing before the top is laid
+       out on it.
+     - The slice's global-route congestion per layer over the SRAM column:
+       M6 over the SRAMs 61% and 47% of the free tracks, M2, M4 and M6
+       between them 46 to 56%, no overflow
+       (``runs/2026-12-lanes-through-slices.rst``).

@@ -58,3 +58,6 @@ run,level,stage,wns_ps,tns_ns,hold_wns_ps,overflow,drc,area_um2,commit_or_change
 2026-12-top-signoff-1,top,final,-56.86,-2.559,-110.00,1907,95419,,95c9ad1 (flow's final timing of the route of 95bf903; hold is shift slow; parasitics by the open extractor)
 2026-12-top-signoff-1,slice,signoff,+19.8,0,+7.5,0,0,29769,636b2df whole sign-off run (PASS)
 2026-12-top-signoff-1,top,signoff,-59.5,-3.461,-117.9,,14857,213116,c5a9683 whole sign-off run 3 (OPEN; hold is shift SS; drc counts judged markers)
+2026-12-lanes-through-slices,slice,final,+25.80,0,+6.64,0,0,,2bd3011 (pins in two bands; flow's final timing; hold is fast)
+2026-12-lanes-through-slices,slice,final,+26.91,0,+6.24,0,0,30799,2061057 (pins over the full height; flow's final timing; hold is fast)
+2026-12-lanes-through-slices,top,global route,-200.9,,-67.9,11709,,,029607f (slice of 2061057; overflow in gcells before the route stage's repair; hold is fast)
