@@ -12,7 +12,7 @@ BEAT_BYTES = 32
 LINE_BYTES = 64
 MAX_WIDTH = 9
 SLOTS = 32
-RESERVE = 18
+RESERVE_BASE = 16
 ADDR_MASK = (1 << 40) - 1
 
 CODE_RAW = 0
@@ -280,11 +280,12 @@ class Writer:
         return JobResult(tiles, words, window_error, beat_error, self.eviction_free(tiles))
 
     def eviction_free(self, tiles):
-        """No slice can reach the reserve when it holds at most 32 - R - 1 tiles."""
+        """No slice can reach its reserve R = 16 + k when it holds at most
+        32 - R - 1 tiles."""
         per_slice = {}
         for number in tiles:
             per_slice[tile_slice(number, self.slices)] = per_slice.get(tile_slice(number, self.slices), 0) + 1
-        return max(per_slice.values(), default=0) <= SLOTS - RESERVE - 1
+        return all(count <= SLOTS - (RESERVE_BASE + index) - 1 for index, count in per_slice.items())
 
 
 # ----------------------------------------------------------------------------
