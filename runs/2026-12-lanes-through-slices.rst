@@ -70,7 +70,13 @@ distributor's loop, and the narrow metadata port stand in the channel ends.
 After 6554fc6 the workload run reaches 64.00 B a cycle with no ready-low
 cycle, and wrport, backtoback, backlog (0 rotation breaks, every slice
 within 6 beats), mdport, packing, eviction, reset, apb and bist pass at six
-slices. The slots test still counted the old reserve when it was run.
+slices, on the testbench before its update; its slots test still counted
+the old reserve. With the testbench of 5e506c0, written against the new
+latencies, all twelve tests pass at 6, 7 and 8 slices, and ``make
+check-ready-latency`` gives a worst of 4 cycles in each of the six slices.
+The corners that the tests exist to reach are counted and fail at zero:
+451 cycles with 28 slots in use, 288 and 296 evictions under hold in slices
+0 and 5, and no raw tile that later takes a row under a steady stream.
 
 4. Slice layout
 ===============
@@ -122,7 +128,32 @@ changes, and one such run stopped at the global-route gate at -57 ps. The
 unit is therefore held west of the SRAMs in placement bands with gaps for
 the clock and repair buffers.
 
-5. Top floorplan
+5. Slice sign-off
+=================
+
+``signoff run -j 8 --record signoff/junco_slice.toml`` ran whole on a
+slice rebuilt from synthesis in a clean clone of 5e506c0 (the RTL, layout
+scripts and testbench of this revision) and took 64 minutes.
+
+::
+
+    SIGNOFF PASS junco_slice: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+    setup/func/SS   0.026475 ns, chain_in_owner[0] to u_egress.fifo_count[1]
+    output_setup/func/SS  0.085212 ns, u_input.g_slot[0].data_reg[213] to lane0_out_data[213]
+    hold/func/FF    0.005637 ns, u_pack.out_head[345] to u_pack.accum_strb[8]/SI
+    drop/VDD 0.17386 % (at most 0.5), drop/VSS 0.11943 %
+
+The figures went to ``runs/signoff.csv``: die 30,799 um2 against the goal of
+32,000, cell area 13,292 um2, 66,880 synthesized cells, power 35.84 mW
+(32.26 before the revision). Coverage is 99.83% of lines and 99.52% of
+branches; 29 of 30 mutants and 18 of 20 control mutants are killed. An
+earlier whole run of the same layout on 2061057, whose testbench still
+counted the old latencies, failed bench, coverage, mutants and gatesim
+only. On the same build, ``make scan-shift-slice`` passes (4 chains of up
+to 4,358 flops) and ``make check-reset-x`` passes on the RTL.
+
+6. Top floorplan
 ================
 
 The top was planned for the new RTL (029607f) and placed, given its clock
@@ -178,7 +209,7 @@ fewer cells in its rows: fewer data stages ahead of the lane register, and
 hold on the LZ inputs and the data hops bought with clock arrival rather
 than delay cells.
 
-6. Bump map
+7. Bump map
 ===========
 
 With the slice of 2061057 the die is 936.48 x 233.18 um. The bump map then
@@ -188,7 +219,7 @@ bumps without a strap of their net. The top above was placed with 16.4 um
 pads, which drop that row. The grid script must place an edge row's straps
 inside the die; that is not done.
 
-7. Not done
+8. Not done
 ===========
 
 The top has not been routed in detail on the new RTL, and has no final

@@ -61,3 +61,4 @@ run,level,stage,wns_ps,tns_ns,hold_wns_ps,overflow,drc,area_um2,commit_or_change
 2026-12-lanes-through-slices,slice,final,+25.80,0,+6.64,0,0,,2bd3011 (pins in two bands; flow's final timing; hold is fast)
 2026-12-lanes-through-slices,slice,final,+26.91,0,+6.24,0,0,30799,2061057 (pins over the full height; flow's final timing; hold is fast)
 2026-12-lanes-through-slices,top,global route,-200.9,,-67.9,11709,,,029607f (slice of 2061057; overflow in gcells before the route stage's repair; hold is fast)
+2026-12-lanes-through-slices,slice,signoff,+26.5,0,+5.6,0,0,30799,5e506c0 whole sign-off run (PASS; hold is func FF)

@@ -40,27 +40,28 @@ junco_slice,bench_backlog_wait_beats_slice2,6
 junco_slice,bench_backlog_wait_beats_slice3,6
 junco_slice,bench_backlog_wait_beats_slice4,6
 junco_slice,bench_backlog_wait_beats_slice5,6
+junco_slice,bench_backtoback_tiles_across_jobs,3
 junco_slice,bench_bist_cycles,20613
-junco_slice,bench_cycles,3610
-junco_slice,bench_eviction_raw_tiles_pass0,58
-junco_slice,bench_eviction_raw_tiles_pass1,46
+junco_slice,bench_cycles,3640
+junco_slice,bench_eviction_raw_tiles_pass0,107
+junco_slice,bench_eviction_raw_tiles_pass1,107
 junco_slice,bench_flat_surface_beats,144
 junco_slice,bench_ingest_bytes_per_cycle,64
 junco_slice,bench_ingest_ready_low_cycles,0
 junco_slice,bench_workload_end_ns,3432
-junco_slice,bench_workload_job_end_cycles,169
+junco_slice,bench_workload_job_end_cycles,199
 junco_slice,bench_workload_start_ns,433
 junco_slice,bench_workload_window_cycles,3000
 junco_slice,bench_workload_write_beats_per_cycle,1
-junco_slice,cell_area_um2,12586.8
-junco_slice,core_area_um2,28983.9
-junco_slice,die_area_um2,29768.9
+junco_slice,cell_area_um2,13292.2
+junco_slice,core_area_um2,30026
+junco_slice,die_area_um2,30799.3
 junco_slice,excepted_endpoints,0
 junco_slice,exceptions,2
-junco_slice,hold_slack_ns,0.007534
+junco_slice,hold_slack_ns,0.005637
 junco_slice,period_ns,1
-junco_slice,power_mw,32.2585
-junco_slice,setup_slack_ns,0.019823
-junco_slice,synth_cells,64836
-junco_slice,timed_endpoints,69526
-junco_slice,wire_length_um,732443
+junco_slice,power_mw,35.8432
+junco_slice,setup_slack_ns,0.026475
+junco_slice,synth_cells,66880
+junco_slice,timed_endpoints,73462
+junco_slice,wire_length_um,853611
