@@ -61,10 +61,12 @@ if {$::env(LEVEL) eq "slice"} {
   set upper_spacing [expr {$upper_pitch / 2 - $upper_width}]
   set offset_x [expr {fmod($first_x - $upper_pitch / 4 - $upper_width / 2, $upper_pitch)}]
   set offset_y [expr {fmod($first_y - $upper_pitch / 4 - $upper_width / 2, $upper_pitch)}]
+  # They run to the die's edge, since a bump row near the edge has pads that
+  # reach past the core.
   add_pdn_stripe -grid core -layer M8 -width $upper_width -spacing $upper_spacing \
-    -pitch $upper_pitch -offset $offset_y -starts_with POWER
+    -pitch $upper_pitch -offset $offset_y -starts_with POWER -extend_to_boundary
   add_pdn_stripe -grid core -layer M9 -width $upper_width -spacing $upper_spacing \
-    -pitch $upper_pitch -offset $offset_x -starts_with POWER
+    -pitch $upper_pitch -offset $offset_x -starts_with POWER -extend_to_boundary
 
   # V6 and V8 cuts at pdngen's own pitch break the deck's spacing rules.
   add_pdn_connect -grid core -layers {M1 M2}

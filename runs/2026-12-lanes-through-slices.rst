@@ -212,12 +212,17 @@ than delay cells.
 7. Bump map
 ===========
 
-With the slice of 2061057 the die is 936.48 x 233.18 um. The bump map then
-has a fifth row at y = 225 um, whose VSS straps, a quarter pitch above the
-bump centres, fall outside the die, and the top's floorplan stops on 19
-bumps without a strap of their net. The top above was placed with 16.4 um
-pads, which drop that row. The grid script must place an edge row's straps
-inside the die; that is not done.
+With the slice of 2061057 the die is 936.48 x 233.18 um, and the bump map
+gets a fifth row at y = 225 um, whose 16 um pads reach y = 233 um, past the
+top of the core. The M9 straps ended at the core, so the top's floorplan
+stopped on the 19 bumps of that row ("has no whole M9 strap of its net
+under it"). The top above was placed with 16.4 um pads, which drop that
+row. The M8 and M9 straps now run to the die's edge; with 16 um pads the
+floorplan then places every one of the 95 bumps over straps of its net
+(``pdn: 95 bumps, each over M8 and M9 straps of its net``, floorplan of
+the top on the slice views of 2061057, in a build folder of its own). The
+grid has not been through DRC or the sign-off grid check with those
+straps.
 
 8. Not done
 ===========
