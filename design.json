@@ -17,7 +17,6 @@
     "rtl/slice_bist.sv",
     "rtl/junco_slice.sv",
     "rtl/drw_lz_port.sv",
-    "rtl/drw_row_masks.sv",
     "rtl/drw_tile_mapper.sv",
     "rtl/drw_lane_stage.sv",
     "rtl/drw_distributor.sv",

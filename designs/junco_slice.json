@@ -34,7 +34,6 @@
       "rtl/junco_reset_sync.sv",
       "rtl/junco_clock_mux.sv",
       "rtl/drw_lz_port.sv",
-      "rtl/drw_row_masks.sv",
       "rtl/drw_tile_mapper.sv",
       "rtl/drw_lane_stage.sv",
       "rtl/drw_distributor.sv",

@@ -76,8 +76,7 @@ The units are listed in data-flow order in the following table.
 Unit                       Level        Function
 =========================  ===========  ======================================================
 ``drw_lz_port``            top, west    registered ``ready``, two-entry skid, beat checks
-``drw_row_masks``          top, west    beat register, byte masks of both rows
-``drw_tile_mapper``        top, west    window check, slice s and local tile q of both rows
+``drw_tile_mapper``        top, west    byte masks, window check, slice s and tile q of both rows
 ``drw_distributor``        top, west    open-row mirror, buffer counts, ``hold``, lane output
 ``drw_lane_stage``         top, west    the distributor's output register of a lane
 ``slice_input``            slice        lane stage, byte rotation, open rows, 10-row buffer
@@ -357,6 +356,7 @@ following table.
 ===============================================  ======
 Path                                             Cycles
 ===============================================  ======
+LZ handshake to the distributor output register  3
 distributor output to slice k's lane input       1 + k
 slice lane input to its lane output              1
 slice ``hold`` to distributor                    3
@@ -366,6 +366,11 @@ metadata stall register to every slice, L        3
 metadata port buffer (L + 1, and two stages)     6
 job drain wait                                   5N + 10
 ===============================================  ======
+
+The first row counts from the edge at which a port takes the beat into its
+skid to the edge at which the distributor's output register takes it, with
+nothing queued ahead. The three edges load the mapper's slot register, the
+mapper's output register and the distributor's output register.
 
 For the write chain, L counts the east end's stall register and the last
 slice's pin register. For the metadata request chain, L counts the stall

@@ -224,15 +224,16 @@ def plan_slice(args, sizes):
 # the strip at their share of the way between both ends.
 LANE_REGISTER = re.compile(r"gen_ingress\[(\d)\]\.(u_\w+/[a-z]+\d?_)([a-z]+\d?)(?:\[(\d+)\])?\$")
 LANE_STAGE_REGISTER = re.compile(r"u_distributor/u_lane(\d)_stage/out_([a-z]+\d?)(?:\[(\d+)\])?\$")
-LANE_COLUMNS = {"u_port/entry0_": 0, "u_port/entry1_": 1, "u_masks/out_": 2, "u_mapper/stage1_": 3,
-                "u_mapper/stage2_": 4, "u_mapper/out_": 5}
-LANE_STAGE_COLUMN = 6
+# Lane control fields in their order up the slice's edges
+LANE_CONTROL = ("valid", "kind", "mask0", "mask1", "row", "slice0", "tile0", "slice1", "tile1")
+LANE_COLUMNS = {"u_port/entry0_": 0, "u_port/entry1_": 1, "u_mapper/slot_": 2, "u_mapper/out_": 3}
+LANE_STAGE_COLUMN = 4
 MERGE_BIT = re.compile(r"u_write_port/gen_merge_word\[(\d+)\]\.word_q\[(\d+)\]\$")
 ENTRY_BIT = re.compile(r"u_write_port/gen_entry\[(\d+)\]\.gen_word\[(\d+)\]\.(data|strb)_q\[(\d+)\]\$")
 OUTPUT_BIT = re.compile(r"u_write_port/gen_out_word\[(\d+)\]\.(data|strb)_q\[(\d+)\]\$")
 MERGE_STROBE = re.compile(r"u_write_port/m_strb\[(\d+)\]\$")
 OUTPUT_SOURCE = re.compile(r"u_write_port/source_(low|high)_q\[")
-HEAD_REGISTER = re.compile(r"(?:stage2_|out_)\w")
+HEAD_REGISTER = re.compile(r"(?:slot_|out_)\w")
 # Register stages of the metadata stall from the east end to a slice pin
 # (junco_drw.sv)
 STALL_STAGES = 2
@@ -590,10 +591,9 @@ def plan_regions(args, slices, die_w, die_h):
 # that feeds only them. The metadata port is narrow and stands at the south
 # channel's east end, which leaves the east region to the write port.
 WIDE_REGISTERS = (("u_port/", re.compile(r"entry\d_data\[")),
-                  ("u_masks/", re.compile(r"out_data\[")),
-                  ("u_mapper/", re.compile(r"(?:stage1_|stage2_|out_)(?:data|offset)\[")))
-WIDE_PARTS = ("port data", "row data", "mapper beat")
-NARROW_PARTS = ("port control", "row masks", "mapper control")
+                  ("u_mapper/", re.compile(r"(?:slot_|out_)(?:data|offset)\[")))
+WIDE_PARTS = ("port data", "mapper beat")
+NARROW_PARTS = ("port control", "mapper control")
 
 
 # Logic of a unit joins a set of cells when every load of every net that it

@@ -41,7 +41,7 @@ export DONT_USE_CELLS    := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 # Units of the top that stay modules, so that the top floorplan can seed the
 # cells of each in its own area. The reset, APB and CDC units are flattened,
 # since the top constraints name their registers by flat path.
-export KEEP_HIERARCHY_junco_drw := drw_lz_port drw_row_masks drw_tile_mapper drw_distributor \
+export KEEP_HIERARCHY_junco_drw := drw_lz_port drw_tile_mapper drw_distributor \
                               drw_lane_stage drw_job_control drw_bist_ctrl drw_chain_head \
                               drw_stall_tree drw_write_port drw_md_port
 

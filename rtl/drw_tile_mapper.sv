@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// drw_tile_mapper.sv  Tile, slice and window check for both slot rows
+// drw_tile_mapper.sv  Byte masks, tile, slice and window of a beat
 // ----------------------------------------------------------------------------
 
 module drw_tile_mapper #(
@@ -13,17 +13,11 @@ module drw_tile_mapper #(
   input  logic [39:8]  job_base,
   input  logic [15:0]  job_window,
 
-  // Beat that the rotator takes at the next advance
-  input  logic         next_valid,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [39:0]  next_addr,
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  // Beat with its row masks
+  // Beat at the head of the port
   input  logic         in_valid,
   input  logic [255:0] in_data,
-  input  logic [31:0]  in_mask0,
-  input  logic [31:0]  in_mask1,
+  input  logic [39:0]  in_addr,
+  input  logic [5:0]   in_count,
   input  logic         in_last,
 
   output logic         out_valid,
@@ -106,8 +100,8 @@ module drw_tile_mapper #(
   // lower. The job registers come from the job control across the strip, so
   // they are copied here first and the adders get a cycle of their own. They
   // change only while the ports are closed, at least four cycles before the
-  // first beat, so the bounds are ready by the time it reaches this stage
-  // (p_bounds_settled).
+  // first beat, so the bounds are ready by the time it reaches the slot
+  // register (p_bounds_settled).
   logic [39:8] base_q;
   logic [15:0] window_q;
 
@@ -129,46 +123,64 @@ module drw_tile_mapper #(
   end
 
   // --------------------------------------------------------------------------
-  // Address stage, in step with the rotator
+  // Byte masks of row 0 and row 1
   // --------------------------------------------------------------------------
 
-  // The low bits of the relative tile are taken in the rotator's cycle, from
-  // the beat it is about to take, so that the division has two stages to
-  // itself. These registers load exactly when the rotator's output register
-  // does.
-  logic [2:0]  next_row;
-  logic [14:0] next_tile0;
-  logic [14:0] next_tile1;
+  // The masks are in row byte lanes: byte i of the beat lands in lane
+  // (offset + i) mod 32. The data keeps the beat's own byte order, and each
+  // slice rotates it by the offset that the lane carries.
+  logic [4:0]  offset;
+  logic [5:0]  end_lane;
+  logic [31:0] mask0;
+  logic [31:0] mask1;
 
-  assign next_row   = next_addr[7:5];
-  assign next_tile0 = 15'(prefix_add(34'(next_addr[22:8]), ~34'(low_row0_q[14:0]), 1'b1));
-  assign next_tile1 = (next_row == 3'd7) ? 15'(prefix_add(34'(next_addr[22:8]), ~34'(low_row1_q[14:0]), 1'b1))
-                                         : next_tile0;
+  assign offset   = in_addr[4:0];
+  assign end_lane = 6'(offset) + in_count;
 
-  logic        address_gclk;
-  logic [2:0]  address_row;
-  logic [4:0]  address_offset;
-  logic [31:0] address_tile_addr;
-  logic [14:0] tile0;
-  logic [14:0] tile1;
-
-  junco_clock_gate u_address_gate (
-    .clk         (clk),
-    .enable      (advance && next_valid),
-    .test_enable (scan_en),
-    .gclk        (address_gclk)
-  );
-
-  always_ff @(posedge address_gclk) begin
-    address_row       <= next_row;
-    address_offset    <= next_addr[4:0];
-    address_tile_addr <= next_addr[39:8];
-    tile0             <= next_tile0;
-    tile1             <= next_tile1;
+  always_comb begin
+    for (int j = 0; j < 32; j++) begin
+      mask0[j] = (6'(j) >= 6'(offset)) && (6'(j) < end_lane);
+      mask1[j] = (6'(j + 32) < end_lane);
+    end
   end
 
   // --------------------------------------------------------------------------
-  // Stage 1: partial products, window check
+  // Relative tile of both rows
+  // --------------------------------------------------------------------------
+
+  logic [2:0]  row;
+  logic [14:0] tile0;
+  logic [14:0] tile1;
+
+  assign row   = in_addr[7:5];
+  assign tile0 = 15'(prefix_add(34'(in_addr[22:8]), ~34'(low_row0_q[14:0]), 1'b1));
+  assign tile1 = (row == 3'd7) ? 15'(prefix_add(34'(in_addr[22:8]), ~34'(low_row1_q[14:0]), 1'b1))
+                               : tile0;
+
+  // --------------------------------------------------------------------------
+  // Window check
+  // --------------------------------------------------------------------------
+
+  // Each bound is checked by the sign of a difference, which fits in 34 bits
+  // for every tile address and bound.
+  function automatic logic below (
+    input logic [33:0] a,
+    input logic [33:0] b
+  );
+    return 1'(prefix_add(a, ~b, 1'b1) >> 33);
+  endfunction
+
+  logic [33:0] tile_addr;
+  logic        inside_row0;
+  logic        inside_row1;
+
+  assign tile_addr   = {2'b00, in_addr[39:8]};
+  assign inside_row0 = !below(tile_addr, low_row0_q) && below(tile_addr, high_row0_q);
+  assign inside_row1 = (row == 3'd7) ? (!below(tile_addr, low_row1_q) && below(tile_addr, high_row1_q))
+                                     : inside_row0;
+
+  // --------------------------------------------------------------------------
+  // Quotient and remainder
   // --------------------------------------------------------------------------
 
   function automatic logic [63:0] compress3 (
@@ -212,192 +224,122 @@ module drw_tile_mapper #(
     return level_f;
   endfunction
 
-  // Each bound is checked by the sign of a difference, which fits in 34 bits
-  // for every tile address and bound.
-  function automatic logic below (
-    input logic [33:0] a,
-    input logic [33:0] b
-  );
-    return 1'(prefix_add(a, ~b, 1'b1) >> 33);
-  endfunction
-
-  logic [33:0] tile_addr;
-  logic        inside_row0;
-  logic        inside_row1;
-
-  assign tile_addr   = {2'b00, address_tile_addr};
-  assign inside_row0 = !below(tile_addr, low_row0_q) && below(tile_addr, high_row0_q);
-  assign inside_row1 = (address_row == 3'd7) ? (!below(tile_addr, low_row1_q) && below(tile_addr, high_row1_q))
-                                             : inside_row0;
-
-  logic               stage1_valid;
-  logic [255:0]       stage1_data;
-  logic [4:0]         stage1_offset;
-  logic [31:0]        stage1_mask0;
-  logic [31:0]        stage1_mask1;
-  logic [2:0]         stage1_row;
-  logic               stage1_inside0;
-  logic               stage1_inside1;
-  logic               stage1_last;
-  logic               stage1_gclk;
-
-  junco_clock_gate u_stage1_gate (
-    .clk         (clk),
-    .enable      (advance && in_valid),
-    .test_enable (scan_en),
-    .gclk        (stage1_gclk)
-  );
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage1_valid <= 1'b0;
-    end else if (advance) begin
-      stage1_valid <= in_valid;
-    end
-  end
-
-  always_ff @(posedge stage1_gclk) begin
-    stage1_data    <= in_data;
-    stage1_offset  <= address_offset;
-    stage1_mask0   <= in_mask0;
-    stage1_mask1   <= in_mask1;
-    stage1_row     <= address_row;
-    stage1_inside0 <= inside_row0;
-    stage1_inside1 <= inside_row1;
-    stage1_last    <= in_last;
-  end
-
-  // --------------------------------------------------------------------------
-  // Stage 2: quotient, remainder, rows outside the window dropped
-  // --------------------------------------------------------------------------
-
   logic [11:0] quotient0;
   logic [11:0] quotient1;
   logic [2:0]  remainder0;
   logic [2:0]  remainder1;
 
   if (NUM_SLICES == 8) begin : g_shift
-    logic [14:0] stage1_tile0;
-    logic [14:0] stage1_tile1;
-
-    always_ff @(posedge stage1_gclk) begin
-      stage1_tile0 <= tile0;
-      stage1_tile1 <= tile1;
-    end
-
-    assign quotient0  = stage1_tile0[14:3];
-    assign quotient1  = stage1_tile1[14:3];
-    assign remainder0 = stage1_tile0[2:0];
-    assign remainder1 = stage1_tile1[2:0];
+    assign quotient0  = tile0[14:3];
+    assign quotient1  = tile1[14:3];
+    assign remainder0 = tile0[2:0];
+    assign remainder1 = tile1[2:0];
   end else begin : g_multiply
-    logic [2:0]  stage1_low0;
-    logic [2:0]  stage1_low1;
-    logic [63:0] stage1_rows0;
-    logic [63:0] stage1_rows1;
+    logic [63:0] rows0;
+    logic [63:0] rows1;
     logic [33:0] product0;
     logic [33:0] product1;
 
-    always_ff @(posedge stage1_gclk) begin
-      stage1_low0  <= tile0[2:0];
-      stage1_low1  <= tile1[2:0];
-      stage1_rows0 <= product_rows(tile0);
-      stage1_rows1 <= product_rows(tile1);
-    end
-
-    assign product0   = prefix_add(34'(stage1_rows0[31:0]), 34'(stage1_rows0[63:32]), 1'b0);
-    assign product1   = prefix_add(34'(stage1_rows1[31:0]), 34'(stage1_rows1[63:32]), 1'b0);
+    assign rows0      = product_rows(tile0);
+    assign rows1      = product_rows(tile1);
+    assign product0   = prefix_add(34'(rows0[31:0]), 34'(rows0[63:32]), 1'b0);
+    assign product1   = prefix_add(34'(rows1[31:0]), 34'(rows1[63:32]), 1'b0);
     assign quotient0  = 12'(product0 >> SHIFT);
     assign quotient1  = 12'(product1 >> SHIFT);
-    assign remainder0 = stage1_low0 - 3'(quotient0[2:0] * 3'(NUM_SLICES));
-    assign remainder1 = stage1_low1 - 3'(quotient1[2:0] * 3'(NUM_SLICES));
+    assign remainder0 = tile0[2:0] - 3'(quotient0[2:0] * 3'(NUM_SLICES));
+    assign remainder1 = tile1[2:0] - 3'(quotient1[2:0] * 3'(NUM_SLICES));
   end
+
+  // --------------------------------------------------------------------------
+  // Slot register, rows outside the window dropped
+  // --------------------------------------------------------------------------
 
   logic        drop;
   logic [31:0] kept0;
   logic [31:0] kept1;
 
-  assign kept0 = stage1_inside0 ? stage1_mask0 : 32'd0;
-  assign kept1 = stage1_inside1 ? stage1_mask1 : 32'd0;
+  assign kept0 = inside_row0 ? mask0 : 32'd0;
+  assign kept1 = inside_row1 ? mask1 : 32'd0;
 
-  assign drop = ((stage1_mask0 != 32'd0) && !stage1_inside0) || ((stage1_mask1 != 32'd0) && !stage1_inside1);
+  assign drop = ((mask0 != 32'd0) && !inside_row0) || ((mask1 != 32'd0) && !inside_row1);
 
-  logic         stage2_valid;
-  logic [255:0] stage2_data;
-  logic [4:0]   stage2_offset;
-  logic [31:0]  stage2_mask0;
-  logic [31:0]  stage2_mask1;
-  logic         stage2_any0;
-  logic         stage2_any1;
-  logic         stage2_full0;
-  logic         stage2_full1;
-  logic [2:0]   stage2_row;
-  logic [2:0]   stage2_slice0;
-  logic [11:0]  stage2_tile0;
-  logic [2:0]   stage2_slice1;
-  logic [11:0]  stage2_tile1;
-  logic         stage2_last;
-  logic         stage2_gclk;
+  logic         slot_valid;
+  logic [255:0] slot_data;
+  logic [4:0]   slot_offset;
+  logic [31:0]  slot_mask0;
+  logic [31:0]  slot_mask1;
+  logic         slot_any0;
+  logic         slot_any1;
+  logic         slot_full0;
+  logic         slot_full1;
+  logic [2:0]   slot_row;
+  logic [2:0]   slot_slice0;
+  logic [11:0]  slot_tile0;
+  logic [2:0]   slot_slice1;
+  logic [11:0]  slot_tile1;
+  logic         slot_last;
+  logic         slot_gclk;
 
-  junco_clock_gate u_stage2_gate (
+  junco_clock_gate u_slot_gate (
     .clk         (clk),
-    .enable      (advance && stage1_valid),
+    .enable      (advance && in_valid),
     .test_enable (scan_en),
-    .gclk        (stage2_gclk)
+    .gclk        (slot_gclk)
   );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage2_valid <= 1'b0;
+      slot_valid   <= 1'b0;
       window_error <= 1'b0;
     end else begin
       if (advance) begin
-        stage2_valid <= stage1_valid;
+        slot_valid <= in_valid;
       end
-      window_error <= advance && stage1_valid && drop;
+      window_error <= advance && in_valid && drop;
     end
   end
 
   // The mask summaries ride with the slot to keep them out of the
   // distributor's one-cycle loop.
-  always_ff @(posedge stage2_gclk) begin
-    stage2_data   <= stage1_data;
-    stage2_offset <= stage1_offset;
-    stage2_mask0  <= kept0;
-    stage2_mask1  <= kept1;
-    stage2_any0   <= kept0 != 32'd0;
-    stage2_any1   <= kept1 != 32'd0;
-    stage2_full0  <= &kept0;
-    stage2_full1  <= &kept1;
-    stage2_row    <= stage1_row;
-    stage2_slice0 <= remainder0;
-    stage2_tile0  <= quotient0;
-    stage2_slice1 <= remainder1;
-    stage2_tile1  <= quotient1;
-    stage2_last   <= stage1_last;
+  always_ff @(posedge slot_gclk) begin
+    slot_data   <= in_data;
+    slot_offset <= offset;
+    slot_mask0  <= kept0;
+    slot_mask1  <= kept1;
+    slot_any0   <= kept0 != 32'd0;
+    slot_any1   <= kept1 != 32'd0;
+    slot_full0  <= &kept0;
+    slot_full1  <= &kept1;
+    slot_row    <= row;
+    slot_slice0 <= remainder0;
+    slot_tile0  <= quotient0;
+    slot_slice1 <= remainder1;
+    slot_tile1  <= quotient1;
+    slot_last   <= in_last;
   end
 
   // --------------------------------------------------------------------------
   // Output register
   // --------------------------------------------------------------------------
 
-  // The distributor reads the next slot straight from the stage 2
-  // registers, so the quotient adder stays out of its slot terms.
-  assign ahead_valid  = stage2_valid;
-  assign ahead_mask0  = stage2_mask0;
-  assign ahead_mask1  = stage2_mask1;
-  assign ahead_any0   = stage2_any0;
-  assign ahead_any1   = stage2_any1;
-  assign ahead_row    = stage2_row;
-  assign ahead_slice0 = stage2_slice0;
-  assign ahead_tile0  = stage2_tile0;
-  assign ahead_slice1 = stage2_slice1;
-  assign ahead_tile1  = stage2_tile1;
+  // The distributor reads the next slot straight from the slot registers,
+  // so the division stays out of its slot terms.
+  assign ahead_valid  = slot_valid;
+  assign ahead_mask0  = slot_mask0;
+  assign ahead_mask1  = slot_mask1;
+  assign ahead_any0   = slot_any0;
+  assign ahead_any1   = slot_any1;
+  assign ahead_row    = slot_row;
+  assign ahead_slice0 = slot_slice0;
+  assign ahead_tile0  = slot_tile0;
+  assign ahead_slice1 = slot_slice1;
+  assign ahead_tile1  = slot_tile1;
 
   logic output_gclk;
 
   junco_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (advance && stage2_valid),
+    .enable      (advance && slot_valid),
     .test_enable (scan_en),
     .gclk        (output_gclk)
   );
@@ -406,25 +348,25 @@ module drw_tile_mapper #(
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else if (advance) begin
-      out_valid <= stage2_valid;
+      out_valid <= slot_valid;
     end
   end
 
   always_ff @(posedge output_gclk) begin
-    out_data   <= stage2_data;
-    out_offset <= stage2_offset;
-    out_mask0  <= stage2_mask0;
-    out_mask1  <= stage2_mask1;
-    out_any0   <= stage2_any0;
-    out_any1   <= stage2_any1;
-    out_full0  <= stage2_full0;
-    out_full1  <= stage2_full1;
-    out_row    <= stage2_row;
-    out_slice0 <= stage2_slice0;
-    out_tile0  <= stage2_tile0;
-    out_slice1 <= stage2_slice1;
-    out_tile1  <= stage2_tile1;
-    out_last   <= stage2_last;
+    out_data   <= slot_data;
+    out_offset <= slot_offset;
+    out_mask0  <= slot_mask0;
+    out_mask1  <= slot_mask1;
+    out_any0   <= slot_any0;
+    out_any1   <= slot_any1;
+    out_full0  <= slot_full0;
+    out_full1  <= slot_full1;
+    out_row    <= slot_row;
+    out_slice0 <= slot_slice0;
+    out_tile0  <= slot_tile0;
+    out_slice1 <= slot_slice1;
+    out_tile1  <= slot_tile1;
+    out_last   <= slot_last;
   end
 
   // --------------------------------------------------------------------------
@@ -442,10 +384,10 @@ module drw_tile_mapper #(
   end
 
   // The bounds take two cycles from the job registers, so a beat may reach
-  // the address stage only when both have held for two cycles.
+  // the slot register only when both have held for two cycles.
   property p_bounds_settled;
     @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
-      (advance && next_valid) |-> ($stable(job_base) && $stable(job_window)
+      (advance && in_valid) |-> ($stable(job_base) && $stable(job_window)
                                    && $past($stable(job_base)) && $past($stable(job_window)));
   endproperty
   assert property (p_bounds_settled);

@@ -331,11 +331,6 @@ module junco_drw #(
     logic [39:0]  beat_addr;
     logic [5:0]   beat_count;
     logic         beat_last;
-    logic         row_valid;
-    logic [255:0] row_data;
-    logic [31:0]  row_mask0;
-    logic [31:0]  row_mask1;
-    logic         row_last;
 
     drw_lz_port u_port (
       .clk        (clk),
@@ -357,23 +352,6 @@ module junco_drw #(
       .beat_error (beat_error[lane])
     );
 
-    drw_row_masks u_masks (
-      .clk       (clk),
-      .rst_n     (west_rst_n),
-      .scan_en   (scan_en),
-      .advance   (advance[lane]),
-      .in_valid  (beat_valid),
-      .in_data   (beat_data),
-      .in_offset (beat_addr[4:0]),
-      .in_count  (beat_count),
-      .in_last   (beat_last),
-      .out_valid (row_valid),
-      .out_data  (row_data),
-      .out_mask0 (row_mask0),
-      .out_mask1 (row_mask1),
-      .out_last  (row_last)
-    );
-
     drw_tile_mapper #(.NUM_SLICES(N)) u_mapper (
       .clk          (clk),
       .rst_n        (west_rst_n),
@@ -381,13 +359,11 @@ module junco_drw #(
       .advance      (advance[lane]),
       .job_base     (job_base),
       .job_window   (job_window),
-      .next_valid   (beat_valid),
-      .next_addr    (beat_addr),
-      .in_valid     (row_valid),
-      .in_data      (row_data),
-      .in_mask0     (row_mask0),
-      .in_mask1     (row_mask1),
-      .in_last      (row_last),
+      .in_valid     (beat_valid),
+      .in_data      (beat_data),
+      .in_addr      (beat_addr),
+      .in_count     (beat_count),
+      .in_last      (beat_last),
       .out_valid    (head_valid[lane]),
       .out_data     (head_data[lane]),
       .out_offset   (head_offset[lane]),

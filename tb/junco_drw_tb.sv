@@ -412,11 +412,17 @@ module junco_drw_tb;
   // Slice k fills when its free slots fall to its reserve of 16 + k, so on
   // the drain of the first row of its (16 - k)th open tile. A fill probe
   // sends only such rows, one a cycle on one lane, and the bench times the
-  // fill from the beat that the port took. INGRESS_CYCLES is the cycle count
-  // from that beat's handshake to its drain in slice 0 when nothing queues,
-  // and slice k sees the lane k cycles later.
+  // fill from the beat that the port took.
+  //
+  // INGRESS_CYCLES runs from that beat's handshake to its drain in slice 0
+  // when nothing queues, and slice k sees the lane k cycles later. It
+  // follows from the latencies of the pipeline rather than a measurement.
+  //   handshake to the distributor's output register      3
+  //   distributor output to slice 0's lane input          1
+  //   full row from the lane input into the input buffer  1
+  //   row at the buffer head to its drain                 1
   localparam int RESERVE_BASE   = 16;
-  localparam int INGRESS_CYCLES = 8;
+  localparam int INGRESS_CYCLES = 3 + 1 + 1 + 1;
   localparam int READY_LIMIT    = 4;
 
   bit     probe_on;
@@ -1330,10 +1336,47 @@ module junco_drw_tb;
     job.exact = 1'b1;
     run_job(job);
 
+    run_spread_job();
+
     // In every slice, tiles of two uncached words and then two tiles each of
     // two cached words, so that the four updates of the cached words wait for
     // the fills behind the uncached ones and then run back to back
     run_forward_job();
+  endtask
+
+  // Every local word of every slice in word order, each with the tiles of
+  // nibbles n and n ^ 4, one raw and one flat, so the two codes differ. The
+  // words start from random values in memory, and both updates of a word
+  // usually wait in the merge register for its fill. A fill that marks the
+  // wrong cache entry then shows in a later word, and a nibble merged into
+  // the wrong place shows in the word.
+  task automatic run_spread_job();
+    junco_tb_job job;
+    tile_t       surface [longint];
+    logic [39:0] md_base;
+    longint      tile;
+    int          nibble;
+    bit          raw_first;
+    md_base = 40'h0F_8000_0000;
+    for (int line = 0; line < 32 * slices; line++)
+      memory.preload(md_base + 64 * line, {16{$urandom}}, '1);
+    memory.md_latency_min = 60;
+    memory.md_latency_max = 90;
+    job = new_job("spread", 40'h0E_8000_0000, 16'd0, md_base);
+    for (int word = 0; word < 256; word++) begin
+      for (int slice = 0; slice < slices; slice++) begin
+        nibble = int'($urandom % 16);
+        raw_first = 1'($urandom);
+        for (int k = 0; k < 2; k++) begin
+          tile = longint'(16 * word + (k == 0 ? nibble : nibble ^ 4)) * slices + slice;
+          surface[tile] = make_tile((k == 0) == raw_first ? KIND_RANDOM : KIND_FLAT);
+          send_range(job, slice % 2, surface, tile * TILE_BYTES, (tile + 1) * TILE_BYTES);
+        end
+      end
+    end
+    close_lanes(job);
+    job.exact = 1'b1;
+    run_job(job);
   endtask
 
   task automatic run_forward_job();

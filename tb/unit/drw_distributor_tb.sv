@@ -11,6 +11,7 @@ module drw_distributor_tb;
   localparam int WINDOW_LIMIT = 4096 * NUM_SLICES;
   localparam int BUFFER_ROWS  = 10;
   localparam int DRAIN_WAIT   = 6;
+  localparam int LANE_EDGES   = 3;
 
   localparam logic [1:0] KIND_DATA  = 2'd1;
   localparam logic [1:0] KIND_START = 2'd2;
@@ -83,12 +84,6 @@ module drw_distributor_tb;
   logic [39:0]  beat_addr  [2];
   logic [5:0]   beat_count [2];
   logic         beat_last  [2];
-
-  logic         row_valid [2];
-  logic [255:0] row_data  [2];
-  logic [31:0]  row_mask0 [2];
-  logic [31:0]  row_mask1 [2];
-  logic         row_last  [2];
 
   logic         head_valid  [2];
   logic [255:0] head_data   [2];
@@ -182,23 +177,6 @@ module drw_distributor_tb;
       .beat_error (beat_error[lane])
     );
 
-    drw_row_masks u_masks (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .scan_en   (scan_en),
-      .advance   (advance[lane]),
-      .in_valid  (beat_valid[lane]),
-      .in_data   (beat_data[lane]),
-      .in_offset (beat_addr[lane][4:0]),
-      .in_count  (beat_count[lane]),
-      .in_last   (beat_last[lane]),
-      .out_valid (row_valid[lane]),
-      .out_data  (row_data[lane]),
-      .out_mask0 (row_mask0[lane]),
-      .out_mask1 (row_mask1[lane]),
-      .out_last  (row_last[lane])
-    );
-
     drw_tile_mapper #(
       .NUM_SLICES (NUM_SLICES)
     ) u_mapper (
@@ -208,13 +186,11 @@ module drw_distributor_tb;
       .advance      (advance[lane]),
       .job_base     (job_base),
       .job_window   (job_window),
-      .next_valid   (beat_valid[lane]),
-      .next_addr    (beat_addr[lane]),
-      .in_valid     (row_valid[lane]),
-      .in_data      (row_data[lane]),
-      .in_mask0     (row_mask0[lane]),
-      .in_mask1     (row_mask1[lane]),
-      .in_last      (row_last[lane]),
+      .in_valid     (beat_valid[lane]),
+      .in_data      (beat_data[lane]),
+      .in_addr      (beat_addr[lane]),
+      .in_count     (beat_count[lane]),
+      .in_last      (beat_last[lane]),
       .out_valid    (head_valid[lane]),
       .out_data     (head_data[lane]),
       .out_offset   (head_offset[lane]),
@@ -404,6 +380,18 @@ module drw_distributor_tb;
   int rows_total = 0;
   logic [NUM_SLICES-1:0] hold_history [4];
 
+  typedef struct {
+    longint       taken_edge;
+    logic [255:0] data;
+  } handshake_t;
+
+  longint     clock_edges = 0;
+  handshake_t handshakes [2][$];
+  bit         exact_latency = 1'b0;
+  int         latency_exact = 0;
+
+  always @(posedge clk) clock_edges <= clock_edges + 1;
+
   function automatic int image_key(int slice, int tile, int row);
     return (slice << 16) | (tile << 3) | row;
   endfunction
@@ -475,6 +463,7 @@ module drw_distributor_tb;
     always @(posedge clk) begin
       if (lz_valid[lane] && lz_ready[lane]) begin
         void'(send_queue[lane].pop_front());
+        handshakes[lane].push_back('{clock_edges, lz_data[lane]});
       end
 
       if (lz_valid[lane] && !lz_ready[lane] && (send_queue[lane].size() != 0)) begin
@@ -712,6 +701,42 @@ module drw_distributor_tb;
   end
 
   // --------------------------------------------------------------------------
+  // Handshake to the lane stage
+  // --------------------------------------------------------------------------
+
+  // A data slot carries its beat's bytes in their own order, which finds its
+  // handshake. Beats ahead of it that sent no data slot are passed over.
+  always @(posedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      if (rst_n && lane_valid[lane][1] && (lane_kind[lane][1] == KIND_DATA)) begin
+        handshake_t entry;
+        bit         found;
+        int         latency;
+        found = 1'b0;
+        while ((handshakes[lane].size() != 0) && !found) begin
+          entry = handshakes[lane].pop_front();
+          found = entry.data === lane_data[lane][1];
+        end
+        if (!found) begin
+          fail($sformatf("lane %0d sent a data slot that matches no beat taken", lane));
+        end else begin
+          latency = int'(clock_edges - 1 - entry.taken_edge);
+          if (latency < LANE_EDGES) begin
+            fail($sformatf("lane %0d slot in the lane stage %0d edges after its handshake, the least is %0d", lane,
+                           latency, LANE_EDGES));
+          end else if (exact_latency) begin
+            latency_exact++;
+            if (latency != LANE_EDGES) begin
+              fail($sformatf("lane %0d slot in the lane stage %0d edges after its handshake, expected %0d", lane,
+                             latency, LANE_EDGES));
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Jobs
   // --------------------------------------------------------------------------
 
@@ -796,8 +821,11 @@ module drw_distributor_tb;
     rst_n <= 1'b1;
     repeat (4) @(posedge clk);
 
-    // four rows in one cycle: each lane closes a half row and passes a row in slice 0
+    // four rows in one cycle: each lane closes a half row and passes a row in slice 0.
+    // Every beat finds both lanes and the buffers empty, so it also times the
+    // ingress.
     start_job(32'($urandom), WINDOW_LIMIT);
+    exact_latency = 1'b1;
     for (int k = 0; k < 40; k++) begin
       base_tile = 2 * k * NUM_SLICES;
       queue_beat(0, longint'(base_tile) * 256, 16, 1'b0);
@@ -814,9 +842,14 @@ module drw_distributor_tb;
       repeat (12) @(posedge clk);
     end
     finish_job("four rows");
+    exact_latency = 1'b0;
     if (four_row_cycles < 40) begin
       fail("no cycle delivered four rows to one slice");
     end
+    if (latency_exact < 160) begin
+      fail($sformatf("only %0d of 160 slots timed from their handshake", latency_exact));
+    end
+    $display("ingress: %0d slots in the lane stage %0d edges after their handshake", latency_exact, LANE_EDGES);
 
     // both decoders on one slice for whole tiles, aligned and unaligned
     start_job(32'($urandom), WINDOW_LIMIT);

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// drw_ingress_tb.sv  LZ port, row masks and tile mapper testbench
+// drw_ingress_tb.sv  LZ port, tile mapper and lane stage testbench
 // ----------------------------------------------------------------------------
 
 `timescale 1ns / 1ps
@@ -9,6 +9,10 @@ module drw_ingress_tb;
   parameter int NUM_SLICES = 8;
 
   localparam int WINDOW_LIMIT = 4096 * NUM_SLICES;
+
+  // Edges from the handshake with nothing queued ahead
+  localparam int MAPPER_EDGES = 2;
+  localparam int LANE_EDGES   = 3;
 
   // --------------------------------------------------------------------------
   // Clock, reset and job settings
@@ -44,12 +48,6 @@ module drw_ingress_tb;
   logic [5:0]   beat_count;
   logic         beat_last;
   logic         beat_error;
-
-  logic         row_valid;
-  logic [255:0] row_data;
-  logic [31:0]  row_mask0;
-  logic [31:0]  row_mask1;
-  logic         row_last;
 
   logic         out_valid;
   logic [255:0] out_data;
@@ -90,23 +88,6 @@ module drw_ingress_tb;
     .beat_error (beat_error)
   );
 
-  drw_row_masks u_masks (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .advance   (advance),
-    .in_valid  (beat_valid),
-    .in_data   (beat_data),
-    .in_offset (beat_addr[4:0]),
-    .in_count  (beat_count),
-    .in_last   (beat_last),
-    .out_valid (row_valid),
-    .out_data  (row_data),
-    .out_mask0 (row_mask0),
-    .out_mask1 (row_mask1),
-    .out_last  (row_last)
-  );
-
   drw_tile_mapper #(
     .NUM_SLICES (NUM_SLICES)
   ) u_mapper (
@@ -116,13 +97,11 @@ module drw_ingress_tb;
     .advance      (advance),
     .job_base     (job_base),
     .job_window   (job_window),
-    .next_valid   (beat_valid),
-    .next_addr    (beat_addr),
-    .in_valid     (row_valid),
-    .in_data      (row_data),
-    .in_mask0     (row_mask0),
-    .in_mask1     (row_mask1),
-    .in_last      (row_last),
+    .in_valid     (beat_valid),
+    .in_data      (beat_data),
+    .in_addr      (beat_addr),
+    .in_count     (beat_count),
+    .in_last      (beat_last),
     .out_valid    (out_valid),
     .out_data     (out_data),
     .out_offset   (out_offset),
@@ -151,6 +130,48 @@ module drw_ingress_tb;
     .ahead_tile1  ()
   );
 
+  // The distributor's output register, loaded when the distributor takes
+  // the mapper's slot
+  logic         lane_valid;
+  logic [1:0]   lane_kind;
+  logic [255:0] lane_data;
+  logic [4:0]   lane_offset;
+  logic [31:0]  lane_mask0;
+  logic [31:0]  lane_mask1;
+  logic [2:0]   lane_row;
+  logic [2:0]   lane_slice0;
+  logic [11:0]  lane_tile0;
+  logic [2:0]   lane_slice1;
+  logic [11:0]  lane_tile1;
+
+  drw_lane_stage u_lane_stage (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .in_valid   (out_valid && take),
+    .in_kind    (2'd1),
+    .in_data    (out_data),
+    .in_offset  (out_offset),
+    .in_mask0   (out_mask0),
+    .in_mask1   (out_mask1),
+    .in_row     (out_row),
+    .in_slice0  (out_slice0),
+    .in_tile0   (out_tile0),
+    .in_slice1  (out_slice1),
+    .in_tile1   (out_tile1),
+    .out_valid  (lane_valid),
+    .out_kind   (lane_kind),
+    .out_data   (lane_data),
+    .out_offset (lane_offset),
+    .out_mask0  (lane_mask0),
+    .out_mask1  (lane_mask1),
+    .out_row    (lane_row),
+    .out_slice0 (lane_slice0),
+    .out_tile0  (lane_tile0),
+    .out_slice1 (lane_slice1),
+    .out_tile1  (lane_tile1)
+  );
+
   // --------------------------------------------------------------------------
   // Reference model
   // --------------------------------------------------------------------------
@@ -177,6 +198,8 @@ module drw_ingress_tb;
     int           slice1;
     int           tile1;
     logic         last;
+    longint       taken_edge;
+    bit           clear;
   } slot_t;
 
   beat_t send_queue[$];
@@ -191,7 +214,16 @@ module drw_ingress_tb;
   int valid_percent = 100;
   int take_percent = 100;
 
-  function automatic void model_beat(beat_t beat);
+  longint clock_edges = 0;
+  int     good_in_flight = 0;
+  int     bad_in_flight = 0;
+  int     mapper_exact = 0;
+  int     lane_exact = 0;
+  int     mapper_worst = 0;
+
+  always @(posedge clk) clock_edges <= clock_edges + 1;
+
+  function automatic void model_beat(beat_t beat, longint taken_edge, bit clear);
     bit          bad;
     int          count;
     int          offset;
@@ -207,6 +239,7 @@ module drw_ingress_tb;
       beat_errors_expected++;
     end
     if (bad && !beat.last) begin
+      bad_in_flight++;
       return;
     end
 
@@ -243,7 +276,10 @@ module drw_ingress_tb;
     slot.slice1 = int'(tile1 % NUM_SLICES);
     slot.tile1  = int'(tile1 / NUM_SLICES);
     slot.last   = beat.last;
+    slot.taken_edge = taken_edge;
+    slot.clear      = clear;
     expect_queue.push_back(slot);
+    good_in_flight++;
   endfunction
 
   function automatic void fail(string message);
@@ -258,8 +294,21 @@ module drw_ingress_tb;
   bit last_accepted = 1'b0;
   bit job_open_before = 1'b0;
 
+  // A beat is clear when no earlier beat is left in the port or the mapper.
+  // A dropped beat counts until its BEAT_ERR pulse, one edge after it left,
+  // which only makes fewer beats clear. An oversized last pulses too, but
+  // no dropped beat can be behind it.
   always @(posedge clk) begin
+    bit clear;
     job_open_before <= job_open;
+
+    if (rst_n && out_valid && take) begin
+      good_in_flight--;
+    end
+    if (beat_error && (bad_in_flight > 0)) begin
+      bad_in_flight--;
+    end
+    clear = (good_in_flight == 0) && (bad_in_flight == 0);
 
     if (rst_n && lz_ready && !job_open_before) begin
       fail("ready high while no job is open");
@@ -273,7 +322,7 @@ module drw_ingress_tb;
     end
 
     if (lz_valid && lz_ready) begin
-      model_beat(send_queue.pop_front());
+      model_beat(send_queue.pop_front(), clock_edges, clear);
       if (lz_last) begin
         last_accepted <= 1'b1;
       end
@@ -296,8 +345,13 @@ module drw_ingress_tb;
   // Distributor side
   // --------------------------------------------------------------------------
 
+  bit    advance_before = 1'b0;
+  bit    lane_expected = 1'b0;
+  slot_t lane_slot;
+
   always @(posedge clk) begin
     take <= ($urandom % 100) < take_percent;
+    advance_before <= rst_n && advance;
 
     if (beat_error) begin
       beat_errors_seen++;
@@ -306,13 +360,72 @@ module drw_ingress_tb;
       window_errors_seen++;
     end
 
+    // Lane stage against the slot that the distributor took at the last edge
+    if (rst_n && (lane_valid !== lane_expected)) begin
+      fail($sformatf("lane stage valid %b, expected %b", lane_valid, lane_expected));
+    end else if (rst_n && lane_expected) begin
+      if ((lane_kind !== 2'd1) || (lane_mask0 !== lane_slot.mask0) || (lane_mask1 !== lane_slot.mask1)
+          || (lane_offset !== lane_slot.offset) || (lane_row !== lane_slot.row)) begin
+        fail("lane stage kind, masks, offset or row differ from the slot taken");
+      end
+      if (lane_slot.inside0 && ((int'(lane_slice0) != lane_slot.slice0) || (int'(lane_tile0) != lane_slot.tile0))) begin
+        fail("lane stage row 0 slice or tile differs from the slot taken");
+      end
+      if (lane_slot.inside1 && ((int'(lane_slice1) != lane_slot.slice1) || (int'(lane_tile1) != lane_slot.tile1))) begin
+        fail("lane stage row 1 slice or tile differs from the slot taken");
+      end
+      for (int i = 0; i < 32; i++) begin
+        int j;
+        j = (i + int'(lane_slot.offset)) % 32;
+        if ((lane_slot.mask0[j] || lane_slot.mask1[j]) && (lane_data[8 * i +: 8] !== lane_slot.data[8 * j +: 8])) begin
+          fail($sformatf("lane stage byte lane %0d differs from the slot taken", j));
+        end
+      end
+    end
+    lane_expected = 1'b0;
+
+    // The output register took a new slot at the last edge
+    if (rst_n && out_valid && advance_before && (expect_queue.size() != 0)) begin
+      int latency;
+      latency = int'(clock_edges - 1 - expect_queue[0].taken_edge);
+      if (latency > mapper_worst) begin
+        mapper_worst = latency;
+      end
+      if (latency < MAPPER_EDGES) begin
+        fail($sformatf("slot at the mapper output %0d edges after its handshake, the least is %0d", latency,
+                       MAPPER_EDGES));
+      end else if (expect_queue[0].clear) begin
+        mapper_exact++;
+        if (latency != MAPPER_EDGES) begin
+          fail($sformatf("slot with nothing ahead at the mapper output %0d edges after its handshake, expected %0d",
+                         latency, MAPPER_EDGES));
+        end
+      end
+    end
+
     if (rst_n && out_valid && take) begin
       if (expect_queue.size() == 0) begin
         fail("slot without a beat");
       end else begin
         slot_t slot;
         logic [31:0] lanes;
+        int latency;
         slot = expect_queue.pop_front();
+        lane_expected = 1'b1;
+        lane_slot = slot;
+
+        // Exact only for a slot taken at its first edge at the mapper output
+        latency = int'(clock_edges - slot.taken_edge);
+        if (latency < LANE_EDGES) begin
+          fail($sformatf("slot in the lane stage %0d edges after its handshake, the least is %0d", latency,
+                         LANE_EDGES));
+        end else if (slot.clear && advance_before) begin
+          lane_exact++;
+          if (latency != LANE_EDGES) begin
+            fail($sformatf("slot with nothing ahead in the lane stage %0d edges after its handshake, expected %0d",
+                           latency, LANE_EDGES));
+          end
+        end
         lanes = slot.mask0 | slot.mask1;
         slots_checked++;
         if ((out_mask0 !== slot.mask0) || (out_mask1 !== slot.mask1)) begin
@@ -418,7 +531,18 @@ module drw_ingress_tb;
     take_percent  = 100;
     run_job("alignments");
 
-    // the same with stalls on both sides
+    // sparse beats, each with nothing ahead of it, for the latencies
+    set_job(32'($urandom), WINDOW_LIMIT);
+    for (int i = 0; i < 1000; i++) begin
+      tile = longint'($urandom % WINDOW_LIMIT);
+      queue_beat(tile * 256 + longint'($urandom % 256), 1 + ($urandom % 32), 1'b0);
+    end
+    queue_beat(0, 0, 1'b1);
+    valid_percent = 15;
+    take_percent  = 100;
+    run_job("latency");
+
+    // random beats with stalls on both sides
     set_job(32'(($urandom % 4096) + 1), WINDOW_LIMIT);
     for (int i = 0; i < 2000; i++) begin
       tile = longint'($urandom % WINDOW_LIMIT);
@@ -486,8 +610,13 @@ module drw_ingress_tb;
     if (slots_checked < 10000) begin
       fail($sformatf("only %0d slots checked", slots_checked));
     end
+    if ((mapper_exact < 500) || (lane_exact < 500)) begin
+      fail($sformatf("only %0d and %0d slots with nothing ahead timed", mapper_exact, lane_exact));
+    end
 
     $display("slots %0d, beat errors %0d, window errors %0d", slots_checked, beat_errors_seen, window_errors_seen);
+    $display("latency: %0d slots timed at the mapper output (%0d edges), %0d at the lane stage (%0d edges), worst %0d",
+             mapper_exact, MAPPER_EDGES, lane_exact, LANE_EDGES, mapper_worst);
     if (errors != 0) begin
       $error("FAIL: %0d errors", errors);
       $fatal(1);

@@ -13,7 +13,6 @@ sources=(
   "$root/rtl/junco_clock_gate.sv"
   "$root/tb/models/ICGx1_ASAP7_75t_R.sv"
   "$root/rtl/drw_lz_port.sv"
-  "$root/rtl/drw_row_masks.sv"
   "$root/rtl/drw_tile_mapper.sv"
   "$root/rtl/drw_lane_stage.sv"
   "$root/rtl/drw_distributor.sv"

@@ -13,8 +13,8 @@ sources=(
   "$root/rtl/junco_clock_gate.sv"
   "$root/tb/models/ICGx1_ASAP7_75t_R.sv"
   "$root/rtl/drw_lz_port.sv"
-  "$root/rtl/drw_row_masks.sv"
   "$root/rtl/drw_tile_mapper.sv"
+  "$root/rtl/drw_lane_stage.sv"
   "$root/tb/unit/drw_ingress_tb.sv"
 )
 printf '%s\n' "${sources[@]}" > "$build/files.f"

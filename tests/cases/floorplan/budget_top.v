@@ -319,7 +319,7 @@ module drw_lz_port$1(clk, d, q);
   );
 endmodule
 
-module drw_row_masks(clk, d, q);
+module drw_tile_mapper(clk, d, q);
   input clk;
   input [0:0] d;
   output [0:0] q;
@@ -328,32 +328,10 @@ module drw_row_masks(clk, d, q);
     .A(d[0]),
     .Y(_001_)
   );
-  DFFHQNx1_ASAP7_75t_R \out_data[0]$_DFF_P_  (
+  DFFHQNx1_ASAP7_75t_R \slot_data[0]$_DFF_P_  (
     .QN(q[0]),
     .CLK(clk),
     .D(_001_)
-  );
-endmodule
-
-module drw_row_masks$1(clk, d, q);
-  input clk;
-  input [0:0] d;
-  output [0:0] q;
-  DFFHQNx1_ASAP7_75t_R \out_data[0]$_DFF_P_  (
-    .QN(q[0]),
-    .CLK(clk),
-    .D(d[0])
-  );
-endmodule
-
-module drw_tile_mapper(clk, d, q);
-  input clk;
-  input [0:0] d;
-  output [0:0] q;
-  DFFHQNx1_ASAP7_75t_R \stage1_data[0]$_DFF_P_  (
-    .QN(q[0]),
-    .CLK(clk),
-    .D(d[0])
   );
 endmodule
 
@@ -372,7 +350,7 @@ module drw_tile_mapper$1(clk, d, q);
   input clk;
   input [0:0] d;
   output [0:0] q;
-  DFFHQNx1_ASAP7_75t_R \stage1_data[0]$_DFF_P_  (
+  DFFHQNx1_ASAP7_75t_R \slot_data[0]$_DFF_P_  (
     .QN(q[0]),
     .CLK(clk),
     .D(d[0])
@@ -446,16 +424,6 @@ module junco_drw(clk, d, q);
     .clk(clk),
     .d({ d[60] }),
     .q({ q[60] })
-  );
-  drw_row_masks \gen_ingress[0].u_masks  (
-    .clk(clk),
-    .d({ d[61] }),
-    .q({ q[61] })
-  );
-  drw_row_masks$1 \gen_ingress[1].u_masks  (
-    .clk(clk),
-    .d({ d[62] }),
-    .q({ q[62] })
   );
   drw_tile_mapper \gen_ingress[0].u_mapper  (
     .clk(clk),
