@@ -668,19 +668,20 @@ placement, plus the four SRAMs (3,862 um2) and one tap every 25 um of row, at
 54% utilization. The width and height are then chosen so that the top, N
 slices with 6 um gaps inside 12 um channels and regions, is four times as wide
 as it is high. ``flow/floorplan.py`` carries out this derivation. The results
-of the placed layouts are given in the following table (runs
-``2026-12-slice-timing-2`` and the top placement of the same RTL).
+of the placed layouts are given in the following table (slice and top
+placements of run ``2026-12-top-west-rows``).
 
 =======================  ======================  =============================
 Item                     Value                   Note
 =======================  ======================  =============================
-slice outline            144.8 x 205.6 um        utilization 54.1% placed
-die                      928.46 x 229.54 um      4.05 : 1
-gaps between slices      6 um, 12 um after       chain hops straight across;
-                         slice 0                 the distributor in the wide gap
-north and south channel  12.0 and 11.9 um        lanes, scan lines, stall, hold
-west and east region     12 um                   ports and top logic
-bumps                    72, 18 x 4              50 um checkerboard from 25 um
+slice outline            147.168 x 209.280 um    utilization 54% placed
+die                      936.48 x 233.18 um      4.02 : 1
+gaps between slices      5.9 um                  lane and chain hops straight
+                                                 across
+north and south channel  12.0 and 11.9 um        loop, control, pipelines
+west and east region     12.0 um                 wide paths of the lanes and
+                                                 the write port
+bumps                    95, 19 x 5              50 um checkerboard from 25 um
 =======================  ======================  =============================
 
 In the slice the two staging SRAMs stand back to back against the north edge,
@@ -689,17 +690,19 @@ back to back against the south edge. The SRAMs stand on a 2.16 um grid, so
 that their M4 pins meet the routing tracks, and the two SRAMs of a pair keep
 the M4 wide-metal spacing between them. The lanes and chains pass from the
 west edge to the east edge, every pin at the height of its partner, so that
-each hop runs straight across its gap and each end region of the top can
-keep a bit's registers at that bit's height. The 361 pins of lane 0 lie on
-M4 over the south half of the edge and those of lane 1 over the north half,
-in bit order. The 679 pins of the write and metadata chains lie on M6 over
-the full height, between the supply straps: write bytes 0 to 31 with their
-strobes, then the chain's control and the metadata chains, then bytes 32 to
-63. The input unit is held between the lane pins and the staging SRAMs, with
-lane 0's slot registers in a strip along the west edge, so the lanes cross
-the slice on their output side, over the SRAMs on M6. The scan lines leave
-from the north edge, and clock, reset, BIST and status lines from the
-south.
+each hop runs straight across its gap and each end region of the top can keep
+a bit's registers at that bit's height. The lanes' pins lie on M4 in three
+bands from the south: the 200 control pins of both lanes (valid, kind, masks,
+row, slice and tile, lane 0 first), four tracks apart, next to the distributor
+at the west end of the top's south channel, then lane 0's data and offset,
+then lane 1's, each in bit order and about 6.6 tracks apart. The 679 pins of
+the write and metadata chains lie on M6 over the full height, between the
+supply straps: write bytes 0 to 31 with their strobes, then the chain's
+control and the metadata chains, then bytes 32 to 63. The input unit is held
+between the lane pins and the staging SRAMs, with the slot registers of the
+lower pins in a strip along the west edge, so the lanes cross the slice on
+their output side, over the SRAMs on M6. The scan lines leave from the north
+edge, and clock, reset, BIST and status lines from the south.
 
 At the top the slices stand on a 0.144 x 0.192 um grid, the least common
 multiples of the M3 and M5 track pitches in x and of the M4 and M6 pitches in
@@ -709,26 +712,48 @@ from that grid (placed top of run ``2026-12-top-route-4``).
 11.3 Top logic
 --------------
 
-The top logic is about 36,500 cells against a west region, an east region and
-two channels of 12 um each. It fits by area (the channels alone give about
-22,000 um2), but the west units, which join both lanes in the distributor's
-one-cycle loop, must be placed compactly at the west end. The first top
-placements missed the clock by 0.8 ns or more because the flat west logic
-spread along both channels. The placed top meets setup with ideal clocks,
-but it does not route yet. A 12 um channel has 581 to 588 horizontal tracks,
-and each channel carries its 356-bit lane the whole length of the strip. The
-west units are therefore placed by unit: each port and its rotator in the west
-strip beside the lane's channel, the lane's field registers of the mapper and
-of the first lane stage over slice 0's lane pins, and the distributor with the
-mapper's other registers in the 12 um gap after slice 0. Each later lane stage
-stands over the lane pins of the first slice that reads it, so that the lane
-only runs east. The write port is placed bit-sliced, one column a byte across
-its channel. The detailed router still leaves violations at both ends of the
-strip (run ``2026-12-top-route-4``). There the channels carry more nets than
-tracks: at the east end the write port's data runs along the channel to its
-byte columns and back to the ports, about 2 x 256 wires a channel, beside
-the lane's last stretch to slice 5, against 581 to 588 tracks (run
-``2026-12-top-signoff-1``).
+The top logic is 28,491 cells and 4,567 um2 as synthesized (``make
+synth-top`` on 08c1206). It stands in a west region, an east region and the
+two channels, each 12 um wide. The west region holds each lane's wide path
+bit by bit: for every data and offset bit the port's two skid entries, the
+mapper's slot and output registers and the distributor's lane register stand
+in one row next to the bit's pin on slice 0's west edge, with the bit's LZ
+data pin at the same height. ``flow/lane_rows.tcl`` holds these registers in
+their rows while the rest of the top is placed.
+
+The narrow control stands at the channels' west ends. The distributor's
+one-cycle loop, with the mapper's slot and output registers that it reads,
+stands at the south channel's west end, next to both lanes' control pins at
+the south end of slice 0's west edge. Each lane's state and slot terms take
+a half of the loop's stretch of their own, lane 1 at the west end and lane 0
+at the east end, with the arbiter between them. Lane 0's front end (the
+port's control and the masks, window and division) follows the loop, then
+the job, test and reset control. Lane 1's front end, the APB registers and
+their crossings stand at the north channel's west end. The east region holds
+the write port bit by bit at the last slice's chain pins, with its control
+at the chain's control pins, and the metadata port stands at the south
+channel's east end. The channels carry the narrow pipelines (hold, busy,
+done, stall and job base) and the clock.
+
+Before placement the end regions are checked against their units'
+synthesized areas, grown by the scan flip-flops and 4% to placement, at the
+placement density of 0.85 (``make check-budget-top`` on 08c1206). The
+margins are given in the following table (um2).
+
+=============  ========  ======  ======
+Region         Capacity  Demand  Margin
+=============  ========  ======  ======
+west, lane 0   959.4     609.7   +349.7
+west, lane 1   961.9     609.7   +352.2
+east           1,931.0   1,789.5 +141.6
+=============  ========  ======  ======
+
+Every wire between the south channel and the west region passes the 11 um
+between the west edge and slice 0. The loop's lines to the lane registers
+fill most of that passage, so the lane control pins stand four M4 tracks
+apart at the south end of the slice's edges, and the LZ control pins of lane
+0 stand beside the south channel. The state of the top's route is given in
+the run record ``2026-12-top-west-rows``.
 
 12. Power
 =========

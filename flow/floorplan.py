@@ -131,21 +131,28 @@ def plan_slice(args, sizes):
         place["width"], place["height"] = sizes[place["master"]]
 
     # The lanes and chains pass through the slice from the west edge to the
-    # east edge, each pin at the height of its partner. Lane 0 takes the south
-    # half of both edges and lane 1 the north half, on M4 in bit order, so
-    # that the top can build each lane's path bit by bit at the height of its
-    # pins. The write and metadata chains take the full height on M6 between
-    # the supply straps, the lower half of the write data bytes at the south,
-    # the upper half at the north and the chains' control in the middle. Scan
-    # lines leave by the north edge, clock, reset, test and the slice's own
-    # status lines by the south edge, clear of the SRAMs.
+    # east edge, each pin at the height of its partner. Both lanes' control
+    # fields take the south end of the edges on M4, next to the top's
+    # distributor in the south channel, and above them lane 0's data and
+    # offset and then lane 1's, in bit order, so that the top can build each
+    # lane's wide path bit by bit at the height of its pins. The write and
+    # metadata chains take the full height on M6 between the supply straps, the
+    # lower half of the write data bytes at the south, the upper half at the
+    # north and the chains' control in the middle. Scan lines leave by the north
+    # edge, clock, reset, test and the slice's own status lines by the south
+    # edge, clear of the SRAMs.
     stage_left = seam - stage_w - args.halo
     stage_right = seam + stage_w + args.halo
     lower_left = seam - valid_w - args.halo
     lower_right = seam + meta_w + args.halo
     edge_low = core[1] + 1.0
     edge_high = core[3] - 1.0
-    middle = (edge_low + edge_high) / 2
+    # A data bit has five registers in its row at the top and a control field
+    # one, so the 200 control pins stand four M4 tracks apart and the data and
+    # offset pins share the rest of the edge, lane 0 below lane 1. At two
+    # tracks apart the top's router could not reach the control pins.
+    control_top = edge_low + 200 * 4 * 0.048 + 0.048
+    data_middle = control_top + (edge_high - control_top) / 2
     # M6 pins keep 0.2 um from the straps on either side.
     free = []
     bottom = edge_low
@@ -163,10 +170,15 @@ def plan_slice(args, sizes):
                                "done", "slice_id*"],
                   "regions": [f"bottom:2-{micron(lower_left)}", f"bottom:{micron(lower_right)}-{micron(die_w - 2)}"]},
         "pass": [
-            {"name": "lane 0", "west": ["lane0_in_"], "east": ["lane0_out_"], "layer": "M4",
-             "windows": [[round(edge_low, 3), round(middle, 3)]]},
-            {"name": "lane 1", "west": ["lane1_in_"], "east": ["lane1_out_"], "layer": "M4",
-             "windows": [[round(middle, 3), round(edge_high, 3)]]},
+            {"name": "lane control", "west": [f"lane{lane}_in_{field}" for lane in (0, 1) for field in LANE_CONTROL],
+             "east": [f"lane{lane}_out_{field}" for lane in (0, 1) for field in LANE_CONTROL], "layer": "M4",
+             "windows": [[round(edge_low, 3), round(control_top, 3)]]},
+            {"name": "lane 0 data", "west": ["lane0_in_data", "lane0_in_offset"],
+             "east": ["lane0_out_data", "lane0_out_offset"], "layer": "M4",
+             "windows": [[round(control_top, 3), round(data_middle, 3)]]},
+            {"name": "lane 1 data", "west": ["lane1_in_data", "lane1_in_offset"],
+             "east": ["lane1_out_data", "lane1_out_offset"], "layer": "M4",
+             "windows": [[round(data_middle, 3), round(edge_high, 3)]]},
             {"name": "chains", "west": ["chain_in_", "mdreq_in_", "mdrsp_out_"],
              "east": ["chain_out_", "mdreq_out_", "mdrsp_in_"], "layer": "M6", "bytes": "chain_in_",
              "windows": free},
@@ -234,6 +246,9 @@ OUTPUT_BIT = re.compile(r"u_write_port/gen_out_word\[(\d+)\]\.(data|strb)_q\[(\d
 MERGE_STROBE = re.compile(r"u_write_port/m_strb\[(\d+)\]\$")
 OUTPUT_SOURCE = re.compile(r"u_write_port/source_(low|high)_q\[")
 HEAD_REGISTER = re.compile(r"(?:slot_|out_)\w")
+# Registers of the distributor's loop that belong to one lane
+LOOP_LANE_REGISTER = re.compile(r"u_distributor/(?:g_slice\[\d+\]\.g_lane\[(\d)\]|(?:take|match|fill)_[ab]_q\[(\d)\]\[\d+\]"
+                                r"|open_valid\[(\d)\]|(?:last_sent|end_sent|end_pending_q)\[(\d)\])")
 # Register stages of the metadata stall from the east end to a slice pin
 # (junco_drw.sv)
 STALL_STAGES = 2
@@ -361,15 +376,17 @@ def write_register(name):
 
 # Narrow units by where they stand. The distributor's loop, with the
 # mapper's head and look-ahead slots that it reads, stands at the south
-# channel's west end. Each lane's narrow front end (port control, byte masks,
-# address, window and division) stands at the west end of the channel beside
-# its lane's half, lane 0 after the loop in the south channel and lane 1 in
-# the north channel. The job, test and reset control follows lane 0's front
-# end, beside the distributor and the slices' control pins on their south
-# edges. The APB registers and their crossings follow lane 1's front end, so
-# that the APB lines keep out of the loop's stretch of channel. The metadata
-# port stands at the south channel's east end and the write port's control
-# in the east region at the height of the chain's control pins.
+# channel's west end, next to both lanes' control pins at the south end of
+# slice 0's west edge. Each lane's narrow front end (the port's control and
+# the masks, window and division that feed the slots) stands at the west end
+# of the channel on its LZ control pins' side, lane 0 after the loop in the
+# south channel and lane 1 in the north channel. The job, test and reset
+# control follows lane 0's front end, beside the slices' control pins on
+# their south edges, since the job start enters the loop. The APB registers
+# and their crossings follow lane 1's front end, so that the APB lines keep
+# out of the loop's stretch of channel. The metadata port stands at the south
+# channel's east end and the write port's control in the east region at the
+# height of the chain's control pins.
 def group_of(name, register, ingress):
     if name in ingress:
         return ingress[name]
@@ -461,12 +478,13 @@ def plan_regions(args, slices, die_w, die_h):
         narrow = set().union(*(parts[part] for part in NARROW_PARTS))
         mapper = f"gen_ingress[{lane}].u_mapper/"
         head = [name for name in narrow if name.startswith(mapper) and HEAD_REGISTER.match(name[len(mapper):])]
-        head = (feeding_only(cells, head, mapper) | fed_only(cells, head, mapper)) & narrow
+        head = fed_only(cells, head, mapper) & narrow
         for name in narrow:
             ingress[name] = "loop" if name in head else f"lane{lane} front"
     # Cells by kind. The pipelines' places follow from the boxes below, so
     # here they are only recognised, with the ends all at the origin.
     area = {}
+    area_of = {}
     groups = {}
     pipeline = []
     wide = []
@@ -487,7 +505,31 @@ def plan_regions(args, slices, die_w, die_h):
         group = group_of(name, register, ingress)
         if group:
             groups[name] = group
+            area_of[name] = placed_area
             area[group] = area.get(group, 0.0) + placed_area
+
+    # The loop's state and slot terms of each lane stand in a half of the
+    # loop's box of their own, lane 1 at the west end and lane 0 at the east
+    # end next to its front end, with the arbiter and the buffer counts
+    # between them, so that each lane's head and look-ahead fields spread
+    # over its own half only.
+    lane_of = {}
+    for name, group in groups.items():
+        if group != "loop":
+            continue
+        match = re.match(r"gen_ingress\[(\d)\]\.", name) or LOOP_LANE_REGISTER.match(name)
+        if match:
+            lane_of[name] = int(next(value for value in match.groups() if value is not None))
+    for lane in (0, 1):
+        seeds_of_lane = [name for name, value in lane_of.items() if value == lane]
+        grown = feeding_only(cells, seeds_of_lane, "u_distributor/") | fed_only(cells, seeds_of_lane, "u_distributor/")
+        for name in grown:
+            if groups.get(name) == "loop" and name not in lane_of:
+                lane_of[name] = lane
+    for name, lane in lane_of.items():
+        groups[name] = f"loop lane {lane}"
+        area["loop"] -= area_of[name]
+        area[f"loop lane {lane}"] = area.get(f"loop lane {lane}", 0.0) + area_of[name]
 
     # Boxes of the narrow units. The loop is packed at the placement density
     # to keep it short, the other units at the channels' west ends get the
@@ -496,12 +538,16 @@ def plan_regions(args, slices, die_w, die_h):
     def length(group, height, density):
         return snap_up(area[group] / density / height, SITE_WIDTH)
 
-    loop_length = length("loop", south_top, args.place_density)
+    lane1_loop = length("loop lane 1", south_top, args.place_density)
+    core_loop = length("loop", south_top, args.place_density)
+    loop_length = lane1_loop + core_loop + length("loop lane 0", south_top, args.place_density)
     front_length = length("lane0 front", south_top, args.region_density)
     north_length = length("lane1 front", die_h - north_bottom, args.region_density)
     control_x = loop_length + front_length
     west_boxes = [
-        {"name": "loop", "boxes": [[0.0, 0.0, loop_length, south_top]]},
+        {"name": "loop lane 1", "boxes": [[0.0, 0.0, lane1_loop, south_top]]},
+        {"name": "loop", "boxes": [[lane1_loop, 0.0, lane1_loop + core_loop, south_top]]},
+        {"name": "loop lane 0", "boxes": [[lane1_loop + core_loop, 0.0, loop_length, south_top]]},
         {"name": "lane0 front", "boxes": [[loop_length, 0.0, control_x, south_top]]},
         {"name": "control", "boxes": [[control_x, 0.0, control_x + length("control", south_top, args.region_density),
                                        south_top]]},
@@ -638,8 +684,9 @@ def fed_only(cells, members, unit):
 
 
 # Rows of each end region: the strip beside the slices less the row halo,
-# over the slices' height and the halo above and below. Lane 0's pins lie on
-# the south half of slice 0's west edge, so it takes the lower half of rows.
+# over the slices' height and the halo above and below. Each lane has half of
+# slice 0's west edge, its data window and half of the control band at the
+# south end, so each lane is given half of the rows.
 def end_rows(slices, die_w, halo_x, halo_y):
     first, last = slices[0], slices[-1]
     low = snap_down(first["y"] - halo_y, ROW_HEIGHT)

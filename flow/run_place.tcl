@@ -14,6 +14,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # ----------------------------------------------------------------------------
 # First global placement and scan chains
 # ----------------------------------------------------------------------------
+if {$::env(LEVEL) eq "top"} {
+  source flow/lane_rows.tcl
+}
 global_placement -density $::env(PLACE_DENSITY) -skip_initial_place -overflow 0.3
 source flow/scan_stitch.tcl
 
@@ -27,6 +30,13 @@ if {$::env(LEVEL) eq "top"} {
   set resume -skip_initial_place
 }
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven {*}$resume
+
+# The lane registers are free again for the repairs and the legaliser.
+if {$::env(LEVEL) eq "top"} {
+  foreach inst $lane_registers {
+    $inst setPlacementStatus PLACED
+  }
+}
 check_supplies 0
 check_timing_setup $out/check_setup.rpt
 write_db $out/global.odb

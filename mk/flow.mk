@@ -182,7 +182,7 @@ floorplan-top: $(TOP_DIR)/floorplan/floorplan.odb
 # Top placement
 # ----------------------------------------------------------------------------
 $(TOP_DIR)/global.key: $(TOP_DIR)/floorplan/floorplan.odb FORCE
-	$(call stage_key,$< $(TOP_SDC) $(TOP_SDC_SOURCES) flow/run_place.tcl flow/scan_stitch.tcl $(FLOW_SCRIPTS),$(TOP_PLACE_DENSITY))
+	$(call stage_key,$< $(TOP_SDC) $(TOP_SDC_SOURCES) flow/run_place.tcl flow/lane_rows.tcl flow/scan_stitch.tcl $(FLOW_SCRIPTS),$(TOP_PLACE_DENSITY))
 
 $(TOP_DIR)/global/global.odb: $(TOP_DIR)/global.key
 	$(call run_layout,flow/run_place.tcl,$(TOP_DIR)/global,$(TOP_LAYOUT_ENV) PLACE_DENSITY=$(TOP_PLACE_DENSITY) \

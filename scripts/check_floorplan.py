@@ -343,31 +343,32 @@ def check_pairs(result, pins):
                  f"on their layer {uneven[:3]}")
 
 
-# Lane 0 stands in the south half of the edges and lane 1 in the north half,
-# every pass-through bus in bit order from south to north, and the chains
-# span the edges' height. The top builds each lane's path and the write port
+# Both lanes' control fields stand at the south end of the edges, below every
+# data and offset pin, and lane 0's data and offset below lane 1's. Every
+# pass-through bus runs in bit order from south to north, and the chains span
+# the edges' height. The top builds each lane's wide path and the write port
 # bit by bit at the heights of these pins.
 def check_pass_order(result, pins, die):
-    middle = (die[1] + die[3]) / 2
-    lanes = 0
-    astray = []
+    heights = defaultdict(list)
     buses = defaultdict(list)
     chains = []
     for name, (_layer, place, _box) in pins.items():
         if not place or not name.startswith(PASS_PREFIXES):
             continue
-        for prefix, south in (("lane0_", True), ("lane1_", False)):
-            if name.startswith(prefix):
-                lanes += 1
-                if (place[1] < middle) != south:
-                    astray.append(name)
+        lane = re.match(r"lane([01])_(?:in|out)_(data|offset)?", name)
+        if lane:
+            heights[f"lane{lane[1]} data" if lane[2] else "control"].append(place[1])
         bit = re.fullmatch(r"(\w+)\[(\d+)\]", name)
         if bit:
             buses[bit[1]].append((int(bit[2]), place[1]))
         if name.startswith(CHAIN_PREFIXES):
             chains.append(place[1])
-    result.check("lane halves", lanes > 0 and not astray,
-                 f"{len(astray)} of {lanes} lane pins outside their lane's half of the edge {astray[:3]}")
+    bands = ("control", "lane0 data", "lane1 data")
+    crossed = [f"{lower} above {upper}" for lower, upper in zip(bands, bands[1:])
+               if heights[lower] and heights[upper] and max(heights[lower]) >= min(heights[upper])]
+    missing = [band for band in bands if not heights[band]]
+    result.check("lane bands", not missing and not crossed,
+                 f"no pins of {missing}" if missing else f"{crossed}")
 
     unordered = []
     for bus, bits in sorted(buses.items()):
