@@ -62,3 +62,6 @@ run,level,stage,wns_ps,tns_ns,hold_wns_ps,overflow,drc,area_um2,commit_or_change
 2026-12-lanes-through-slices,slice,final,+26.91,0,+6.24,0,0,30799,2061057 (pins over the full height; flow's final timing; hold is fast)
 2026-12-lanes-through-slices,top,global route,-200.9,,-67.9,11709,,,029607f (slice of 2061057; overflow in gcells before the route stage's repair; hold is fast)
 2026-12-lanes-through-slices,slice,signoff,+26.5,0,+5.6,0,0,30799,5e506c0 whole sign-off run (PASS; hold is func FF)
+2026-12-top-west-rows,slice,final,+27.99,0,+6.14,0,0,30799,43358c7 (control pins four tracks apart at the south end; flow's final timing; hold is fast)
+2026-12-top-west-rows,top,detail route,-152.7,-0.681,+6.63,97,11284,,43358c7 (slice of 43358c7; setup and overflow after the route stage's repair; drc counts router violations; hold is fast)
+2026-12-top-west-rows,slice,signoff,+29.2,0,+7.0,0,0,30799,43358c7 whole sign-off run (PASS; hold is func FF)

@@ -53,15 +53,15 @@ junco_slice,bench_workload_job_end_cycles,199
 junco_slice,bench_workload_start_ns,433
 junco_slice,bench_workload_window_cycles,3000
 junco_slice,bench_workload_write_beats_per_cycle,1
-junco_slice,cell_area_um2,13292.2
+junco_slice,cell_area_um2,13492.9
 junco_slice,core_area_um2,30026
 junco_slice,die_area_um2,30799.3
 junco_slice,excepted_endpoints,0
 junco_slice,exceptions,2
-junco_slice,hold_slack_ns,0.005637
+junco_slice,hold_slack_ns,0.006994
 junco_slice,period_ns,1
-junco_slice,power_mw,35.8432
-junco_slice,setup_slack_ns,0.026475
+junco_slice,power_mw,35.6042
+junco_slice,setup_slack_ns,0.029183
 junco_slice,synth_cells,66880
 junco_slice,timed_endpoints,73462
-junco_slice,wire_length_um,853611
+junco_slice,wire_length_um,867134
