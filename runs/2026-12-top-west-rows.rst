@@ -119,6 +119,7 @@ t8, t7, lane 0 half at 0.6  f_slice5  120 gcells          106, -6.5           10
 t9, t7, lane halves swapped f_slice5  124 gcells (4)      843, -325.6         stopped
 t10, lane 0 front first     f_slice5  560 gcells          595, -27.4          26,813
 f_top12, 43358c7            f_slice5  153 gcells          97, -152.7          11,284
+t11, f_top12, LZ0 addr N    f_slice5  160 gcells          216, +0.9           13,222
 ==========================  ========  ==================  ==================  ========
 
 In the table "trial 4" is a copy of the f_slice4 abstract with the control
@@ -141,7 +142,9 @@ sign-off run in section 6) left 11,284 violations: 10,360 in the south
 channel at x = 50 to 100 um and 491 at the west region's south corner. Its
 worst setup after the repair, -152.7 ps, is on lane 0's LZ count and address
 inputs, whose wires to the front end's skid cross the loop's congested
-stretch.
+stretch. With lane 0's LZ address and count pins moved beside the north
+channel (t11) that setup became +0.9 ps, but the router left 13,222
+violations, so the pins stay beside the south channel.
 
 6. Slice sign-off
 =================
