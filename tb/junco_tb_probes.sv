@@ -99,8 +99,15 @@ module junco_tb_lane_source (
 
   import junco_tb_probe_pkg::*;
 
-  initial sources_bound++;
+  bit reset_seen;
 
+  initial begin
+    sources_bound++;
+    reset_seen = 1'b0;
+  end
+
+  // The reset registers start from random values and can read high before the
+  // first reset, so the run is counted only once rst_n has been seen low.
   always @(posedge clk) begin
     for (int d = HISTORY - 1; d > 0; d--) begin
       history[0][d] = history[0][d - 1];
@@ -108,7 +115,8 @@ module junco_tb_lane_source (
     end
     history[0][0] = lane0;
     history[1][0] = lane1;
-    distributor_run = rst_n === 1'b1 ? distributor_run + 1 : 0;
+    if (rst_n === 1'b0) reset_seen = 1'b1;
+    distributor_run = rst_n === 1'b1 && reset_seen ? distributor_run + 1 : 0;
   end
 
 endmodule
@@ -140,6 +148,7 @@ module junco_tb_slice_probe (
   import junco_tb_probe_pkg::*;
 
   int         slice;
+  bit         reset_seen;
   int         reset_run;
   lane_slot_t seen [2];
   bit         evicted [int];
@@ -148,13 +157,16 @@ module junco_tb_slice_probe (
 
   initial begin
     slices_bound++;
+    reset_seen = 1'b0;
     reset_run = 0;
   end
 
+  // Checks armed after the first low rst_n
   always @(posedge clk) begin
     int occupancy;
     int in_use;
-    reset_run = rst_n === 1'b1 ? reset_run + 1 : 0;
+    if (rst_n === 1'b0) reset_seen = 1'b1;
+    reset_run = rst_n === 1'b1 && reset_seen ? reset_run + 1 : 0;
     seen[0] = lane0_in;
     seen[1] = lane1_in;
 
