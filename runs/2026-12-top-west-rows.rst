@@ -180,3 +180,11 @@ lane 1's mapper bounds and lane 0's LZ address and count inputs, whose
 buffered wires detour round the congested stretch at 300 to 440 ps a stage.
 The one-cycle ingress and the slice's new pin plan have not been through a
 plan review of their own, and the top's clock tree is still the stock tree.
+
+From random start states (``make bench-random``) the testbench's lane and
+input-buffer monitors failed 12 of 16 runs on power-up contents before the
+test began; they now arm once a reset has been seen, and all 32 runs of both
+simulators pass. The slots test still does not clear its buffer peak before
+it reports it, and a random low in the slice's reset chain can arm the
+monitors a few edges before the bench's own reset; both are listed, not
+fixed.

@@ -62,7 +62,7 @@ Each figure names the run and the commit that produced it. Runs are recorded in
 | Mutants 26 of 30 (all) and 14 of 20 (control) | top 28 and 16, slice 29 and 18 | sign-off mutants check, top on the RTL of 08c1206, slice 43358c7 |
 | Static IR at most 3% at 1.25 times peak power | slice of this RTL: sign-off ir check passes (0.16% VDD, 0.20% VSS at the workload against its 0.5% share, estimate on the SRAMs' stated powers); before the revision, estimates on the final layouts: slice 0.32% VDD, 0.42% VSS; top 1.74% VDD, 1.90% VSS (share 2.375%); both levels 2.06% VDD, 2.32% VSS; sign-off ir of the top at its bumps 1.00% VDD, 0.81% VSS (share 1.9%) | whole sign-off run of the slice, 43358c7; `make ir-drop`, 95c9ad1; c5a9683 |
 | No control output unknown after reset | passes (four-state, resets at 16 and 4 cycles) | `make check-reset-x`, 43358c7 |
-| Testbench from random start states | reset, workload, mdport and slots pass from 4 random seeds in both simulators; the lane and buffer monitors arm only once a reset has been seen (they judged power-up contents before, and failed 12 of 16 runs) | `make bench-random`, 43358c7 and the monitors of this commit |
+| Testbench from random start states | reset, workload, mdport and slots pass from 4 random seeds in both simulators; the lane and buffer monitors arm only once a reset has been seen (they judged power-up contents before, and failed 12 of 16 runs) | `make bench-random` with the monitors as fixed after 0eb7d82, RTL of 43358c7 |
 | Netlists equal to their RTL | slice of this RTL: final netlist proved by the sign-off equiv check; top: before the revision (95bf903, c5a9683) | whole sign-off run of the slice, 43358c7 |
 | Netlist BIST simulation | before the revision: the memory test passes, and finds the injected fault, on the final top netlist with the routed slice netlists; not run on this RTL, which has no final top | `make bist-netlist`, 95c9ad1 |
 | Scan shift through every chain | slice: 4 chains of up to 4,358 pass on the routed netlist; top: before the revision all 28 chains (24 of the slices, 4 of the top) passed on the final top netlist with the routed slices | `make scan-shift-slice`, 43358c7; `make scan-shift-top`, 95c9ad1 |
