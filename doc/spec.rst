@@ -253,7 +253,9 @@ that was already written, which reads the staging and validity SRAMs in one
 cycle and writes the merged row in the next. Drain accesses have priority over
 the packer's reads, so the drain never waits. The distributor keeps an exact
 copy of every slice's open rows and applies the rules of section 5.3 to each
-slot before it sends it. It charges one unit for a full row and two for a
+slot before it sends it. By rule 1 a lane has at most two open rows, those of
+its last data slot's pieces, so the copy holds two rows a lane, each with its
+slice. It charges one unit for a full row and two for a
 partial row (exact or pessimistic) to a count per slice, which falls by one a
 cycle while it is above zero. A slot is sent only when every slice's count
 plus its charge stays at or below 10. Lane 0 goes first when both slots do not

@@ -247,8 +247,8 @@ MERGE_STROBE = re.compile(r"u_write_port/m_strb\[(\d+)\]\$")
 OUTPUT_SOURCE = re.compile(r"u_write_port/source_(low|high)_q\[")
 HEAD_REGISTER = re.compile(r"(?:slot_|out_)\w")
 # Registers of the distributor's loop that belong to one lane
-LOOP_LANE_REGISTER = re.compile(r"u_distributor/(?:g_slice\[\d+\]\.g_lane\[(\d)\]|(?:take|match|fill)_[ab]_q\[(\d)\]\[\d+\]"
-                                r"|open_valid\[(\d)\]|(?:last_sent|end_sent|end_pending_q)\[(\d)\])")
+LOOP_LANE_REGISTER = re.compile(r"u_distributor/(?:g_mirror\[(\d)\]\.|(?:take|match)_[ab]_q\[(\d)\]\[\d+\]"
+                                r"|(?:fill_[ab]_q|row_valid|open_valid|last_sent|end_sent|end_pending_q)\[(\d)\])")
 # Register stages of the metadata stall from the east end to a slice pin
 # (junco_drw.sv)
 STALL_STAGES = 2

@@ -231,73 +231,107 @@ module drw_distributor #(
   // --------------------------------------------------------------------------
   // Open-row mirror and buffer counters
   // --------------------------------------------------------------------------
+  // A data slot closes the open row of every slice that it has no piece for,
+  // so a lane never has more than two open rows, those of the last data
+  // slot's pieces. The mirror keeps the two rows of each lane (row 0's piece
+  // and row 1's piece, each with its slice) and one bit a slice for where
+  // they are open.
 
   logic        open_valid [2][NUM_SLICES];
-  logic [11:0] open_tile  [2][NUM_SLICES];
-  logic [2:0]  open_row   [2][NUM_SLICES];
-  logic [31:0] open_mask  [2][NUM_SLICES];
   logic [3:0]  used_q     [NUM_SLICES];
+
+  logic        row_valid  [2][2];
+  logic [2:0]  row_slice  [2][2];
+  logic [11:0] row_tile   [2][2];
+  logic [2:0]  row_row    [2][2];
+  logic [31:0] row_mask   [2][2];
 
   logic        end_pending_q [2];
   logic        data_candidate[2];
   logic        end_candidate [2];
 
-  // Slot terms held in registers: the pieces, the mirror's match and the
-  // fill of a merged row, each loaded with the slot that becomes the head
+  // Slot terms held in registers, each loaded with the slot that becomes the
+  // head: the pieces and the mirror's match by slice, the fill of a merged
+  // row by piece
   logic        take_a_q   [2][NUM_SLICES];
   logic        take_b_q   [2][NUM_SLICES];
   logic        match_a_q  [2][NUM_SLICES];
   logic        match_b_q  [2][NUM_SLICES];
-  logic        fill_a_q   [2][NUM_SLICES];
-  logic        fill_b_q   [2][NUM_SLICES];
+  logic        fill_a_q   [2];
+  logic        fill_b_q   [2];
 
   logic        piece      [2][NUM_SLICES];
   logic [2:0]  cost       [2][NUM_SLICES];
   logic        next_valid [2][NUM_SLICES];
-  logic [11:0] next_tile  [2][NUM_SLICES];
-  logic [2:0]  next_row   [2][NUM_SLICES];
-  logic [31:0] next_mask  [2][NUM_SLICES];
+
+  logic        take_any_a [2];
+  logic        take_any_b [2];
+  logic        full_a     [2];
+  logic        full_b     [2];
+  logic        keep_a     [2];
+  logic        keep_b     [2];
+  logic [31:0] merged_a   [2];
+  logic [31:0] merged_b   [2];
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_candidate
     assign data_candidate[lane] = head_valid[lane];
     assign end_candidate[lane]  = end_pending_q[lane] && !head_valid[lane];
   end
 
-  // Rows that the slice's open-row logic will emit for this slot, and its
-  // open row afterwards. Every term comes from a register, so the loop
-  // through the arbiter stays one cycle and short.
+  // The head's pieces against the lane's open rows. Every term of the cost
+  // comes from a register, so the loop through the arbiter stays one cycle
+  // and short.
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
+      logic        match_any_a;
+      logic        match_any_b;
+      logic [31:0] open_mask_a;
+      logic [31:0] open_mask_b;
+
+      take_any_a[lane] = 1'b0;
+      take_any_b[lane] = 1'b0;
+      match_any_a      = 1'b0;
+      match_any_b      = 1'b0;
       for (int s = 0; s < NUM_SLICES; s++) begin
-        logic        take_a;
-        logic        take_b;
-        logic        match_a;
-        logic        match_b;
-        logic [31:0] merged_a;
-        logic [31:0] merged_b;
-        logic        full_a;
-        logic        full_b;
-        logic        close_open;
-        logic [2:0]  data_cost;
+        take_any_a[lane] |= take_a_q[lane][s];
+        take_any_b[lane] |= take_b_q[lane][s];
+        match_any_a      |= match_a_q[lane][s];
+        match_any_b      |= match_b_q[lane][s];
+      end
+
+      open_mask_a = (row_valid[lane][0] && row_slice[lane][0] == head_slice0[lane]) ? row_mask[lane][0]
+                                                                                   : row_mask[lane][1];
+      open_mask_b = (row_valid[lane][0] && row_slice[lane][0] == head_slice1[lane]) ? row_mask[lane][0]
+                                                                                   : row_mask[lane][1];
+      merged_a[lane] = head_mask0[lane] | (match_any_a ? open_mask_a : 32'd0);
+      merged_b[lane] = head_mask1[lane] | (match_any_b ? open_mask_b : 32'd0);
+      full_a[lane]   = match_any_a ? fill_a_q[lane] : head_full0[lane];
+      full_b[lane]   = match_any_b ? fill_b_q[lane] : head_full1[lane];
+
+      // Rows that stay open after the slot. When both pieces fall in one
+      // slice, row 0's piece is written and row 1's stays.
+      keep_b[lane] = take_any_b[lane] && !full_b[lane];
+      keep_a[lane] = take_any_a[lane] && !full_a[lane]
+                  && !(take_any_b[lane] && head_slice1[lane] == head_slice0[lane]);
+
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        logic       take_a;
+        logic       take_b;
+        logic       close_open;
+        logic [2:0] data_cost;
 
         take_a     = take_a_q[lane][s];
         take_b     = take_b_q[lane][s];
-        match_a    = match_a_q[lane][s];
-        match_b    = match_b_q[lane][s];
-        merged_a   = head_mask0[lane] | (match_a ? open_mask[lane][s] : 32'd0);
-        merged_b   = head_mask1[lane] | (match_b ? open_mask[lane][s] : 32'd0);
-        full_a     = match_a ? fill_a_q[lane][s] : head_full0[lane];
-        full_b     = match_b ? fill_b_q[lane][s] : head_full1[lane];
-        close_open = open_valid[lane][s] && !match_a && !match_b;
+        close_open = open_valid[lane][s] && !match_a_q[lane][s] && !match_b_q[lane][s];
 
         data_cost = close_open ? 3'd2 : 3'd0;
         if (take_a && take_b) begin
-          data_cost = data_cost + (full_a ? 3'd1 : 3'd2);
+          data_cost = data_cost + (full_a[lane] ? 3'd1 : 3'd2);
         end
         if (take_b) begin
-          data_cost = data_cost + (full_b ? 3'd1 : 3'd0);
+          data_cost = data_cost + (full_b[lane] ? 3'd1 : 3'd0);
         end else if (take_a) begin
-          data_cost = data_cost + (full_a ? 3'd1 : 3'd0);
+          data_cost = data_cost + (full_a[lane] ? 3'd1 : 3'd0);
         end
 
         piece[lane][s] = take_a || take_b;
@@ -310,17 +344,7 @@ module drw_distributor #(
           cost[lane][s] = 3'd0;
         end
 
-        if (take_b) begin
-          next_valid[lane][s] = !full_b;
-          next_tile[lane][s]  = head_tile1[lane];
-          next_row[lane][s]   = head_row1[lane];
-          next_mask[lane][s]  = merged_b;
-        end else begin
-          next_valid[lane][s] = take_a && !full_a;
-          next_tile[lane][s]  = head_tile0[lane];
-          next_row[lane][s]   = head_row[lane];
-          next_mask[lane][s]  = merged_a;
-        end
+        next_valid[lane][s] = take_b ? !full_b[lane] : take_a && !full_a[lane];
       end
     end
   end
@@ -413,65 +437,137 @@ module drw_distributor #(
           open_valid[lane][s] <= data_candidate[lane] && next_valid[lane][s];
         end
       end
+    end
+  end
 
-      logic        open_gclk;
-      logic [11:0] tile_q;
-      logic [2:0]  row_q;
-      logic [31:0] mask_q;
-
-      junco_clock_gate u_open_gate (
-        .clk         (clk),
-        .enable      (go[lane] && piece[lane][s]),
-        .test_enable (scan_en),
-        .gclk        (open_gclk)
-      );
-
-      always_ff @(posedge open_gclk) begin
-        tile_q <= next_tile[lane][s];
-        row_q  <= next_row[lane][s];
-        mask_q <= next_mask[lane][s];
+  for (genvar lane = 0; lane < 2; lane++) begin : g_mirror
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        row_valid[lane][0] <= 1'b0;
+        row_valid[lane][1] <= 1'b0;
+      end else if (job_start) begin
+        row_valid[lane][0] <= 1'b0;
+        row_valid[lane][1] <= 1'b0;
+      end else if (go[lane]) begin
+        row_valid[lane][0] <= data_candidate[lane] && keep_a[lane];
+        row_valid[lane][1] <= data_candidate[lane] && keep_b[lane];
       end
+    end
 
-      assign open_tile[lane][s] = tile_q;
-      assign open_row[lane][s]  = row_q;
-      assign open_mask[lane][s] = mask_q;
+    logic        row_gclk;
+    logic [2:0]  a_slice;
+    logic [11:0] a_tile;
+    logic [2:0]  a_row;
+    logic [31:0] a_mask;
+    logic [2:0]  b_slice;
+    logic [11:0] b_tile;
+    logic [2:0]  b_row;
+    logic [31:0] b_mask;
 
-      // Slot terms of the next head, against the mirror as this cycle leaves
-      // it. A slot that moves takes its piece into the mirror, so the
-      // comparison is made with that piece instead.
-      logic        moved;
-      logic        valid_after;
-      logic        ahead_take_a;
-      logic        ahead_take_b;
-      logic        same_a;
-      logic        same_b;
-      logic        fill_a;
-      logic        fill_b;
+    junco_clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (go[lane] && data_candidate[lane]),
+      .test_enable (scan_en),
+      .gclk        (row_gclk)
+    );
 
-      assign moved        = go[lane] && piece[lane][s];
-      assign valid_after  = job_start ? 1'b0
-                          : go[lane] ? (data_candidate[lane] && next_valid[lane][s]) : open_valid[lane][s];
-      assign ahead_take_a = ahead_valid[lane] && (ahead_slice0[lane] == 3'(s)) && ahead_any0[lane];
-      assign ahead_take_b = ahead_valid[lane] && (ahead_slice1[lane] == 3'(s)) && ahead_any1[lane];
+    always_ff @(posedge row_gclk) begin
+      a_slice <= head_slice0[lane];
+      a_tile  <= head_tile0[lane];
+      a_row   <= head_row[lane];
+      a_mask  <= merged_a[lane];
+      b_slice <= head_slice1[lane];
+      b_tile  <= head_tile1[lane];
+      b_row   <= head_row1[lane];
+      b_mask  <= merged_b[lane];
+    end
 
-      always_comb begin
-        if (!moved) begin
-          same_a = (open_tile[lane][s] == ahead_tile0[lane]) && (open_row[lane][s] == ahead_row[lane]);
-          same_b = (open_tile[lane][s] == ahead_tile1[lane]) && (open_row[lane][s] == ahead_row1[lane]);
-          fill_a = &(ahead_mask0[lane] | open_mask[lane][s]);
-          fill_b = &(ahead_mask1[lane] | open_mask[lane][s]);
-        end else if (take_b_q[lane][s]) begin
-          same_a = same_b1_a[lane];
-          same_b = same_b1_b[lane];
-          fill_a = &(ahead_mask0[lane] | next_mask[lane][s]);
-          fill_b = &(ahead_mask1[lane] | next_mask[lane][s]);
+    assign row_slice[lane][0] = a_slice;
+    assign row_tile[lane][0]  = a_tile;
+    assign row_row[lane][0]   = a_row;
+    assign row_mask[lane][0]  = a_mask;
+    assign row_slice[lane][1] = b_slice;
+    assign row_tile[lane][1]  = b_tile;
+    assign row_row[lane][1]   = b_row;
+    assign row_mask[lane][1]  = b_mask;
+
+    // Slot terms of the next head, against the open rows as this cycle
+    // leaves them: the rows held now when the lane waits, the rows of the
+    // head's pieces when it goes
+    logic        match_a;
+    logic        match_b;
+    logic        fill_a;
+    logic        fill_b;
+
+    always_comb begin
+      for (int part = 0; part < 2; part++) begin
+        logic [2:0]  slice;
+        logic [11:0] tile;
+        logic [2:0]  row;
+        logic [31:0] mask;
+        logic        any;
+        logic        held_first;
+        logic        held_valid;
+        logic        held_same;
+        logic [31:0] held_mask;
+        logic        sent_b;
+        logic        sent_a;
+        logic        sent_valid;
+        logic        sent_same;
+        logic [31:0] sent_mask;
+        logic        valid_after;
+        logic        same_after;
+        logic        fill_after;
+
+        slice = part == 0 ? ahead_slice0[lane] : ahead_slice1[lane];
+        tile  = part == 0 ? ahead_tile0[lane]  : ahead_tile1[lane];
+        row   = part == 0 ? ahead_row[lane]    : ahead_row1[lane];
+        mask  = part == 0 ? ahead_mask0[lane]  : ahead_mask1[lane];
+        any   = part == 0 ? ahead_any0[lane]   : ahead_any1[lane];
+
+        held_first = row_valid[lane][0] && row_slice[lane][0] == slice;
+        held_valid = held_first || (row_valid[lane][1] && row_slice[lane][1] == slice);
+        held_same  = held_first ? (row_tile[lane][0] == tile && row_row[lane][0] == row)
+                                : (row_tile[lane][1] == tile && row_row[lane][1] == row);
+        held_mask  = held_first ? row_mask[lane][0] : row_mask[lane][1];
+
+        sent_b     = take_any_b[lane] && head_slice1[lane] == slice;
+        sent_a     = take_any_a[lane] && head_slice0[lane] == slice;
+        sent_valid = sent_b ? !full_b[lane] : sent_a && !full_a[lane];
+        sent_same  = sent_b ? (part == 0 ? same_b1_a[lane] : same_b1_b[lane])
+                            : (part == 0 ? same_a0_a[lane] : same_a0_b[lane]);
+        sent_mask  = sent_b ? merged_b[lane] : merged_a[lane];
+
+        valid_after = job_start ? 1'b0 : go[lane] ? (data_candidate[lane] && sent_valid) : held_valid;
+        same_after  = go[lane] ? sent_same : held_same;
+        fill_after  = go[lane] ? &(mask | sent_mask) : &(mask | held_mask);
+
+        if (part == 0) begin
+          match_a = ahead_valid[lane] && any && valid_after && same_after;
+          fill_a  = fill_after;
         end else begin
-          same_a = same_a0_a[lane];
-          same_b = same_a0_b[lane];
-          fill_a = &(ahead_mask0[lane] | next_mask[lane][s]);
-          fill_b = &(ahead_mask1[lane] | next_mask[lane][s]);
+          match_b = ahead_valid[lane] && any && valid_after && same_after;
+          fill_b  = fill_after;
         end
       end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        fill_a_q[lane] <= 1'b0;
+        fill_b_q[lane] <= 1'b0;
+      end else if (advance[lane]) begin
+        fill_a_q[lane] <= fill_a;
+        fill_b_q[lane] <= fill_b;
+      end
+    end
+
+    for (genvar s = 0; s < NUM_SLICES; s++) begin : g_slot
+      logic ahead_take_a;
+      logic ahead_take_b;
+
+      assign ahead_take_a = ahead_valid[lane] && (ahead_slice0[lane] == 3'(s)) && ahead_any0[lane];
+      assign ahead_take_b = ahead_valid[lane] && (ahead_slice1[lane] == 3'(s)) && ahead_any1[lane];
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -479,15 +575,11 @@ module drw_distributor #(
           take_b_q[lane][s]  <= 1'b0;
           match_a_q[lane][s] <= 1'b0;
           match_b_q[lane][s] <= 1'b0;
-          fill_a_q[lane][s]  <= 1'b0;
-          fill_b_q[lane][s]  <= 1'b0;
         end else if (advance[lane]) begin
           take_a_q[lane][s]  <= ahead_take_a;
           take_b_q[lane][s]  <= ahead_take_b;
-          match_a_q[lane][s] <= ahead_take_a && valid_after && same_a;
-          match_b_q[lane][s] <= ahead_take_b && valid_after && same_b;
-          fill_a_q[lane][s]  <= fill_a;
-          fill_b_q[lane][s]  <= fill_b;
+          match_a_q[lane][s] <= ahead_take_a && match_a;
+          match_b_q[lane][s] <= ahead_take_b && match_b;
         end else if (job_start) begin
           match_a_q[lane][s] <= 1'b0;
           match_b_q[lane][s] <= 1'b0;
@@ -495,7 +587,6 @@ module drw_distributor #(
       end
     end
   end
-
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane_state
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -591,24 +682,44 @@ module drw_distributor #(
 
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_check
     for (genvar lane = 0; lane < 2; lane++) begin : g_term_check
-      logic direct_take_a;
-      logic direct_take_b;
-      logic direct_match_a;
-      logic direct_match_b;
+      logic        direct_take_a;
+      logic        direct_take_b;
+      logic        direct_match_a;
+      logic        direct_match_b;
+      logic        open_first;
+      logic        open_here;
+      logic [11:0] open_tile;
+      logic [2:0]  open_row;
+      logic [31:0] open_mask;
+
+      // The slice's open row, taken from the lane's two rows
+      assign open_first = row_valid[lane][0] && row_slice[lane][0] == 3'(s);
+      assign open_here  = open_first || (row_valid[lane][1] && row_slice[lane][1] == 3'(s));
+      assign open_tile  = open_first ? row_tile[lane][0] : row_tile[lane][1];
+      assign open_row   = open_first ? row_row[lane][0]  : row_row[lane][1];
+      assign open_mask  = open_first ? row_mask[lane][0] : row_mask[lane][1];
 
       assign direct_take_a  = head_valid[lane] && (head_slice0[lane] == 3'(s)) && head_any0[lane];
       assign direct_take_b  = head_valid[lane] && (head_slice1[lane] == 3'(s)) && head_any1[lane];
       assign direct_match_a = open_valid[lane][s] && direct_take_a
-                           && (open_tile[lane][s] == head_tile0[lane]) && (open_row[lane][s] == head_row[lane]);
+                           && (open_tile == head_tile0[lane]) && (open_row == head_row[lane]);
       assign direct_match_b = open_valid[lane][s] && direct_take_b
-                           && (open_tile[lane][s] == head_tile1[lane]) && (open_row[lane][s] == head_row1[lane]);
+                           && (open_tile == head_tile1[lane]) && (open_row == head_row1[lane]);
+
+      // The slice bits and the two rows agree, and the rows lie in two slices
+      property p_open_rows;
+        @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+          open_valid[lane][s] == open_here
+          && !(row_valid[lane][0] && row_valid[lane][1] && row_slice[lane][0] == row_slice[lane][1]);
+      endproperty
+      assert property (p_open_rows);
 
       property p_registered_terms;
         @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
           take_a_q[lane][s] == direct_take_a && take_b_q[lane][s] == direct_take_b
           && match_a_q[lane][s] == direct_match_a && match_b_q[lane][s] == direct_match_b
-          && (!direct_match_a || fill_a_q[lane][s] == &(head_mask0[lane] | open_mask[lane][s]))
-          && (!direct_match_b || fill_b_q[lane][s] == &(head_mask1[lane] | open_mask[lane][s]));
+          && (!direct_match_a || fill_a_q[lane] == &(head_mask0[lane] | open_mask))
+          && (!direct_match_b || fill_b_q[lane] == &(head_mask1[lane] | open_mask));
       endproperty
       assert property (p_registered_terms);
     end
