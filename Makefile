@@ -3,4 +3,4 @@
 # ----------------------------------------------------------------------------
 
 include tools/tools.mk
-include $(sort $(wildcard mk/*.mk))
+include $(filter-out mk/handoff.mk,$(sort $(wildcard mk/*.mk))) mk/handoff.mk
