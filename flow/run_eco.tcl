@@ -39,22 +39,61 @@ proc summarize {label} {
   close $summary
 }
 
+proc count_violations {report} {
+  set handle [open $report]
+  set violations [llength [regexp -all -inline -line {^violation type} [read $handle]]]
+  close $handle
+  return $violations
+}
+
 file delete $out/summary.rpt
 
-# A level routed with its congestion may leave shorts, of which the extractor
-# keeps no parasitics. Such a layout has no timing to repair, so it goes on
-# unchanged and the summary says why.
-if {[catch {extract_and_read $out/before.spef} message]} {
-  if {$::env(ROUTE_ALLOW_CONGESTION) ne "1"} {
-    error $message
+# ----------------------------------------------------------------------------
+# Router violations left by the route stage
+# ----------------------------------------------------------------------------
+# The router stops changing a layout that it cannot close, so the signal nets
+# that its report names lose their wires and are routed again on fresh
+# guides, a few rounds at most. A layout that stays dirty stops here, since
+# the extractor keeps no parasitics of a short.
+proc clean_violations {report label} {
+  set out $::env(STAGE_DIR)
+  set block [ord::get_db_block]
+  set violations [count_violations $report]
+  set round 0
+  while {$violations > 0 && $round < $::env(ECO_CLEAN_ROUNDS)} {
+    incr round
+    set handle [open $report]
+    set names [lsort -unique [regexp -all -inline {net:\S+} [read $handle]]]
+    close $handle
+    global_route -start_incremental
+    set cleared 0
+    foreach name $names {
+      set net [$block findNet [string range $name 4 end]]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+    global_route -end_incremental
+    set report $out/${label}_clean_$round.rpt
+    detailed_route -output_drc $report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+      -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+    set left [count_violations $report]
+    set summary [open $out/summary.rpt a]
+    puts $summary "$label clean-up round $round: $violations router violations, $cleared nets routed again, $left left"
+    close $summary
+    set violations $left
   }
-  set summary [open $out/summary.rpt a]
-  puts $summary "no ECO, the routed layout has no parasitics: $message"
-  close $summary
-  write_db $out/eco.odb
-  write_def $out/eco.def
-  exit
+  if {$violations > 0} {
+    write_db $out/eco.odb
+    error "$violations router violations left after $round clean-up rounds, see $report"
+  }
 }
+
+clean_violations [file join [file dirname $::env(ROUTE_DB)] drc.rpt] route
+
+extract_and_read $out/before.spef
 summarize before
 report_checks -path_delay max -corner slow -group_path_count 10 > $out/before.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 >> $out/before.rpt
@@ -127,16 +166,14 @@ if {$missed} {
   global_route -end_incremental
   detailed_route -output_drc $out/drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  set summary [open $out/summary.rpt a]
+  puts $summary "detailed route violations [count_violations $out/drc.rpt]"
+  close $summary
+  clean_violations $out/drc.rpt eco
   check_supplies
 
   extract_and_read $out/after.spef
   summarize after
-  set handle [open $out/drc.rpt]
-  set violations [llength [regexp -all -inline -line {^violation type} [read $handle]]]
-  close $handle
-  set summary [open $out/summary.rpt a]
-  puts $summary "detailed route violations $violations"
-  close $summary
   report_checks -path_delay max -corner slow -group_path_count 10 > $out/after.rpt
   report_checks -path_delay min -corner fast -group_path_count 10 >> $out/after.rpt
 } else {

@@ -140,6 +140,10 @@ SLICE_ROUTE_GATE         := -20
 SLICE_ROUTE_ALLOW_CONGESTION := 0
 SLICE_ROUTE_ITERATIONS   := 64
 
+# Rounds in which the ECO stage routes again the nets of the router's last
+# violations, at both levels
+export ECO_CLEAN_ROUNDS  := 3
+
 # ----------------------------------------------------------------------------
 # Fill and stream
 # ----------------------------------------------------------------------------

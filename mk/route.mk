@@ -88,11 +88,11 @@ route-$(2): $$($(1)_DIR)/route/route.odb
 # ECO on the routed database
 $$($(1)_DIR)/eco.key: $$($(1)_DIR)/route/route.odb FORCE
 	$$(call stage_key,$$< $$($(1)_SDC) $$($(1)_SDC_SOURCES) flow/run_eco.tcl $$(ROUTE_SCRIPTS),$$($(1)_ROUTE_VALUES) \
-	  $$($(1)_ROUTE_ALLOW_CONGESTION))
+	  $$(ECO_CLEAN_ROUNDS))
 
 $$($(1)_DIR)/eco/eco.odb: $$($(1)_DIR)/eco.key
 	$$(call run_layout,flow/run_eco.tcl,$$($(1)_DIR)/eco,$$($(1)_ROUTE_ENV) \
-	  ROUTE_DB=$$($(1)_DIR)/route/route.odb ROUTE_ALLOW_CONGESTION=$$($(1)_ROUTE_ALLOW_CONGESTION))
+	  ROUTE_DB=$$($(1)_DIR)/route/route.odb ECO_CLEAN_ROUNDS=$$(ECO_CLEAN_ROUNDS))
 	cat $$($(1)_DIR)/eco/summary.rpt
 
 eco-$(2): $$($(1)_DIR)/eco/eco.odb
