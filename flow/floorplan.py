@@ -383,8 +383,9 @@ def write_register(name):
 # south channel and lane 1 in the north channel. The job, test and reset
 # control follows lane 0's front end, beside the slices' control pins on
 # their south edges, since the job start enters the loop. The APB registers
-# and their crossings follow lane 1's front end, so that the APB lines keep
-# out of the loop's stretch of channel. The metadata port stands at the south
+# and their crossings stand at the north channel's west end, next to their
+# pins, so that the APB lines keep out of lane 1's front end and the loop's
+# stretch of channel. The metadata port stands at the south
 # channel's east end and the write port's control in the east region at the
 # height of the chain's control pins.
 def group_of(name, register, ingress):
@@ -543,6 +544,7 @@ def plan_regions(args, slices, die_w, die_h):
     loop_length = lane1_loop + core_loop + length("loop lane 0", south_top, args.place_density)
     front_length = length("lane0 front", south_top, args.region_density)
     north_length = length("lane1 front", die_h - north_bottom, args.region_density)
+    register_length = length("register file", die_h - north_bottom, args.region_density)
     control_x = loop_length + front_length
     west_boxes = [
         {"name": "loop lane 1", "boxes": [[0.0, 0.0, lane1_loop, south_top]]},
@@ -551,10 +553,8 @@ def plan_regions(args, slices, die_w, die_h):
         {"name": "lane0 front", "boxes": [[loop_length, 0.0, control_x, south_top]]},
         {"name": "control", "boxes": [[control_x, 0.0, control_x + length("control", south_top, args.region_density),
                                        south_top]]},
-        {"name": "lane1 front", "boxes": [[0.0, north_bottom, north_length, die_h]]},
-        {"name": "register file",
-         "boxes": [[north_length, north_bottom, north_length + length("register file", die_h - north_bottom,
-                                                                     args.region_density), die_h]]},
+        {"name": "register file", "boxes": [[0.0, north_bottom, register_length, die_h]]},
+        {"name": "lane1 front", "boxes": [[register_length, north_bottom, register_length + north_length, die_h]]},
     ]
     metadata_length = length("metadata", south_top, args.east_density)
     control_height = area["write control"] / args.east_density / (die_w - east_left)
@@ -1281,7 +1281,9 @@ def top_tcl(plan):
         "    error \"port $name has no edge\"",
         "  }",
         "}",
-        f"place_pins -hor_layers {{M4 M6}} -ver_layers {{M5 M7}} -min_distance 2 -min_distance_in_tracks "
+        "# The narrow pins keep to M4: the grid, built after them, puts M6 straps",
+        "# on the west edge that pins on M6 would short.",
+        f"place_pins -hor_layers {{M4}} -ver_layers {{M5 M7}} -min_distance 2 -min_distance_in_tracks "
         f"-exclude top:* -exclude bottom:*",
     ]
     return "\n".join(lines) + "\n"

@@ -25,9 +25,13 @@ TOP_EAST_PIN_SPAN        := 60
 TOP_ROWS_HALO_X          := 1
 
 # The placer spreads every unit to this density. At the slice's 0.62 the
-# write port spread 150 um west over the lanes' last stretch. The floorplan
-# stops when an end region's units would not fit its rows at this density.
-export TOP_PLACE_DENSITY := 0.85
+# write port spread 150 um west over the lanes' last stretch. At 0.85 the
+# west region under lane 0's first data rows ended 95 to 100% full once the
+# tree and the repairs were in, and the router left 2,164 violations there.
+# The floorplan stops when an end region's units would not fit its rows at
+# this density (the east region has 25.6 um2 to spare at 0.8, and lacks
+# 87.9 at 0.75).
+export TOP_PLACE_DENSITY := 0.8
 
 # ============================================================================
 # Top clock tree, routing and final stages
