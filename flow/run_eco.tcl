@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# run_eco.tcl  Timing ECO on the routed database
+# run_eco.tcl  Timing ECO on the routed database, one mode a run
 # ----------------------------------------------------------------------------
 
 source flow/corners.tcl
@@ -30,6 +30,7 @@ proc extract_and_read {spef} {
 }
 
 proc summarize {label} {
+  set label "$::env(ECO_MODE) $label"
   set summary [open $::env(STAGE_DIR)/summary.rpt a]
   foreach corner {slow fast} {
     puts $summary [format "%-6s %-4s setup %8.2f ps  tns %9.2f ps  hold %8.2f ps  tns %9.2f ps" $label $corner \
@@ -46,7 +47,12 @@ proc count_violations {report} {
   return $violations
 }
 
-file delete $out/summary.rpt
+# The shift pass reads the functional pass's result, which is routed clean,
+# and adds its lines to the same summary.
+set mode $::env(ECO_MODE)
+if {$mode eq "func"} {
+  file delete $out/summary.rpt
+}
 
 # ----------------------------------------------------------------------------
 # Router violations left by the route stage
@@ -91,12 +97,14 @@ proc clean_violations {report label} {
   }
 }
 
-clean_violations [file join [file dirname $::env(ROUTE_DB)] drc.rpt] route
+if {$mode eq "func"} {
+  clean_violations [file join [file dirname $::env(ROUTE_DB)] drc.rpt] route
+}
 
-extract_and_read $out/before.spef
+extract_and_read $out/${mode}_before.spef
 summarize before
-report_checks -path_delay max -corner slow -group_path_count 10 > $out/before.rpt
-report_checks -path_delay min -corner fast -group_path_count 10 >> $out/before.rpt
+report_checks -path_delay max -corner slow -group_path_count 10 > $out/${mode}_before.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 >> $out/${mode}_before.rpt
 
 # The ECO runs where setup misses or hold falls short of its margin at either
 # corner.
@@ -121,15 +129,40 @@ if {$missed} {
   }
 
   global_route -start_incremental
-  repair_timing -setup -setup_margin 0
-  repair_hold $::env(HOLD_MARGIN)
+  if {$mode eq "func"} {
+    repair_timing -setup -setup_margin 0
+    repair_hold $::env(HOLD_MARGIN)
 
-  # Hold ends that the repair leaves get a buffer of their own
-  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
-    set pin [get_property $path endpoint]
-    set name [get_full_name $pin]
-    insert_buffer -buffer_cell $::env(HOLD_BUFFER) -load_pins [list $pin] -buffer_name eco_hold -net_name eco_hold
-    puts "hold buffer ahead of $name"
+    # Hold ends that the repair leaves get a buffer of their own
+    foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+      set pin [get_property $path endpoint]
+      set name [get_full_name $pin]
+      insert_buffer -buffer_cell $::env(HOLD_BUFFER) -load_pins [list $pin] -buffer_name func_hold \
+        -net_name func_hold
+      puts "hold buffer ahead of $name"
+    }
+  } else {
+    # The shift pass sees no functional setup, so it neither sizes nor
+    # rebuffers shared logic: each hold end that misses gets buffers of its
+    # own ahead of its pin, a round at a time.
+    for {set round 1} {$round <= 4} {incr round} {
+      set ends {}
+      foreach corner {slow fast} {
+        foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
+                        -endpoint_path_count 1 -slack_max $::env(HOLD_MARGIN)] {
+          set pin [get_property $path endpoint]
+          dict set ends [get_full_name $pin] $pin
+        }
+      }
+      if {[dict size $ends] == 0} {
+        break
+      }
+      dict for {name pin} $ends {
+        insert_buffer -buffer_cell $::env(HOLD_BUFFER) -load_pins [list $pin] -buffer_name shift_hold \
+          -net_name shift_hold
+        puts "shift hold round $round: buffer ahead of $name"
+      }
+    }
   }
 
   set unchanged {}
@@ -164,21 +197,21 @@ if {$missed} {
   puts "wires taken off $touched nets"
 
   global_route -end_incremental
-  detailed_route -output_drc $out/drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  detailed_route -output_drc $out/${mode}_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
   set summary [open $out/summary.rpt a]
-  puts $summary "detailed route violations [count_violations $out/drc.rpt]"
+  puts $summary "$mode detailed route violations [count_violations $out/${mode}_drc.rpt]"
   close $summary
-  clean_violations $out/drc.rpt eco
+  clean_violations $out/${mode}_drc.rpt $mode
   check_supplies
 
-  extract_and_read $out/after.spef
+  extract_and_read $out/${mode}_after.spef
   summarize after
-  report_checks -path_delay max -corner slow -group_path_count 10 > $out/after.rpt
-  report_checks -path_delay min -corner fast -group_path_count 10 >> $out/after.rpt
+  report_checks -path_delay max -corner slow -group_path_count 10 > $out/${mode}_after.rpt
+  report_checks -path_delay min -corner fast -group_path_count 10 >> $out/${mode}_after.rpt
 } else {
   set summary [open $out/summary.rpt a]
-  puts $summary "setup and hold within their margins at both corners, no ECO"
+  puts $summary "$mode setup and hold within their margins at both corners, no ECO"
   close $summary
 }
 
