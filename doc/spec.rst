@@ -714,8 +714,8 @@ from that grid (placed top of run ``2026-12-top-route-4``).
 11.3 Top logic
 --------------
 
-The top logic is 28,491 cells and 4,567 um2 as synthesized (``make
-synth-top`` on 08c1206). It stands in a west region, an east region and the
+The top logic is 25,950 cells and 4,225 um2 as synthesized (``make
+synth-top`` on bc4ab5f). It stands in a west region, an east region and the
 two channels, each 12 um wide. The west region holds each lane's wide path
 bit by bit: for every data and offset bit the port's two skid entries, the
 mapper's slot and output registers and the distributor's lane register stand
@@ -726,12 +726,13 @@ their rows while the rest of the top is placed.
 The narrow control stands at the channels' west ends. The distributor's
 one-cycle loop, with the mapper's slot and output registers that it reads,
 stands at the south channel's west end, next to both lanes' control pins at
-the south end of slice 0's west edge. Each lane's state and slot terms take
-a half of the loop's stretch of their own, lane 1 at the west end and lane 0
-at the east end, with the arbiter between them. Lane 0's front end (the
-port's control and the masks, window and division) follows the loop, then
-the job, test and reset control. Lane 1's front end, the APB registers and
-their crossings stand at the north channel's west end. The east region holds
+the south end of slice 0's west edge. Each lane's two open rows and slot
+terms take a part of the loop's stretch of their own, lane 1 at the west end
+and lane 0 at the east end, with the arbiter between them, 56.8 um in all.
+Lane 0's front end (the port's control and the masks, window and division)
+follows the loop, then the job, test and reset control. The APB registers
+and their crossings stand at the north channel's west end, next to their
+pins, and lane 1's front end follows them. The east region holds
 the write port bit by bit at the last slice's chain pins, with its control
 at the chain's control pins, and the metadata port stands at the south
 channel's east end. The channels carry the narrow pipelines (hold, busy,
@@ -739,23 +740,27 @@ done, stall and job base) and the clock.
 
 Before placement the end regions are checked against their units'
 synthesized areas, grown by the scan flip-flops and 4% to placement, at the
-placement density of 0.85 (``make check-budget-top`` on 08c1206). The
-margins are given in the following table (um2).
+placement density of 0.8 (the top's floorplan stage on bb0ce00, which
+stops when a region lacks room). The margins are given in the following
+table (um2).
 
-=============  ========  ======  ======
-Region         Capacity  Demand  Margin
-=============  ========  ======  ======
-west, lane 0   959.4     609.7   +349.7
-west, lane 1   961.9     609.7   +352.2
-east           1,931.0   1,789.5 +141.6
-=============  ========  ======  ======
+=============  ========  =======  ======
+Region         Capacity  Demand   Margin
+=============  ========  =======  ======
+west, lane 0   903.0     615.6    +287.4
+west, lane 1   905.3     609.8    +295.6
+east           1,817.4   1,791.8  +25.6
+=============  ========  =======  ======
 
 Every wire between the south channel and the west region passes the 11 um
 between the west edge and slice 0. The loop's lines to the lane registers
 fill most of that passage, so the lane control pins stand four M4 tracks
 apart at the south end of the slice's edges, and the LZ control pins of lane
-0 stand beside the south channel. The state of the top's route is given in
-the run record ``2026-12-top-west-rows``.
+0 stand beside the south channel. The top's narrow pins are on M4, clear of
+the grid's M6 straps at the west edge. The top is placed at a density of
+0.8, at which the west region's rows under lane 0's first data bits end
+85 to 93% full. The top's route is given in the run record
+``2026-12-top-loop-mirror``.
 
 12. Power
 =========
