@@ -144,10 +144,9 @@ SLICE_ROUTE_ITERATIONS   := 64
 # violations, at both levels
 export ECO_CLEAN_ROUNDS  := 3
 
-# Hold margin of the ECO's shift pass (ps). The pass buffers only the hold
-# ends that fall under it, since it sees no functional setup. At 0 one end
-# read -0.07 ps once extracted.
-export ECO_SHIFT_HOLD_MARGIN := 3
+# Hold margin of the slice's ECO shift pass (ps). The pass buffers only the
+# hold ends that fall under it, since it sees no functional setup.
+SLICE_SHIFT_HOLD_MARGIN  := 3
 
 # ----------------------------------------------------------------------------
 # Fill and stream

@@ -57,6 +57,12 @@ TOP_CTS_TEST_MODE        := 1
 # Repair margins (ps)
 TOP_SETUP_MARGIN         := 5
 TOP_HOLD_MARGIN          := 6
+
+# Hold margin of the top's ECO shift pass (ps). At 3 ps the flow read shift
+# hold +3.44 ps at FF and sign-off -3.14 ps on the APB registers; at 15 ps
+# the buffers crowded the north channel's west end and the router left 44
+# violations.
+TOP_SHIFT_HOLD_MARGIN    := 10
 TOP_HOLD_BUFFER          := BUFx2_ASAP7_75t_L
 # Delay cells for hold repair. The inputs' hold needs some 60 ps at the fast
 # corner: they count from the mean clock arrival, and the 5 % derates on both
