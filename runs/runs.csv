@@ -65,3 +65,7 @@ run,level,stage,wns_ps,tns_ns,hold_wns_ps,overflow,drc,area_um2,commit_or_change
 2026-12-top-west-rows,slice,final,+27.99,0,+6.14,0,0,30799,43358c7 (control pins four tracks apart at the south end; flow's final timing; hold is fast)
 2026-12-top-west-rows,top,detail route,-152.7,-0.681,+6.63,97,11284,,43358c7 (slice of 43358c7; setup and overflow after the route stage's repair; drc counts router violations; hold is fast)
 2026-12-top-west-rows,slice,signoff,+29.2,0,+7.0,0,0,30799,43358c7 whole sign-off run (PASS; hold is func FF)
+2026-12-top-loop-mirror,top,detail route,+9.45,0,+6.16,4,193,,bc4ab5f trial t13 (two-row mirror; router violations in the north channel's west end)
+2026-12-top-loop-mirror,top,detail route,+4.99,0,+6.09,0,0,,bb0ce00 trial t16 (APB registers west; density 0.8; pins on M4)
+2026-12-top-loop-mirror,slice,signoff,+29.2,0,+7.0,0,0,30799,4de02f3 whole sign-off run (PASS; hold is func FF)
+2026-12-top-loop-mirror,top,signoff,+8.1,0,+2.9,0,0,218372,99f406c whole sign-off run (FAIL on levels; rtl open under its tool: row; hold is shift FF)
