@@ -272,10 +272,30 @@ netlist simulations found are given in the following table.
      - The top's channels have fewer horizontal tracks than the lanes, the
        ingress and the write port need at the ends of the strip.
      - serious
-     - Open: the write port is placed bit-sliced, which halves the east end's
-       overflow; the west end needs a floorplan or RTL change
-       (specification 11.3).
-     - ``runs/2026-12-top-route-2.rst``.
+     - The lanes pass through the slices (findings R1 to R6), and the
+       loop's copy of the open rows shrank (L7).
+     - ``runs/2026-12-top-route-2.rst``; ``runs/2026-12-top-loop-mirror.rst``.
+   * - L7
+     - After the lanes moved through the slices, the distributor's copy of
+       every slice's open rows still drew about 600 lines through the south
+       channel's west end, against some 550 tracks, and the top's route left
+       11,284 violations there.
+     - serious
+     - A lane has at most two open rows (specification 5.3, rule 1), so the
+       copy keeps two rows a lane with their slices (specification 5.4);
+       the behaviour is unchanged cycle for cycle.
+     - ``bash tb/unit/run_drw_distributor_equiv.sh`` (78 runs, every output
+       compared with the previous distributor);
+       ``runs/2026-12-top-loop-mirror.rst`` (0 router violations).
+   * - L8
+     - In shift mode the APB registers take ``clk`` through the clock mux
+       about 100 ps after the mean arrival, and their inputs missed hold by
+       26 ps at FF.
+     - moderate
+     - The ECO stage makes a second pass with the shift constraints that
+       buffers each missing hold end alone, to 10 ps at the top.
+     - Top sign-off slack check; ``make flat-timing`` still misses by
+       1.97 ps (``runs/2026-12-top-loop-mirror.rst``).
 
 5. Review of the revision
 =========================

@@ -1,0 +1,598 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst  Junco-DRW integration notes
+.. ----------------------------------------------------------------------------
+
+============================
+Junco-DRW integration notes
+============================
+
+1. Design and status
+====================
+
+``junco_drw`` is a 936.48 x 233.18 um block in ASAP7 that holds six copies
+of the hardened partition ``junco_slice`` in a row, with the top logic in
+the end regions and the two channels. The LZ, APB, clock, reset and scan
+ports stand on the west edge, and the write and metadata ports on the east
+edge. The block runs ``clk`` at 1.0 GHz and ``apb_clk`` at 100 MHz, and takes
+one supply pair through 95 bumps.
+
+Both levels are routed to GDS on the RTL of bc4ab5f. The slice's layout
+is the same as on 43358c7, and its whole sign-off run on 4de02f3 ends in
+SIGNOFF PASS with 28 checks. The top of 25233f3 leaves 0 router
+violations, and its final stage, its GDS with the slices merged in and its
+timing views exist (run ``2026-12-top-loop-mirror``). The top's whole sign-off
+run on 99f406c passes 27 checks and fails the levels check, since the
+slice's own run was made in another build, with the RTL check open under its
+'tool:' row (same record).
+
+The final timing of each level alone is given in the following table, as
+the worst slack in ps of the flow's own extracted timing. Flat timing of the
+top with every slice is given in sections 3.2 and 11.2.
+
+=====  ==========  ======  ======
+Level  Check       SS      FF
+=====  ==========  ======  ======
+slice  func setup  27.99   167.47
+slice  func hold   19.34   6.14
+slice  shift hold  19.34   6.14
+top    func setup  3.86    206.94
+top    func hold   33.05   10.77
+top    shift hold  33.05   10.12
+=====  ==========  ======  ======
+
+2. Ports and timing budgets
+===========================
+
+2.1 Top-level ports
+-------------------
+
+The ports themselves are listed in the Junco-DRW interface, section 1. Every
+port is registered next to its pin except ``wr_ready``, which enables the
+write port's output register. In both modes the constraints drive every
+input with a ``BUFx4_ASAP7_75t_R`` and load every output with 4 fF. Port
+delays count from the clock arrival of the register nearest the mean
+arrival of the level's own registers, not from the clock pin (section 3.2).
+The functional budgets are given in the following table, in ps, with the
+outside share as the maximum delay and the earliest change as the minimum
+delay.
+
+=============================================  ====  ========  ========  ======  =======
+Ports                                          Dir   Clock     Outside   Inside  Minimum
+=============================================  ====  ========  ========  ======  =======
+``lz0_`` and ``lz1_`` ``valid``, ``data``,     in    clk       400       600     0
+``addr``, ``count``, ``last``
+``lz0_ready``, ``lz1_ready``                   out   clk       400       600     0
+``wr_ready``                                   in    clk       500       500     0
+``wr_valid``, ``wr_addr``, ``wr_data``,        out   clk       500       500     0
+``wr_strb``
+``md_req_ready``, ``md_rsp_valid``,            in    clk       500       500     0
+``md_rsp_data``
+``md_req_valid``, ``md_req_addr``,             out   clk       500       500     0
+``md_rsp_ready``
+``apb_psel``, ``apb_penable``,                 in    apb_clk   4,500     5,500   0
+``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``
+``apb_prdata``, ``apb_pready``,                out   apb_clk   4,500     5,500   0
+``apb_pslverr``
+``scan_en``, ``test_mode``, ``scan_in``        in    clk       500       500     0
+``scan_out``                                   out   clk       500       500     0
+=============================================  ====  ========  ========  ======  =======
+
+A minimum delay of 0 means that an input may change from the mean clock
+arrival on, and that an output keeps its value until then. In functional
+mode the setup paths from ``scan_in`` and to ``scan_out`` are cut, because
+the chains carry data only in shift. ``rst_n`` and ``apb_rst_n`` have no
+port delay there. Each must reach the first stage of its synchroniser
+within 1,000 ps, counted without clock latency, and has no hold relation.
+The shift-mode budgets are given in section 8.1.
+
+2.2 Slice pins
+--------------
+
+The slice is a macro of the top and is not integrated on its own, but its
+pins carry the budgets that the top's hops between slices rest on. The
+following table gives them in ps, in both modes unless stated.
+
+==============================================  =======  =======  ==================
+Pins                                            Outside  Minimum  Note
+==============================================  =======  =======  ==================
+lane, write-chain and metadata-chain inputs     600      8        hop hold budget
+lane, write-chain and metadata-chain outputs    600      -50      kept 50 ps
+``busy_in``, ``mdreq_stall``                    600      0        status lines
+``busy``, ``hold``, ``done``                    600      0        status lines
+BIST inputs, ``bist_fail``                      600      0
+``rst_n``, ``slice_id``                         600      0        registered at top
+``scan_in``, ``scan_out``, functional mode      600      0
+``scan_in``, ``scan_out``, shift mode           5,000    0        half the cycle
+==============================================  =======  =======  ==================
+
+The hold budget of a hop is derived in the Junco-DRW specification,
+section 9. Every neighbour keeps its outputs for 50 ps after its clock, and
+an input then changes no earlier than 8 ps after the mean clock, once the
+20 ps neighbour skew and the derates on the unshared clock path are taken
+off. The slice clock pins of the top of 4de02f3 keep within that skew
+(section 3.2).
+
+3. Clocks
+=========
+
+3.1 Clocks and uncertainty
+--------------------------
+
+The constraints of both levels carry the clocks and the uncertainty of the
+following table (ps).
+
+=====  ===========  =====  ======  ==================  =================
+Level  Clock        Mode   Period  Setup uncertainty   Hold uncertainty
+=====  ===========  =====  ======  ==================  =================
+top    ``clk``      func   1,000   30                  8
+top    ``apb_clk``  func   10,000  300                 8
+top    both         shift  10,000  30                  8
+slice  ``clk``      func   1,000   30                  8
+slice  ``clk``      shift  10,000  30                  8
+=====  ===========  =====  ======  ==================  =================
+
+Cells and nets carry 5% early and 5% late derates at both levels. The
+slices carry 10% at the top, and the SRAMs 10% in the slice, because the
+SRAM views exist at the typical corner only. Flat timing takes the slices'
+own cells at 5% and their 24 SRAMs at 10%, as the slice's constraints do.
+Timing is closed at SS (0.63 V, 100 C) and FF, and the sign-off run reads
+TT as well. ``apb_clk`` is asynchronous to ``clk`` and may come from an
+unrelated source.
+
+The top's tree enters at ``clk`` on the west edge and runs along the south
+channel. The slices' clock pins are its sinks, each with the slice's own
+insertion delay from its timing view, so the top's registers are balanced
+with the slices'. The tree is built with ``test_mode`` high, so the APB
+registers behind the clock mux are balanced with the rest for the shift.
+
+3.2 Insertion delay
+-------------------
+
+The constraints set no clock latency. The port delays of section 2 count
+from the mean clock arrival at the level's registers, which the sign-off
+command's constraint library finds on the built tree, so the outside logic
+of a port must be clocked in step with that arrival, or its budget must
+allow for the difference. Every figure of this section was measured on the
+final layouts of 4de02f3 (run ``2026-12-top-loop-mirror``).
+
+Inside the slice the clock reaches the registers as the following table
+gives, from the slice's sign-off clocks check (ps). The last column is the
+distance of the farthest port register from the mean.
+
+======  ============  ======================
+Corner  Mean arrival  Farthest port register
+======  ============  ======================
+SS      268.4         22.0
+TT      204.1         18.8
+FF      168.9         17.1
+======  ============  ======================
+
+At the top the clock reaches each slice's clock pin as the following table
+gives, from flat timing of the top with every slice (ps, early and late
+arrival, the same in both modes).
+
+=====  ========  =======  ========  =======
+Slice  SS early  SS late  FF early  FF late
+=====  ========  =======  ========  =======
+0      435.07    497.44   280.86    320.00
+1      423.73    485.05   278.85    318.48
+2      421.98    482.93   276.35    315.49
+3      423.45    484.19   272.76    311.04
+4      429.99    491.75   275.16    313.79
+5      428.62    490.49   281.46    321.36
+=====  ========  =======  ========  =======
+
+Neighbouring slice clock pins lie at most 12.39 ps apart at SS (slices 0 and
+1) and 7.56 ps at FF (slices 4 and 5), within the 20 ps that the hop budget
+plans for.
+
+The latencies of the top's port registers are given in the following table,
+from the same flat timing (ps). The mean is taken over the top's own
+registers on that clock, 9,291 on ``clk`` and 165 on ``apb_clk`` in the
+functional mode and all 9,456 on ``clk`` in shift, where the clock mux
+moves the APB registers onto ``clk``. The last column is the mean over every
+register of the flat netlist, the slices' included.
+
+=====  ===========  ======  =========  ================  ======  ========  ===========
+Mode   Clock        Corner  Registers  Latency           Mean    Farthest  Flat mean
+=====  ===========  ======  =========  ================  ======  ========  ===========
+func   ``clk``      SS      2,167      733.81 to 780.18  756.29  23.90     722.44
+func   ``clk``      FF      2,167      455.80 to 490.91  473.56  17.76     463.18
+func   ``apb_clk``  SS      119        246.00 to 249.59  247.62  1.97      247.62
+func   ``apb_clk``  FF      119        147.84 to 150.67  148.99  1.68      148.99
+shift  ``clk``      SS      2,286      733.81 to 780.18  756.38  23.80     722.49
+shift  ``clk``      FF      2,286      455.80 to 490.91  473.64  17.84     463.20
+=====  ===========  ======  =========  ================  ======  ========  ===========
+
+The top alone counts its port budgets from the mean over its own registers.
+Flat timing counts them from the mean over every register, which lies
+10.4 ps earlier at FF and 33.9 ps earlier at SS.
+
+3.3 Crossings
+-------------
+
+Job commands cross from ``apb_clk`` to ``clk`` as toggles through two-stage
+synchronisers. The surface base, window and metadata base are held stable
+from the ``JOB_START`` write to the end of the job and are read by ``clk``
+only after the start toggle has passed its synchroniser, within a bound of
+two core cycles. Acknowledges and status return through two-stage
+synchronisers on ``apb_clk``. Every crossing path is bounded without clock
+latency, to one core cycle or two for the job registers, and has no hold
+check. The integration needs no relation between the two clocks.
+
+4. Resets
+=========
+
+4.1 Reset sequence
+------------------
+
+Both resets are active low, asserted asynchronously at the pins and
+released synchronously behind two-stage synchronisers. Each must be held
+for its minimum length with its own clock running, as the following table
+gives. The Junco-DRW specification, section 8.2, derives both lengths.
+
+=============  ============  ==============
+Reset          Clock         Minimum length
+=============  ============  ==============
+``rst_n``      ``clk``       16 cycles
+``apb_rst_n``  ``apb_clk``   4 cycles
+=============  ============  ==============
+
+At power-up both resets are asserted with both clocks running, held for
+their minimum lengths and released in either order. The metadata read path
+outside the block is reset with ``rst_n``. An APB access may start in the
+first cycle after ``apb_rst_n`` is released, and one whose setup phase
+falls inside the reset is held with ``apb_pready`` low until the APB logic
+is out of reset. The job registers are then written and ``JOB_START`` is
+set in ``CONTROL``. The four-state simulation passes with both resets at
+their minimum lengths, and no control output is unknown after them
+(``make check-reset-x`` on 4de02f3, run ``2026-12-top-loop-mirror``).
+
+4.2 Each domain alone
+---------------------
+
+The effect of each reset alone is given in the following table, after the
+Junco-DRW specification, section 8.2, and the Junco-DRW interface, section
+3.7.
+
+=============  ===========================================================
+Reset alone    Effect
+=============  ===========================================================
+``rst_n``      The job is aborted. Every slice, lane, chain, buffer and the
+               metadata path are cleared, and ``lz0_ready``, ``lz1_ready``,
+               ``md_rsp_ready``, ``wr_valid`` and ``md_req_valid`` are held
+               low within five ``clk`` edges. APB accesses complete as
+               usual, the APB registers keep their values,
+               ``STATUS.CORE_IN_RESET`` reads 1 and ``JOB_BUSY`` 0. A job
+               start during the reset, or still crossing when it is
+               asserted, is refused and sets ``START_REFUSED``.
+``apb_rst_n``  The APB registers and the APB side of the crossings are
+               cleared. A running job goes on to its end with the
+               configuration that it started with, and ``JOB_DONE`` and
+               the error bits read again once the status crossing has
+               refreshed them.
+=============  ===========================================================
+
+5. Metadata ordering
+====================
+
+Metadata requests and responses carry no identifier, and a word of one job
+can be shared with the next. The surroundings must therefore provide the
+following, after the Junco-DRW interface, sections 1.4, 3.5, 3.6 and 4.
+
+* Responses return in request order, with any latency.
+* Every outstanding request is dropped when ``rst_n`` is asserted, and no
+  response to a request made before the reset arrives after it.
+* A metadata read returns the data of every write beat that the write port
+  handed over before the read request was taken. A memory system that
+  queues writes orders each read behind every earlier write to the same
+  address.
+* Write beats are applied in any order that keeps the order of writes to
+  one byte.
+
+``md_rsp_ready`` is high whenever ``rst_n`` is not asserted, so the
+responder sees no back-pressure outside reset.
+
+6. Registers
+============
+
+The register map is given in the Junco-DRW interface, section 2. The
+registers are 32 bits wide at byte addresses 0x000 to 0x024, on an APB3
+completer without wait states (section 1.5 there). Unlisted addresses read
+0 and ignore writes, and ``apb_pslverr`` is always low.
+
+7. Memory test over APB
+=======================
+
+The memory test runs March C- at speed over the four SRAMs of every slice,
+one SRAM after another with all slices in parallel. It uses two data
+backgrounds, solid and checkerboard, each with its inverse, so it takes
+4 x 256 words x 10 operations x 2 backgrounds = 20,480 cycles of ``clk``
+and a short drain, about 20.5 us. The testbench, which reads ``STATUS``
+every 20 ``apb_clk`` cycles, sees the test finished 20,613 ``clk`` cycles
+after its start write, in the slice's sign-off run on 4de02f3 and on the
+final netlists alike (run ``2026-12-top-loop-mirror``). The procedure is
+given in the following table. ``test_mode`` and ``scan_en`` are held low
+throughout.
+
+====  ==========================================  ================================================
+Step  Access                                      Purpose
+====  ==========================================  ================================================
+1     read ``STATUS`` (0x00C)                     ``CORE_IN_RESET``, ``JOB_BUSY`` and ``BIST_BUSY``
+                                                  must be 0
+2     write 0x0000_0002 to ``CONTROL`` (0x008)    ``BIST_START``
+3     read ``STATUS`` until ``BIST_BUSY`` is 0    about 20.5 us at 1.0 GHz
+4     read ``STATUS``                             ``BIST_DONE`` is 1, ``BIST_FAIL`` 1 on a fault
+5     read ``BIST_RESULT`` (0x024)                bit k set where slice k's collar found a fault
+6     write 0x0000_0004 to ``CONTROL``            ``CLEAR_ERRORS``, where ``START_REFUSED`` is set
+====  ==========================================  ================================================
+
+A ``BIST_START`` while a job runs is refused and sets ``START_REFUSED``, and
+so is a ``JOB_START`` while the test runs. ``BIST_DONE`` stays set until the
+next start of the test. The test overwrites every SRAM, which is harmless,
+because staging and cache contents are never read before a job writes them.
+The test was simulated on the final netlists of 4de02f3, the top's with the
+six routed slices, from random register values (``make bist-netlist``, run
+``2026-12-top-loop-mirror``). It passed, and with a fault injected into the
+256x64 SRAM it found the fault. A run with the same fault that expects none
+fails, as it must.
+
+8. Scan
+=======
+
+8.1 Modes and pins
+------------------
+
+Scan is full, with four balanced chains in each slice and four in the top
+logic, each chain on its own pair of ports. Bits 4k to 4k + 3 of
+``scan_in`` and ``scan_out`` serve slice k, and bits 4N to 4N + 3 the top,
+so the block has 28 chains at N = 6. ``scan_en`` selects the scan inputs
+and is the clock gates' test enable. ``test_mode`` moves the APB registers
+onto ``clk`` through the clock mux, so every chain shifts on one clock. The
+reset synchronisers shift as part of the chains. The modes are given in the
+following table.
+
+=====  ===========  =============  ========================  ===========================
+Mode   ``scan_en``  ``test_mode``  ``clk``                   Use
+=====  ===========  =============  ========================  ===========================
+func   0            0              1.0 GHz                   operation and memory test
+shift  1            1              100 MHz, also drives the  chain load and unload
+                                   APB registers
+=====  ===========  =============  ========================  ===========================
+
+The constraints define no capture mode, so capture has not been timed. The
+shift-mode budgets are given in the following table (ps against the 10 ns
+cycle). The functional ports keep their functional budgets in shift.
+
+=============================  ====  =======  =======  ================================
+Ports                          Dir   Outside  Minimum  Note
+=============================  ====  =======  =======  ================================
+``scan_in``                    in    3,000    0        tester's share of the cycle
+``scan_out``                   out   3,000    0
+``scan_en``, ``test_mode``     in    500      0
+``rst_n``                      in    500      0        on ``clk``
+``apb_rst_n``                  in    4,500    0        on ``clk``
+APB ports                      both  4,500    0        on ``clk`` through the clock mux
+=============================  ====  =======  =======  ================================
+
+8.2 Chains
+----------
+
+The chains of 4de02f3 are given in the following table, from the shift
+simulation of the final netlists (run ``2026-12-top-loop-mirror``).
+
+===========  ======  ==================
+Chains       Count   Length in flops
+===========  ======  ==================
+each slice   4       4,357 to 4,358
+top logic    4       2,364
+block        28      2,364 to 4,358
+===========  ======  ==================
+
+The top logic synthesizes to 9,456 registers on bc4ab5f, and its four
+chains hold them all in equal parts. The longest chain is a slice chain of
+4,358 flops, a load of 43.6 us at 100 MHz. All 28 chains shift on the final
+top netlist with the routed slices (``make scan-shift-top``), and the
+slice's four on the routed slice (``make scan-shift-slice``).
+
+9. Power
+========
+
+9.1 Pins and grid
+-----------------
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V (0.63 V at the
+SS corner). The top takes it only at its bumps. Each slice takes it at its
+M6 straps, which the top's M7 straps reach through V6 cuts. The grid is
+given in the following table (um, pitch per net).
+
+=======  ==========  =====  =======  =====  ================================
+Layer    Direction   Width  Spacing  Pitch  Level
+=======  ==========  =====  =======  =====  ================================
+M1, M2   rows        0.018           0.54   both, on the cell rails
+M5       vertical    0.12   0.072    2.16   both
+M6       horizontal  0.288  0.096    4.32   both; the slice's supply pins
+M7       vertical    0.544  1.456    4.0    top
+M8       horizontal  1.4    1.1      5.0    top, to the die's edge
+M9       vertical    1.4    1.1      5.0    top, to the die's edge
+=======  ==========  =====  =======  =====  ================================
+
+9.2 Bump map
+------------
+
+The bump map lists every bump with its name, net, centre and pad size in
+um. It is written from the top's outline at the floorplan stage, and the
+floorplan stops unless every pad lies over whole M8 and M9 straps of its
+net. The map of the die of 4de02f3 is given in the following table.
+
+=========================  ============================================
+Item                       Value
+=========================  ============================================
+bumps                      95 in 19 columns and 5 rows, 48 VDD, 47 VSS
+pad                        16 um
+pitch                      50 um in x and in y
+first centre               (25, 25) um from the die's south-west corner
+last centre                11.48 um from the east edge, 8.18 um from
+                           the north edge
+net                        VDD where column + row is even, else VSS
+=========================  ============================================
+
+The nets alternate in a checkerboard, so a bump's four nearest neighbours,
+50 um away along the row and the column, are all of the other net. The
+bumps of one net therefore stand on a square grid turned by 45 degrees,
+whose nearest points are diagonal neighbours 50 x 1.414 = 70.7 um apart,
+and along a row or a column a net's bumps are 100 um apart. With 19
+columns and 5 rows every corner bump is VDD, which gives VDD the extra
+bump. The die's corners lie 14 to 35 um from their nearest VDD bump and
+59 to 79 um from their nearest VSS bump, the south-west corner farthest.
+
+The straps of each net repeat every 5 um, VDD and VSS alternating every
+2.5 um. The nearest VDD strap lies 1.95 um below and west of each bump
+centre and the nearest VSS strap 0.55 um above and east of it, so every pad
+covers three whole straps of each net on each of M8 and M9. The map is
+drawn in the following figure, made by ``make bump-picture`` from the
+floorplan of 4de02f3.
+
+.. figure:: images/bumps.png
+   :width: 100%
+
+   Bumps of the top, coloured by net, over the slices' outlines and the M8
+   and M9 straps.
+
+9.3 Power and IR drop
+---------------------
+
+The figures of the following table are estimates, made on the final
+layouts of 4de02f3 (run ``2026-12-top-loop-mirror``). Power is counted at
+the typical corner (0.7 V, 25 C) from the testbench's workload, and the
+SRAMs have a typical-only Liberty model. The sign-off check counts each SRAM
+with its Liberty power, 1.345 pJ a clock edge, and the project's own
+analysis (``make ir-drop``) with the stated powers of 4.0 mW (256x128),
+2.5 mW (256x64) and 1.5 mW (256x32). The IR limit of 3% at 1.25 times the
+workload's power is shared as 0.5% for the slice and 1.9% for the top at
+the workload, and 0.625% and 2.375% at 1.25 times. Drops are in percent of
+0.7 V.
+
+=================================  ========  =====  =====  =====
+Level, analysis and load           Power mW  VDD %  VSS %  Share
+=================================  ========  =====  =====  =====
+slice, sign-off, workload          35.60     0.16   0.20   0.5
+slice, own analysis, workload      44.6      0.24   0.28   0.5
+slice, own analysis, 1.25 x        56.7      0.30   0.34   0.625
+top, own analysis, workload        302.1     1.40   1.33   1.9
+top, own analysis, 1.25 x          383.0     1.76   1.67   2.375
+both levels, workload                        1.64   1.61   2.4
+both levels, 1.25 x                          2.06   2.01   3.0
+=================================  ========  =====  =====  =====
+
+The slices are single loads in the top's analysis, which takes its supply at
+the bumps, so the two levels' drops are added worst to worst. The slice's
+sign-off check takes its supply at the slice's M6 pins. The top's worst
+drops lie outside the bump rows near the west end, on VDD at (82.0, 4.0) um
+and on VSS at (46.1, 227.3) um, and the slice's near (21.3, 108) um on both
+nets. ``make ir-drop`` also draws a map of each level, load and net. Only
+the typical corner was analysed, and current density was not checked.
+
+10. Hand-off views
+==================
+
+Each level is handed off as the views of the following table, which the
+final and view stages of its flow write and ``make handoff`` gathers into
+a folder of the level's own.
+
+=======================  ====================================================
+View                     Files
+=======================  ====================================================
+layout                   ``<design>.gds``, with the slices' layout merged in
+                         at the top
+abstract                 ``<design>.lef``
+timing at slow, typical  ``<design>_slow.lib``, ``<design>_typical.lib``,
+and fast                 ``<design>_fast.lib``
+netlist and parasitics   ``<design>.v``, ``<design>.spef``
+constraints              ``<design>.func.sdc``, ``<design>.shift.sdc``, as
+                         the final stage reads them
+list                     ``manifest.json``, with each file's size and
+                         SHA-256, the commit and the stage keys
+=======================  ====================================================
+
+The kit has one set of extraction rules, so one SPEF serves every corner.
+The hand-off starts no layout stage. It stops when a level has no final
+layout or a stage key is newer than its output. It reads every view back in
+a second tool, the LEF and GDS in KLayout and the Liberty, netlist and SPEF
+in the timer, and writes the list only when both read-backs pass. The timing
+views are written without a driving cell on the inputs, because the view
+writer would add the driver's delay to every arc, so the integration must
+apply its own drivers. The bump map (``bumps.csv``) is written by the top's
+floorplan stage (section 9.2).
+
+On 4de02f3 the final and view stages of both levels have written their
+views (run ``2026-12-top-loop-mirror``). The slice's views are those of
+43358c7, on which the hand-off and its read-backs pass. The top's views of
+4de02f3 have not yet been gathered and read back by the hand-off.
+
+11. Open items and misses
+=========================
+
+11.1 Open items
+---------------
+
+The open items of both levels are listed, each with its reason, in the
+sign-off configuration's list of pending items (``signoff/pending``).
+
+11.2 Misses of the project's own checks
+---------------------------------------
+
+Of the project's own checks, only flat timing of the top with every slice
+fails (run ``2026-12-top-loop-mirror``). Its hold misses on the top of
+25233f3 are given in the following table (ps); functional hold is met
+(+0.22 ps at FF).
+
+===============  ======  =======  ========================================
+Session          Worst   Total    Failing paths
+===============  ======  =======  ========================================
+shift, SS        -1.97   -2.06    APB inputs into the APB registers
+shift, FF        -1.56   -3.92    APB inputs into the APB registers
+===============  ======  =======  ========================================
+
+The hold misses are all at inputs. Flat timing counts the port budgets from
+the mean clock arrival over every register, the slices' included, which
+lies earlier than the mean over the top's own registers that the top alone
+counts from (section 3.2). An input's hold therefore reads worse by the
+difference in flat timing, while the top alone meets hold in both modes
+(section 1).
+
+Every session of flat timing also finds 18 loaded drivers without
+parasitics. They are the three scan-out buffers of each slice copy, whose
+nets reach the top's scan hops. Both misses stay listed, and no fix has
+been made.
+
+Setup is met in flat timing, by 23.24 ps in the functional mode at SS. Paths
+inside every slice copy hold by 25.59 ps at SS and 6.14 ps at FF.
+
+11.3 Waivers and declarations
+-----------------------------
+
+The sign-off configurations carry one waiver and the declarations of the
+following table.
+
+=========================  ===================================================================
+Entry                      Reason
+=========================  ===================================================================
+constant outputs, top      ``wr_addr[5:0]``, ``md_req_addr[2:0]`` and ``apb_pslverr`` are
+                           constant, since write addresses are 64 B aligned, metadata word
+                           addresses 8 B aligned and the register file answers every access
+                           without an error (Junco-DRW interface, sections 1.3 to 1.5).
+inserted test logic,       Scan flops are swapped in after the floorplan and the chains are
+both levels                stitched after global placement. They are declared with
+                           ``scan_en`` (and ``test_mode`` at the top) held at 0.
+reset crossings, top       ``rst_n`` and ``apb_rst_n`` are asynchronous pins, each into its own
+                           two-stage reset synchroniser.
+scan data, top             ``scan_in`` is taken by the first flop of each chain only in shift,
+                           and the functional constraints cut its setup paths.
+command synchronisers      Start, BIST and clear commands as toggles, and the APB ready flag,
+                           enter the ``clk`` synchroniser.
+job registers              Qualified by the synchronised start toggle and held from the
+                           ``JOB_START`` write to the end of the job.
+status synchronisers       Acknowledges and job and BIST status enter the ``apb_clk``
+                           synchronisers.
+=========================  ===================================================================
