@@ -229,12 +229,25 @@ does not see lane 1's row 0 piece recorded in the wrong slice, while the
 comparison bench of the distributor catches such faults. It is listed; the
 bench was not changed in this run.
 
+After the top's run, the slice's whole run was made in the same build
+folder on 99f406c (``signoff run -j 7 --record signoff/junco_slice.toml``,
+76 minutes): SIGNOFF PASS, 28 checks, with the same figures as on 4de02f3.
+A run of the top's levels check alone then passes (``signoff run --only
+levels``; a partial run, which is no sign-off)::
+
+    SIGNOFF PASS junco_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS  levels       1 of 1 items passed, 15 s
+
+``make handoff-top`` on that build stops at its layout read-back: the top's
+abstract LEF reaches 0.023 um below the die (bounding box from y = -0.023
+um against SIZE 936.48 BY 233.184 at the origin). Not yet traced.
+
 8. Not done
 ===========
 
-* The slice's sign-off run in the top's build folder (99f406c), which the
-  top's levels check needs, was started after the top's run and is not
-  part of this record; the top's whole run must then be repeated.
+* The top's whole run has not been repeated after the slice's run in its
+  build folder (below), so the top has no verdict with a passing levels
+  check.
 * Flat timing still misses shift hold on the APB inputs and lacks the
   parasitics of 18 scan-out drivers.
 * The top's clock tree is the flow's own; neighbouring slice clock pins lie

@@ -23,7 +23,7 @@ With that, the APB registers at the north channel's west end, the narrow
 pins on M4 and a placement density of 0.8, the top routes with 0 violations.
 
 The slice's whole sign-off run on 4de02f3 ends in SIGNOFF PASS (28 checks).
-The top's whole sign-off run on 99f406c (layout of 25233f3) passes 27 checks, among them routing, DRC, LVS, parasitics, slack in both modes at SS, TT and FF, electrical, clocks and ir, and ends in SIGNOFF FAIL on two: `levels`, because no slice run in the same build had judged the slice's GDS (the slice's run on 4de02f3 judged the same GDS in another build), and `rtl`, open under its 'tool:' row. The slice's run in the top's build is the next step, then a whole top run. `signoff/pending` lists every open item.
+The top's whole sign-off run on 99f406c (layout of 25233f3) passes 27 checks, among them routing, DRC, LVS, parasitics, slack in both modes at SS, TT and FF, electrical, clocks and ir, and ends in SIGNOFF FAIL on two: `levels`, because no slice run in the same build had judged the slice's GDS (the slice's run on 4de02f3 judged the same GDS in another build), and `rtl`, open under its 'tool:' row. The slice's whole run was then made in the top's build on 99f406c (SIGNOFF PASS, 28 checks), and the levels check alone now passes there; a whole top run after it is still to be made. `signoff/pending` lists every open item.
 
 The RTL was frozen at 95bf903 and changed after the freeze for the top's
 routing reports, in the commits that the run records list. An RTL change
