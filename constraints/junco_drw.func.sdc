@@ -133,21 +133,30 @@ set_false_path -hold -from [get_ports apb_rst_n] -to $apb_reset_sync
 # in force, which a plain asynchronous group would remove.
 set_clock_groups -asynchronous -allow_paths -group [get_clocks clk] -group [get_clocks apb_clk]
 
-set to_core_sync [get_cells {u_cdc.u_command_sync.stage1_q*}]
-set to_apb_sync  [get_cells {u_cdc.u_ack_sync.stage1_q* u_cdc.u_status_sync.stage1_q*}]
+set to_core_sync [get_cells {u_cdc.u_command_sync.stage1_q* u_cdc.u_link_sync.stage1_q* u_cdc.u_link_reset_sync.stage1_q*}]
+set to_apb_sync  [get_cells {u_cdc.u_snap_sync.stage1_q*}]
+set snapshot     [get_cells {u_cdc.snap_word*}]
 set job_registers [get_cells {u_apb_regs.surf_base* u_apb_regs.window* u_apb_regs.md_base*}]
 
-# Command toggles and the APB ready flag into the clk synchroniser: the bound
-# keeps the skew between the toggles below one core cycle.
+# Command toggles, the APB ready flag, the snapshot acknowledge and the APB
+# side's synchronised reset into the clk synchronisers: the bound keeps the
+# skew between the toggles below one core cycle.
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks apb_clk] -to $to_core_sync
-# The toggles are asynchronous to clk, so no hold relation exists.
+# These signals are asynchronous to clk, so no hold relation exists.
 set_false_path -hold -from [get_clocks apb_clk] -to $to_core_sync
 
-# Acknowledges and status into the apb_clk synchronisers: the bound keeps the
-# bits of one status word within one core cycle of each other.
+# Snapshot request into the apb_clk synchroniser, bounded like the toggles.
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to $to_apb_sync
-# The status bits are asynchronous to apb_clk, so no hold relation exists.
+# The request is asynchronous to apb_clk, so no hold relation exists.
 set_false_path -hold -from [get_clocks clk] -to $to_apb_sync
+
+# The snapshot word is loaded with its request toggle and held until the
+# acknowledge returns. apb_clk takes it at least one apb_clk cycle after the
+# request has passed the first synchroniser stage, so a bound of one core
+# cycle leaves it settled with nine core cycles to spare.
+set_max_delay -ignore_clock_latency 1000 -from $snapshot -to [get_clocks apb_clk]
+# The word is stable whenever apb_clk takes it, so no hold relation exists.
+set_false_path -hold -from $snapshot -to [get_clocks apb_clk]
 
 # Surface base, window and metadata base are locked from the START write
 # until the job ends. They are written at least one APB access (20 ns) before

@@ -66,16 +66,24 @@ module drw_apb_regs #(
   // ==========================================================================
 
   logic write_access;
+  logic pready_q;
+  logic job_unacked;
+  logic bist_unacked;
   logic job_pending;
   logic bist_pending;
   logic clear_pending;
   logic config_locked;
 
-  // A transfer completes only with pready, which stays low until the logic
-  // has left reset, so a write held over the reset exit acts once.
+  // A transfer completes only with pready, which is low from the cycle in
+  // which the synchronised reset falls until the logic has left reset. A
+  // transfer that would complete at the edge that resets the register file
+  // is therefore held over the reset and acts once, after it.
+  assign pready        = pready_q && rst_n;
   assign write_access  = psel && penable && pwrite && pready;
-  assign job_pending   = (job_toggle != job_ack);
-  assign bist_pending  = (bist_toggle != bist_ack);
+  assign job_unacked   = (job_toggle != job_ack);
+  assign bist_unacked  = (bist_toggle != bist_ack);
+  assign job_pending   = job_unacked && core_ready;
+  assign bist_pending  = bist_unacked && core_ready;
   assign clear_pending = (clear_toggle != clear_ack);
   assign config_locked = job_busy || job_pending;
 
@@ -85,8 +93,19 @@ module drw_apb_regs #(
 
   // A command toggle flips once per accepted command. While the core is out
   // of service the toggles are returned to zero, which is the value the
-  // core side assumes after its own reset.
+  // core side assumes after its own reset. The snapshot that first shows
+  // the core out of service carries the starts it took before, so a start
+  // still unacknowledged then was never taken and is refused.
   logic refused_local;
+  logic core_was_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_was_ready <= 1'b1;
+    end else begin
+      core_was_ready <= core_ready;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -98,7 +117,7 @@ module drw_apb_regs #(
       job_toggle    <= 1'b0;
       bist_toggle   <= 1'b0;
       clear_toggle  <= 1'b0;
-      if (job_pending || bist_pending) begin
+      if (core_was_ready && (job_unacked || bist_unacked)) begin
         refused_local <= 1'b1;
       end
       if (write_access && paddr == ADDR_CONTROL && (pwdata[0] || pwdata[1])) begin
@@ -193,11 +212,11 @@ module drw_apb_regs #(
   // until the logic is out of reset, and its data is loaded in that cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      prdata <= '0;
-      pready <= 1'b0;
+      prdata   <= '0;
+      pready_q <= 1'b0;
     end else begin
-      pready <= 1'b1;
-      if (psel && (!penable || !pready)) begin
+      pready_q <= 1'b1;
+      if (psel && (!penable || !pready_q)) begin
         prdata <= read_word;
       end
     end

@@ -41,6 +41,7 @@ module drw_cdc (
 );
 
   localparam int CHANNELS = 3;
+  localparam int WORD     = 1 + CHANNELS + 16;
 
   // ==========================================================================
   // APB side ready flag
@@ -57,6 +58,36 @@ module drw_cdc (
   end
 
   // ==========================================================================
+  // APB reset and acknowledges into clk
+  // ==========================================================================
+
+  // The snapshot registers and the acknowledges on clk belong to the
+  // crossing, so rst_n leaves them alone and the handshake runs through a
+  // core reset. They are cleared from the APB side's synchronised reset,
+  // which reaches them within three clk cycles, while the APB side is itself
+  // in reset and takes no snapshot.
+  logic link_rst_n;
+  logic link_clear;
+  logic apb_ready_sync;
+  logic snap_ack_sync;
+  logic snap_ack;
+
+  junco_reset_sync u_link_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (apb_rst_n),
+    .rst_n_out (link_rst_n)
+  );
+
+  assign link_clear = !link_rst_n;
+
+  junco_sync #(.WIDTH(2)) u_link_sync (
+    .clk   (clk),
+    .rst_n (!link_clear),
+    .d     ({apb_ready, snap_ack}),
+    .q     ({apb_ready_sync, snap_ack_sync})
+  );
+
+  // ==========================================================================
   // Command toggles into clk
   // ==========================================================================
 
@@ -65,56 +96,75 @@ module drw_cdc (
   // toggle return to zero.
   logic [CHANNELS-1:0] toggle_sync;
   logic [CHANNELS-1:0] toggle_late;
-  logic                apb_ready_sync;
   logic [2:0]          settle;
   logic                core_ready;
+  logic                reset_shown;
   logic                armed;
   logic [CHANNELS-1:0] seen;
   logic [CHANNELS-1:0] pulse;
   logic [CHANNELS-1:0] ack_delay1;
   logic [CHANNELS-1:0] ack_delay2;
-  logic [CHANNELS-1:0] ack_delay3;
+  logic                snap_req;
+  logic [WORD-1:0]     snap_word;
+  logic                snap_idle;
+  logic                snap_stale;
 
-  junco_sync #(.WIDTH(CHANNELS + 1)) u_command_sync (
+  junco_sync #(.WIDTH(CHANNELS)) u_command_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     ({apb_ready, clear_toggle, bist_toggle, job_toggle}),
-    .q     ({apb_ready_sync, toggle_sync})
+    .d     ({clear_toggle, bist_toggle, job_toggle}),
+    .q     (toggle_sync)
   );
 
-  assign armed = core_ready && apb_ready_sync;
+  assign armed     = core_ready && apb_ready_sync;
+  assign snap_idle = (snap_req == snap_ack_sync);
 
-  // After a core reset the APB side clears its toggles once it sees
-  // core_ready low. The core becomes ready only when it sees them clear,
-  // after the synchroniser has refilled.
+  // After a core reset the core stays out of service until the APB side has
+  // taken a snapshot that shows it, returned its toggles to zero and seen
+  // them arrive.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       toggle_late <= '0;
       settle      <= '0;
       core_ready  <= 1'b0;
-      seen        <= '0;
+      reset_shown <= 1'b0;
       pulse       <= '0;
-      ack_delay1  <= '0;
-      ack_delay2  <= '0;
-      ack_delay3  <= '0;
     end else begin
       toggle_late <= toggle_sync;
       settle      <= {settle[1:0], 1'b1};
-      if (settle[2] && toggle_late == '0) begin
+      if (snap_idle && !snap_stale && snap_word[WORD-1]) begin
+        reset_shown <= 1'b1;
+      end
+      if (settle[2] && reset_shown && toggle_late == '0 && seen == '0) begin
         core_ready <= 1'b1;
       end
 
       if (armed) begin
-        seen  <= toggle_late;
         pulse <= toggle_late ^ seen;
       end else begin
-        seen  <= '0;
         pulse <= '0;
       end
+    end
+  end
 
+  // The toggles last taken by the core. Through a core reset they hold the
+  // starts taken before it, so that the APB side refuses exactly the starts
+  // the core never took. An APB reset clears them with the APB toggles.
+  always_ff @(posedge clk) begin
+    if (link_clear || !apb_ready_sync) begin
+      seen       <= '0;
+      ack_delay1 <= '0;
+      ack_delay2 <= '0;
+    end else if (!rst_n) begin
+      seen       <= seen;
+    end else if (armed) begin
+      seen       <= toggle_late;
       ack_delay1 <= seen;
       ack_delay2 <= ack_delay1;
-      ack_delay3 <= ack_delay2;
+    end else if (reset_shown) begin
+      seen       <= toggle_late;
+      ack_delay1 <= toggle_late;
+      ack_delay2 <= toggle_late;
     end
   end
 
@@ -123,60 +173,88 @@ module drw_cdc (
   assign clear_errors = pulse[2];
 
   // ==========================================================================
-  // Acknowledges and status into apb_clk
+  // Status snapshots into apb_clk
   // ==========================================================================
 
-  // The acknowledges pass two more clk stages than the status, which has its
-  // own launch register, so a finished command is never seen before the busy
-  // flag it raised.
-  logic [CHANNELS-1:0] ack_sync;
-  logic [CHANNELS-1:0] ack_late;
+  // Acknowledges and status cross as one word, held from its request toggle
+  // until the APB side acknowledges it, so every snapshot holds one clk
+  // cycle's state. A word is sent when it changes, and again after an APB
+  // reset. The acknowledges lag the start pulses by two cycles, the time a
+  // start takes to raise its busy flag or its refusal, and no word is sent
+  // while a command is inside those two cycles, so a command's acknowledge
+  // and its effects always arrive in one word.
+  logic [WORD-1:0]     core_word;
+  logic [CHANNELS-1:0] core_ack;
+  logic                snap_load;
 
-  junco_sync #(.WIDTH(CHANNELS)) u_ack_sync (
+  assign core_ack  = core_ready ? ack_delay2 : seen;
+  assign core_word = {!core_ready, core_ack, bist_result, beat_err, window_err, start_refused,
+                      bist_fail, bist_done, bist_busy, job_done, job_busy};
+  assign snap_load = snap_idle && apb_ready_sync && (ack_delay2 == seen || !core_ready)
+                  && (snap_stale || core_word != snap_word);
+
+  always_ff @(posedge clk) begin
+    if (link_clear) begin
+      snap_req   <= 1'b0;
+      snap_word  <= '0;
+      snap_stale <= 1'b1;
+    end else begin
+      if (!apb_ready_sync) begin
+        snap_stale <= 1'b1;
+      end else if (snap_load) begin
+        snap_stale <= 1'b0;
+      end
+      if (snap_load) begin
+        snap_req  <= !snap_req;
+        snap_word <= core_word;
+      end
+    end
+  end
+
+  logic            snap_req_sync;
+  logic [WORD-1:0] apb_word;
+
+  junco_sync #(.WIDTH(1)) u_snap_sync (
     .clk   (apb_clk),
     .rst_n (apb_rst_n),
-    .d     (ack_delay3),
-    .q     (ack_sync)
+    .d     (snap_req),
+    .q     (snap_req_sync)
   );
 
+  // After an APB reset the APB side takes the core as ready until the first
+  // snapshot tells otherwise. A START written in that window and then
+  // cleared is reported as refused.
   always_ff @(posedge apb_clk) begin
     if (!apb_rst_n) begin
-      ack_late <= '0;
-    end else begin
-      ack_late <= ack_sync;
+      snap_ack <= 1'b0;
+      apb_word <= '0;
+    end else if (snap_req_sync != snap_ack) begin
+      snap_ack <= snap_req_sync;
+      apb_word <= snap_word;
     end
   end
 
-  assign apb_job_ack   = ack_late[0];
-  assign apb_bist_ack  = ack_late[1];
-  assign apb_clear_ack = ack_late[2];
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
 
-  // The core's state crosses as "not ready", so that after an APB reset the
-  // APB side takes the core as ready until told otherwise. A START written
-  // in that window and then cleared is reported as refused.
-  logic        apb_core_not_ready;
-  logic [16:0] status_q;
+  // Armed once the crossing has been cleared, so that a random state before
+  // the first APB reset is not judged.
+  logic checks_armed = 1'b0;
 
-  // Launch register: decoded and combined status bits would reach the first
-  // synchroniser stage through logic that can glitch.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      status_q <= {1'b1, 16'd0};
-    end else begin
-      status_q <= {!core_ready, bist_result, beat_err, window_err, start_refused,
-                   bist_fail, bist_done, bist_busy, job_done, job_busy};
+    if (link_clear) begin
+      checks_armed <= 1'b1;
     end
   end
 
-  junco_sync #(.WIDTH(17)) u_status_sync (
-    .clk   (apb_clk),
-    .rst_n (apb_rst_n),
-    .d     (status_q),
-    .q     ({apb_core_not_ready, apb_bist_result, apb_beat_err, apb_window_err,
-             apb_start_refused, apb_bist_fail, apb_bist_done, apb_bist_busy,
-             apb_job_done, apb_job_busy})
-  );
+  property p_snapshot_held;
+    @(posedge clk) disable iff (link_clear !== 1'b0 || !checks_armed) !snap_idle |=> $stable(snap_word);
+  endproperty
+  assert property (p_snapshot_held);
 
-  assign apb_core_ready = !apb_core_not_ready;
+  assign {apb_core_ready, apb_clear_ack, apb_bist_ack, apb_job_ack, apb_bist_result, apb_beat_err,
+          apb_window_err, apb_start_refused, apb_bist_fail, apb_bist_done, apb_bist_busy,
+          apb_job_done, apb_job_busy} = {!apb_word[WORD-1], apb_word[WORD-2:0]};
 
 endmodule

@@ -131,8 +131,13 @@ reason = "scan data, which the first flop of each chain takes only in shift mode
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb_regs.job_toggle", "u_apb_regs.bist_toggle", "u_apb_regs.clear_toggle", "u_cdc.apb_ready"]
-reason = "start, BIST and clear commands as toggles, and the APB ready flag, into u_cdc.u_command_sync on clk"
+from   = ["u_apb_regs.job_toggle", "u_apb_regs.bist_toggle", "u_apb_regs.clear_toggle"]
+reason = "start, BIST and clear commands as toggles into u_cdc.u_command_sync on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.apb_ready", "u_cdc.snap_ack", "u_reset.u_apb_sync.stage2_q"]
+reason = "APB ready flag and snapshot acknowledge into u_cdc.u_link_sync, and the APB side's synchronised reset into u_cdc.u_link_reset_sync, on clk"
 
 [[crossing]]
 scheme = "qualified"
@@ -142,5 +147,10 @@ reason = "job registers, locked from the START write to the end of the job and l
 [[crossing]]
 scheme = "synchroniser"
 from   = ["*"]
-to     = ["u_cdc.u_ack_sync.stage1_q", "u_cdc.u_status_sync.stage1_q"]
-reason = "command acknowledges and job and BIST status from clk into the apb_clk synchronisers u_cdc.u_ack_sync and u_cdc.u_status_sync"
+to     = ["u_cdc.u_snap_sync.stage1_q"]
+reason = "snapshot request toggle from clk into the apb_clk synchroniser u_cdc.u_snap_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.snap_word"]
+reason = "status snapshot with the command acknowledges, held on clk from its request toggle until the acknowledge returns, and loaded on apb_clk by the synchronised request (u_cdc.u_snap_sync)"
