@@ -98,7 +98,7 @@ proc clean_violations {report label} {
   }
 }
 
-if {$mode eq "func"} {
+if {$pass eq "func"} {
   clean_violations [file join [file dirname $::env(ROUTE_DB)] drc.rpt] route
 }
 

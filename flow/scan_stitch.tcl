@@ -132,7 +132,9 @@ proc scan_output_net {block name} {
       }
     }
   }
-  set net [odb::dbNet_create $block "${name}_scan"]
+  # A bracket in a net name reaches the SPEF unescaped, where the timer of a
+  # parent level cannot find the net under the instance's path.
+  set net [odb::dbNet_create $block "[string map {[ _ ] {}} $name]_scan"]
   $bterm connect $net
   return $net
 }

@@ -89,7 +89,9 @@ route-$(2): $$($(1)_DIR)/route/route.odb
 # the shift mode's, whose hold the functional pass does not see. The shift
 # pass times its new buffers before their wires are routed, so a second one
 # on the routed result buffers the ends that came out short, with a margin of
-# its own (flow/settings.mk, flow/settings_top.mk).
+# its own (flow/settings.mk, flow/settings_top.mk). The router's clean-up
+# after the shift passes can lengthen nearby functional paths, so a last
+# functional pass repairs setup where it now misses.
 $$($(1)_DIR)/eco.key: $$($(1)_DIR)/route/route.odb FORCE
 	$$(call stage_key,$$< $$($(1)_SDC) $$($(1)_SDC_SOURCES) $$($(1)_SHIFT_SDC) flow/run_eco.tcl $$(ROUTE_SCRIPTS), \
 	  $$($(1)_ROUTE_VALUES) $$(ECO_CLEAN_ROUNDS) $$($(1)_SHIFT_HOLD_MARGIN) $$($(1)_SHIFT2_HOLD_MARGIN) \
@@ -106,6 +108,9 @@ $$($(1)_DIR)/eco/eco.odb: $$($(1)_DIR)/eco.key
 	  SDC_FILE=$$($(1)_SHIFT_SDC) HOLD_MARGIN=$$($(1)_SHIFT2_HOLD_MARGIN) \
 	  INPUT_HOLD_MARGIN=$$($(1)_SHIFT2_INPUT_HOLD_MARGIN) ROUTE_DB=$$($(1)_DIR)/eco/eco.odb ECO_CLEAN_ROUNDS=$$(ECO_CLEAN_ROUNDS))
 	mv $$($(1)_DIR)/eco/run_eco.log $$($(1)_DIR)/eco/shift2.log
+	$$(call run_layout,flow/run_eco.tcl,$$($(1)_DIR)/eco,$$($(1)_ROUTE_ENV) ECO_MODE=func ECO_PASS=func2 \
+	  ROUTE_DB=$$($(1)_DIR)/eco/eco.odb ECO_CLEAN_ROUNDS=$$(ECO_CLEAN_ROUNDS))
+	mv $$($(1)_DIR)/eco/run_eco.log $$($(1)_DIR)/eco/func2.log
 	cat $$($(1)_DIR)/eco/summary.rpt
 
 eco-$(2): $$($(1)_DIR)/eco/eco.odb
