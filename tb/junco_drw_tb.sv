@@ -333,6 +333,7 @@ module junco_drw_tb;
   int     ingest_log[$];
   bit     ready_low_log[$];
   bit     write_log[$];
+  bit [3:0] lane_log[$];
   longint log_start;
 
   initial begin
@@ -388,6 +389,7 @@ module junco_drw_tb;
       ingest_log.push_back((lz0_valid && lz0_ready ? int'(lz0_count) : 0) + (lz1_valid && lz1_ready ? int'(lz1_count) : 0));
       ready_low_log.push_back(lz0_valid && !lz0_ready || lz1_valid && !lz1_ready);
       write_log.push_back(wr_valid && wr_ready);
+      lane_log.push_back({lz1_valid && lz1_ready, lz1_valid, lz0_valid && lz0_ready, lz0_valid});
     end
   end
 
@@ -1066,6 +1068,134 @@ module junco_drw_tb;
     if (window_last - window_first < 1000) report("workload window shorter than 1000 cycles");
     if (rate < 64.0) report($sformatf("ingest %0.2f B a cycle, below 64.00", rate));
     if (ready_low != 0) report($sformatf("LZ ready low for %0d cycles in the sustained window", ready_low));
+  endtask
+
+  // Chunks of 320 to 2,911 B cut from the surface in address order, each
+  // queued on the lane with fewer beats so far, both lanes presenting a beat
+  // every cycle. The job must take them at 32 B a cycle on each lane.
+  task automatic test_chunks();
+    junco_tb_job job;
+    tile_t       surface [longint];
+    int          tiles;
+    int          chunks;
+    longint      position;
+    longint      stop;
+    longint      first_taken [2];
+    longint      both_first;
+    longint      both_last;
+    longint      present_last;
+    longint      taken [2];
+    longint      refused [2];
+    longint      writes;
+    real         rate [2];
+    tiles = 1600;
+    if ($value$plusargs("chunks_tiles=%d", tiles)) begin
+    end
+    if (tiles < 64 || tiles > 4096 * slices - 3) begin
+      report($sformatf("chunks_tiles %0d outside 64 to %0d", tiles, 4096 * slices - 3));
+      return;
+    end
+    memory.set_write_ready(READY_ALWAYS, 100, 1);
+    memory.md_ready_percent = 100;
+    memory.md_latency_min = 1;
+    memory.md_latency_max = 1;
+
+    // Surface and chunks
+    job = new_job("chunks", 40'h20_0000_0000, 16'(tiles + int'($urandom % 4)), 40'h30_0000_0000);
+    for (longint tile = 0; tile < tiles; tile++) surface[tile] = make_tile(KIND_RANDOM);
+    position = 0;
+    stop = longint'(tiles) * TILE_BYTES;
+    chunks = 0;
+    while (position < stop) begin
+      longint chunk_end;
+      chunk_end = position + 32 * (10 + longint'($urandom % 81)) + longint'($urandom % 32);
+      if (chunk_end > stop) chunk_end = stop;
+      send_range(job, job.lane_beats[1] < job.lane_beats[0] ? 1 : 0, surface, position, chunk_end);
+      position = chunk_end;
+      chunks++;
+    end
+    close_lanes(job);
+    job.exact = 1'b1;
+
+    // Job
+    program_job(job);
+    ingest_log.delete();
+    ready_low_log.delete();
+    write_log.delete();
+    lane_log.delete();
+`ifdef JUNCO_TB_PROBES
+    junco_tb_probe_pkg::clear_counts();
+`endif
+    log_start = cycle + 1;
+    logging = 1'b1;
+    start_job(job);
+    wait_beats_taken(lz0.accepted_beats + lz0.queued(), lz1.accepted_beats + lz1.queued(), 20000 + 8 * tiles);
+    logging = 1'b0;
+    wait_done(job, 100000);
+    check_job(job);
+
+    // Both lanes run once each has had a beat taken, since the beats wait at
+    // the ports from before the start. Refusals count from then to the end
+    // of the stream, the other figures while both lanes present beats.
+    first_taken[0] = -1;
+    first_taken[1] = -1;
+    present_last = -1;
+    foreach (lane_log[i]) begin
+      if (lane_log[i][1] && first_taken[0] < 0) first_taken[0] = i;
+      if (lane_log[i][3] && first_taken[1] < 0) first_taken[1] = i;
+      if (lane_log[i][0] || lane_log[i][2]) present_last = i;
+    end
+    if (first_taken[0] < 0 || first_taken[1] < 0) begin
+      report("chunks: a lane had no beat taken");
+      return;
+    end
+    both_first = first_taken[0] > first_taken[1] ? first_taken[0] : first_taken[1];
+    both_last = both_first;
+    while (both_last < present_last && lane_log[both_last + 1][0] && lane_log[both_last + 1][2]) both_last++;
+    foreach (taken[lane]) begin
+      taken[lane] = 0;
+      refused[lane] = 0;
+    end
+    for (longint i = both_first; i <= present_last; i++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        if (lane_log[i][2 * lane] && lane_log[i][2 * lane + 1]) begin
+          taken[lane]++;
+        end else if (lane_log[i][2 * lane]) begin
+          refused[lane]++;
+          if (refused[lane] <= 10) note($sformatf("chunks: LZ%0d refused at the edge of cycle %0d", lane, log_start - 1 + i));
+        end
+      end
+    end
+    if (both_last - both_first < 1000) begin
+      report("chunks: both lanes ran for fewer than 1000 cycles");
+      return;
+    end
+    writes = 0;
+    for (longint i = both_first + 64; i <= both_last; i++) writes += write_log[i];
+    foreach (rate[lane]) rate[lane] = 32.0 * real'(taken[lane]) / real'(taken[lane] + refused[lane]);
+
+    $display("FIGURE chunks_count %0d", chunks);
+    $display("FIGURE chunks_beats_lane0 %0d", job.lane_beats[0]);
+    $display("FIGURE chunks_beats_lane1 %0d", job.lane_beats[1]);
+    $display("FIGURE chunks_window_cycles %0d", both_last - both_first + 1);
+    $display("FIGURE chunks_bytes_per_cycle %0.2f", rate[0] + rate[1]);
+    $display("FIGURE chunks_bytes_per_cycle_lane0 %0.2f", rate[0]);
+    $display("FIGURE chunks_bytes_per_cycle_lane1 %0.2f", rate[1]);
+    $display("FIGURE chunks_ready_low_cycles_lane0 %0d", refused[0]);
+    $display("FIGURE chunks_ready_low_cycles_lane1 %0d", refused[1]);
+    $display("FIGURE chunks_write_beats_per_cycle %0.2f", real'(writes) / real'(both_last - both_first - 63));
+`ifdef JUNCO_TB_PROBES
+    begin
+      longint evictions;
+      evictions = 0;
+      for (int slice = 0; slice < slices; slice++) evictions += junco_tb_probe_pkg::evictions[slice];
+      $display("FIGURE chunks_evicted_tiles %0d", evictions);
+    end
+`endif
+    for (int lane = 0; lane < 2; lane++) begin
+      if (refused[lane] != 0)
+        report($sformatf("chunks: LZ%0d ready low for %0d cycles once both lanes ran", lane, refused[lane]));
+    end
   endtask
 
   task automatic test_packing();
@@ -2436,6 +2566,7 @@ module junco_drw_tb;
 
     case (test_name)
       "workload":   test_workload();
+      "chunks":     test_chunks();
       "packing":    test_packing();
       "eviction":   test_eviction();
       "backtoback": test_backtoback();
