@@ -558,6 +558,25 @@ buffer to the slice's output buffer. The fix is a name without brackets in
 the scan stitching, which rebuilds both levels from the placement on, and
 it has not been made.
 
+The testbench's ``chunks`` run misses the ingest target of 64.00 B a cycle
+with no ready-low cycle. It cuts a surface of random tiles into chunks of
+320 to 2,911 B in address order and queues each on the decoder with fewer
+beats. The two lanes then run some whole tiles N tiles apart, so both feed
+one slice a row each a cycle and its buffer count climbs to 9. A chunk that
+starts or ends in that slice adds a partial row, and the distributor holds
+lane 1 for 1 to 8 cycles. The results at the RTL of 1876baf are given in
+the following table, over seeds 1 to 4 at each ``NUM_SLICES``. Decoder 0
+was refused in one job only (4 cycles), and no tile was evicted.
+
+======  =====  ==============================  =====================
+Tiles   N      Decoder 1 ready-low cycles      B a cycle
+======  =====  ==============================  =====================
+1,600   6      1, 1, 6, 2 in about 6,440       63.97 to 64.00
+1,600   8      1, 2, 5, 7 in about 6,440       63.97 to 64.00
+4,800   6      10, 9, 17, 13 in about 19,380   63.97 to 63.98
+4,800   8      4, 4, 8, 9 in about 19,380      63.99
+======  =====  ==============================  =====================
+
 11.3 Waivers and declarations
 -----------------------------
 

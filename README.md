@@ -41,7 +41,9 @@ Open beyond that: the top's LEF and GDS reach up to 0.063 um below the die,
 since its bottom row stands on the die's edge, so `make handoff-top` fails
 its read-back (a first fix left 193 router violations and was not kept);
 the top's clock tree is the flow's own, with neighbouring slice clock pins
-within 15.5 ps.
+within 15.5 ps. The ingest target is missed on chunks of varying size: the
+testbench's `chunks` run sees decoder 1 refused for a few cycles in every
+job (targets table below).
 
 ## Targets and results
 
@@ -50,7 +52,7 @@ Each figure names the run and the commit that produced it. Runs are recorded in
 
 | Target (specification) | Result | Run, commit |
 |---|---|---|
-| Ingest 64.00 B a cycle, both inputs saturated | 64.00, no ready-low cycle, unaligned chunks, 1.00 write beat a cycle | sign-off bench and gate simulation of both levels, release run, c92f748 |
+| Ingest 64.00 B a cycle, both inputs saturated | 1 KB chunks 13 B into a row (`workload`): 64.00, no ready-low cycle, 1.00 write beat a cycle; chunks of 320 to 2,911 B to the less loaded decoder (`chunks`): missed, decoder 1 refused 1 to 7 cycles in about 6,440 (1,600 tiles) and 4 to 17 in about 19,380 (4,800 tiles), 63.97 to 64.00 B a cycle, 0.99 write beats a cycle | sign-off bench and gate simulation of both levels, release run, c92f748; `tb/run_bench.sh` 6 and 8 `chunks`, seeds 1 to 4, RTL of 1876baf |
 | Ready falls within 4 cycles of a slice filling | worst 4 cycles in each of the 6 slices, the farthest included (2 timed fills each); RTL assertions `p_ready_loop`, `p_hold_stops_slot` | `make check-ready-latency`, release run, c92f748 |
 | Setup and hold closed, slow and fast corners, both modes | slice: func setup +29.2 ps SS, +122.0 TT, +167.2 FF, hold +19.4 ps SS, +7.0 ps FF; top: func setup +5.6 ps SS, +155.3 TT, +221.5 FF, hold +37.4 ps SS, +8.3 ps FF, shift hold +25.3 ps SS, +2.9 ps FF; the slack check passes at both levels | whole sign-off runs of the release run, c92f748 |
 | Partition utilization 54% | slice 54.1% placed, 58.2% final; top end regions within their rows at the placement density of 0.8 (west +287.4 and +295.6 um2, east +25.6 um2) | `make check-layout`, release run, c92f748; top floorplan stage, bb0ce00 |
