@@ -110,14 +110,73 @@ report_checks -path_delay min -corner fast -group_path_count 10 >> $out/${pass}_
 # The ECO runs where setup misses or hold falls short of its margin at either
 # corner. Paths from the input ports may have a hold margin of their own.
 set input_margin [expr {[info exists ::env(INPUT_HOLD_MARGIN)] ? $::env(INPUT_HOLD_MARGIN) : $::env(HOLD_MARGIN)}]
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 set missed 0
 foreach corner {slow fast} {
-  if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < $::env(HOLD_MARGIN)} {
+  if {[worst_slack -max -corner $corner] < $setup_margin || [worst_slack -min -corner $corner] < $::env(HOLD_MARGIN)} {
     set missed 1
   }
   if {[llength [find_timing_paths -from [all_inputs] -path_delay min -corner $corner -slack_max $input_margin]] > 0} {
     set missed 1
   }
+}
+
+# ----------------------------------------------------------------------------
+# Surplus hold buffers
+# ----------------------------------------------------------------------------
+# The earlier stages buffer the input ports for hold on estimated wires and
+# clocks. On the routed top some of those paths keep 90 ps of hold at the
+# fast corner while they miss setup at the slow one. On each input path
+# short of the setup target, the hold buffer (of the repair, never of a
+# shift pass) with the longest delay comes out, if every path through it
+# keeps the hold margin with 20 ps to spare. One buffer an input path, and
+# none on a path that already lost one.
+proc surplus_hold_buffers {setup_target} {
+  set chosen {}
+  set nets {}
+  foreach path [find_timing_paths -from [all_inputs] -path_delay max -corner slow -group_path_count 500                   -endpoint_path_count 1 -slack_max $setup_target] {
+    set end [get_property $path endpoint]
+    set hold [find_timing_paths -to $end -path_delay min -corner fast]
+    set points {}
+    foreach point [get_property $hold points] {
+      lappend points [get_full_name [get_property $point pin]] [get_property $point arrival]
+    }
+    set best ""
+    set best_delay 0
+    set taken 0
+    foreach {pin arrival} $points {
+      if {[lsearch -exact $chosen [file dirname $pin]] >= 0} {
+        set taken 1
+      }
+    }
+    for {set i 0} {$i + 5 < [llength $points]} {incr i 2} {
+      set pin [lindex $points $i]
+      set inst [file dirname $pin]
+      if {![regexp {^hold[0-9]+$} $inst] || [file tail $pin] ne "A"} {
+        continue
+      }
+      # Cell and output wire, from the buffer's input to the next pin
+      set delay [expr {[lindex $points [expr {$i + 5}]] - [lindex $points [expr {$i + 1}]]}]
+      set through [find_timing_paths -through [get_pins $inst/Y] -path_delay min -corner fast]
+      if {[get_property $through slack] - $delay < $::env(HOLD_MARGIN) + 20} {
+        continue
+      }
+      if {$delay > $best_delay} {
+        set best $inst
+        set best_delay $delay
+      }
+    }
+    if {$best ne "" && !$taken} {
+      lappend chosen $best
+      foreach term [[[ord::get_db_block] findInst $best] getITerms] {
+        if {[$term getNet] ne "NULL" && ![[$term getNet] isSpecial]} {
+          lappend nets [[$term getNet] getName]
+        }
+      }
+      puts [format "hold buffer %s off %s: %.2f ps" $best [get_full_name $end] $best_delay]
+    }
+  }
+  return [list $chosen $nets]
 }
 
 # ----------------------------------------------------------------------------
@@ -134,8 +193,13 @@ if {$missed} {
   }
 
   global_route -start_incremental
+  set emptied {}
   if {$mode eq "func"} {
-    repair_timing -setup -setup_margin 0
+    lassign [surplus_hold_buffers $setup_margin] surplus emptied
+    if {[llength $surplus] > 0} {
+      remove_buffers {*}$surplus
+    }
+    repair_timing -setup -setup_margin $setup_margin
     repair_hold $::env(HOLD_MARGIN)
 
     # Hold ends that the repair leaves get a buffer of their own
@@ -202,6 +266,13 @@ if {$missed} {
         odb::dbWire_destroy [$net getWire]
         incr touched
       }
+    }
+  }
+  foreach name $emptied {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
     }
   }
   puts "wires taken off $touched nets"

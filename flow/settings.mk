@@ -151,6 +151,9 @@ SLICE_SHIFT_HOLD_MARGIN  := 3
 SLICE_SHIFT2_HOLD_MARGIN := 0
 SLICE_SHIFT2_INPUT_HOLD_MARGIN := 0
 
+# Setup margin of the functional ECO passes (ps)
+SLICE_ECO_SETUP_MARGIN   := 0
+
 # ----------------------------------------------------------------------------
 # Fill and stream
 # ----------------------------------------------------------------------------

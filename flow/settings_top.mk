@@ -58,6 +58,12 @@ TOP_CTS_TEST_MODE        := 1
 TOP_SETUP_MARGIN         := 5
 TOP_HOLD_MARGIN          := 6
 
+# Setup margin of the top's ECO functional passes (ps). On the layout of the
+# snapshot crossing the flow read func setup at SS +0.39 ps and sign-off
+# -8.82 ps, on the lz0 inputs into the ingress entry registers at the west
+# edge. The passes also take surplus hold buffers off such paths.
+TOP_ECO_SETUP_MARGIN     := 10
+
 # Hold margin of the top's ECO shift pass (ps). At 3 ps the flow read shift
 # hold +3.44 ps at FF and sign-off -3.14 ps on the APB registers; at 15 ps
 # the buffers crowded the north channel's west end and the router left 44

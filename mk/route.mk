@@ -95,11 +95,11 @@ route-$(2): $$($(1)_DIR)/route/route.odb
 $$($(1)_DIR)/eco.key: $$($(1)_DIR)/route/route.odb FORCE
 	$$(call stage_key,$$< $$($(1)_SDC) $$($(1)_SDC_SOURCES) $$($(1)_SHIFT_SDC) flow/run_eco.tcl $$(ROUTE_SCRIPTS), \
 	  $$($(1)_ROUTE_VALUES) $$(ECO_CLEAN_ROUNDS) $$($(1)_SHIFT_HOLD_MARGIN) $$($(1)_SHIFT2_HOLD_MARGIN) \
-	  $$($(1)_SHIFT2_INPUT_HOLD_MARGIN))
+	  $$($(1)_SHIFT2_INPUT_HOLD_MARGIN) $$($(1)_ECO_SETUP_MARGIN))
 
 $$($(1)_DIR)/eco/eco.odb: $$($(1)_DIR)/eco.key
 	$$(call run_layout,flow/run_eco.tcl,$$($(1)_DIR)/eco,$$($(1)_ROUTE_ENV) ECO_MODE=func \
-	  ROUTE_DB=$$($(1)_DIR)/route/route.odb ECO_CLEAN_ROUNDS=$$(ECO_CLEAN_ROUNDS))
+	  ECO_SETUP_MARGIN=$$($(1)_ECO_SETUP_MARGIN) ROUTE_DB=$$($(1)_DIR)/route/route.odb ECO_CLEAN_ROUNDS=$$(ECO_CLEAN_ROUNDS))
 	mv $$($(1)_DIR)/eco/run_eco.log $$($(1)_DIR)/eco/func.log
 	$$(call run_layout,flow/run_eco.tcl,$$($(1)_DIR)/eco,$$($(1)_ROUTE_ENV) ECO_MODE=shift \
 	  SDC_FILE=$$($(1)_SHIFT_SDC) HOLD_MARGIN=$$($(1)_SHIFT_HOLD_MARGIN) ROUTE_DB=$$($(1)_DIR)/eco/eco.odb ECO_CLEAN_ROUNDS=$$(ECO_CLEAN_ROUNDS))
@@ -109,7 +109,7 @@ $$($(1)_DIR)/eco/eco.odb: $$($(1)_DIR)/eco.key
 	  INPUT_HOLD_MARGIN=$$($(1)_SHIFT2_INPUT_HOLD_MARGIN) ROUTE_DB=$$($(1)_DIR)/eco/eco.odb ECO_CLEAN_ROUNDS=$$(ECO_CLEAN_ROUNDS))
 	mv $$($(1)_DIR)/eco/run_eco.log $$($(1)_DIR)/eco/shift2.log
 	$$(call run_layout,flow/run_eco.tcl,$$($(1)_DIR)/eco,$$($(1)_ROUTE_ENV) ECO_MODE=func ECO_PASS=func2 \
-	  ROUTE_DB=$$($(1)_DIR)/eco/eco.odb ECO_CLEAN_ROUNDS=$$(ECO_CLEAN_ROUNDS))
+	  ECO_SETUP_MARGIN=$$($(1)_ECO_SETUP_MARGIN) ROUTE_DB=$$($(1)_DIR)/eco/eco.odb ECO_CLEAN_ROUNDS=$$(ECO_CLEAN_ROUNDS))
 	mv $$($(1)_DIR)/eco/run_eco.log $$($(1)_DIR)/eco/func2.log
 	cat $$($(1)_DIR)/eco/summary.rpt
 
