@@ -214,10 +214,14 @@ Job commands cross from ``apb_clk`` to ``clk`` as toggles through two-stage
 synchronisers. The surface base, window and metadata base are held stable
 from the ``JOB_START`` write to the end of the job and are read by ``clk``
 only after the start toggle has passed its synchroniser, within a bound of
-two core cycles. Acknowledges and status return through two-stage
-synchronisers on ``apb_clk``. Every crossing path is bounded without clock
-latency, to one core cycle or two for the job registers, and has no hold
-check. The integration needs no relation between the two clocks.
+two core cycles. Acknowledges and status return as one snapshot word, held
+on ``clk`` from its request toggle until the acknowledge toggle returns, and
+taken on ``apb_clk`` after the request toggle has passed its synchroniser.
+Every crossing path is bounded without clock latency, to one core cycle or
+two for the job registers, and has no hold check. The integration needs no
+relation between the two clocks, other than that ``apb_rst_n`` lasts at
+least three ``clk`` cycles, which its minimum length of four ``apb_clk``
+cycles gives.
 
 4. Resets
 =========
@@ -240,9 +244,11 @@ Reset          Clock         Minimum length
 At power-up both resets are asserted with both clocks running, held for
 their minimum lengths and released in either order. The metadata read path
 outside the block is reset with ``rst_n``. An APB access may start in the
-first cycle after ``apb_rst_n`` is released, and one whose setup phase
-falls inside the reset is held with ``apb_pready`` low until the APB logic
-is out of reset. The job registers are then written and ``JOB_START`` is
+first cycle after ``apb_rst_n`` is released. ``apb_rst_n`` reaches the APB
+logic at the third rising ``apb_clk`` edge after it falls. An access that
+completes before that edge takes effect and is cleared with the registers,
+and a later one is held with ``apb_pready`` low until the APB logic is out of
+reset and then completes with correct data. The job registers are then written and ``JOB_START`` is
 set in ``CONTROL``. The four-state simulation passes with both resets at
 their minimum lengths, and no control output is unknown after them
 (``make check-reset-x`` on 4de02f3, run ``2026-12-top-loop-mirror``).
@@ -257,18 +263,23 @@ Junco-DRW specification, section 8.2, and the Junco-DRW interface, section
 =============  ===========================================================
 Reset alone    Effect
 =============  ===========================================================
-``rst_n``      The job is aborted. Every slice, lane, chain, buffer and the
-               metadata path are cleared, and ``lz0_ready``, ``lz1_ready``,
+``rst_n``      The job and the memory test are aborted. Every slice, lane,
+               chain, buffer and the metadata path are cleared, and
+               ``lz0_ready``, ``lz1_ready``,
                ``md_rsp_ready``, ``wr_valid`` and ``md_req_valid`` are held
                low within five ``clk`` edges. APB accesses complete as
                usual, the APB registers keep their values,
-               ``STATUS.CORE_IN_RESET`` reads 1 and ``JOB_BUSY`` 0. A job
-               start during the reset, or still crossing when it is
-               asserted, is refused and sets ``START_REFUSED``.
+               ``STATUS.CORE_IN_RESET`` reads 1 and ``JOB_BUSY`` 0. After
+               ``rst_n`` rises, ``CORE_IN_RESET`` reads 1 until the core
+               can take a start. A job or memory-test start written while
+               ``CORE_IN_RESET`` reads 1, or more than one ``clk`` cycle
+               after ``rst_n`` falls, is refused and sets
+               ``START_REFUSED``.
 ``apb_rst_n``  The APB registers and the APB side of the crossings are
-               cleared. A running job goes on to its end with the
-               configuration that it started with, and ``JOB_DONE`` and
-               the error bits read again once the status crossing has
+               cleared. A running job or memory test goes on to its end,
+               a job with the configuration that it started with, and
+               ``JOB_DONE``, ``BIST_DONE``, ``BIST_FAIL``, the error bits
+               and ``BIST_RESULT`` read again once the status crossing has
                refreshed them.
 =============  ===========================================================
 
@@ -289,8 +300,9 @@ following, after the Junco-DRW interface, sections 1.4, 3.5, 3.6 and 4.
 * Write beats are applied in any order that keeps the order of writes to
   one byte.
 
-``md_rsp_ready`` is high whenever ``rst_n`` is not asserted, so the
-responder sees no back-pressure outside reset.
+``md_rsp_ready`` is low from the fifth ``clk`` edge after ``rst_n`` falls
+to the fifth edge after it rises, and high otherwise, so the responder sees
+no back-pressure outside reset.
 
 6. Registers
 ============
@@ -597,10 +609,12 @@ reset crossings, top       ``rst_n`` and ``apb_rst_n`` are asynchronous pins, ea
                            two-stage reset synchroniser.
 scan data, top             ``scan_in`` is taken by the first flop of each chain only in shift,
                            and the functional constraints cut its setup paths.
-command synchronisers      Start, BIST and clear commands as toggles, and the APB ready flag,
-                           enter the ``clk`` synchroniser.
+command synchronisers      Start, BIST and clear commands as toggles enter the ``clk``
+                           synchroniser. The APB ready flag, the snapshot acknowledge and the
+                           APB side's synchronised reset enter their own ``clk`` synchronisers.
 job registers              Qualified by the synchronised start toggle and held from the
                            ``JOB_START`` write to the end of the job.
-status synchronisers       Acknowledges and job and BIST status enter the ``apb_clk``
-                           synchronisers.
+status snapshot            The snapshot request toggle enters the ``apb_clk`` synchroniser.
+                           The snapshot word of acknowledges and status is qualified by it and
+                           held from the request to its acknowledge.
 =========================  ===================================================================

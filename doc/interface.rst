@@ -84,7 +84,8 @@ Port               Width  Dir  Description
 ``md_req_ready``   1      in   request taken on a cycle with both high
 ``md_req_addr``    40     out  8 B aligned word address
 ``md_rsp_valid``   1      in   response present
-``md_rsp_ready``   1      out  high whenever ``rst_n`` is not asserted
+``md_rsp_ready``   1      out  low from the fifth ``clk`` edge after ``rst_n`` falls to
+                               the fifth edge after it rises, high otherwise
 ``md_rsp_data``    64     in   word read
 =================  =====  ===  ==========================================================
 
@@ -111,14 +112,15 @@ Port               Width  Dir  Description
 ``apb_pwdata``     32     in   write data
 ``apb_prdata``     32     out  read data
 ``apb_pready``     1      out  high in the access phase, low in APB reset
+                              (section 3.10)
 ``apb_pslverr``    1      out  always low
 =================  =====  ===  ==========================================
 
 2. Registers
 ============
 
-The registers are given in the following table. Unlisted addresses read 0 and
-ignore writes.
+The registers are given in the following table. Unlisted addresses, and every
+address whose bits 1 to 0 are not 0, read 0 and ignore writes.
 
 =======  ================  ======  ============================================================
 Address  Name              Access  Fields
@@ -126,7 +128,10 @@ Address  Name              Access  Fields
 0x000    ``ID``            RO      0x4A44_5257
 0x004    ``NUM_SLICES``    RO      bits 3 to 0: N
 0x008    ``CONTROL``       WO      bit 0 ``JOB_START``, bit 1 ``BIST_START``, bit 2
-                                   ``CLEAR_ERRORS``; a 1 acts, reads return 0
+                                   ``CLEAR_ERRORS``; a 1 acts, reads return 0. Bits
+                                   written together act in the order ``CLEAR_ERRORS``,
+                                   ``JOB_START``, ``BIST_START``, so a ``BIST_START``
+                                   written with a ``JOB_START`` is refused
 0x00C    ``STATUS``        RO      bit 0 ``JOB_BUSY``, 1 ``JOB_DONE``, 2 ``BIST_BUSY``,
                                    3 ``BIST_DONE``, 4 ``BIST_FAIL``, 5 ``CORE_IN_RESET``,
                                    8 ``START_REFUSED``, 9 ``WINDOW_ERR``, 10 ``BEAT_ERR``
@@ -138,9 +143,20 @@ Address  Name              Access  Fields
 0x024    ``BIST_RESULT``   RO      bits N - 1 to 0: slice k's collar found a fault
 =======  ================  ======  ============================================================
 
-``JOB_DONE`` and ``BIST_DONE`` stay set until the next start of their kind.
+From the write of a start until the core takes or refuses it, ``STATUS`` shows
+that kind busy and not done, so a read right after the write never shows the
+previous ``DONE``. After a refusal the previous ``DONE`` reads again, with
+``START_REFUSED``. Otherwise ``JOB_DONE`` and ``BIST_DONE`` stay set until the
+next start of their kind. Every read of ``STATUS`` shows the state that the
+core held in one ``clk`` cycle, so a busy bit that reads 0 comes with the
+final ``DONE``, ``BIST_FAIL`` and ``BIST_RESULT`` of its run. ``WINDOW_ERR``
+and ``BEAT_ERR`` are set, at the latest, when ``JOB_DONE`` of the job whose
+beat caused them is set.
 ``START_REFUSED``, ``WINDOW_ERR`` and ``BEAT_ERR`` are sticky until
-``CLEAR_ERRORS``. Writes to the job registers while ``JOB_BUSY`` is set are
+``CLEAR_ERRORS``. ``rst_n`` clears ``JOB_DONE``, ``BIST_DONE``, ``BIST_FAIL``,
+``BIST_RESULT``, ``WINDOW_ERR`` and ``BEAT_ERR``, and may clear a
+``START_REFUSED`` set before it. A start refused during it sets
+``START_REFUSED``. Writes to the job registers while ``JOB_BUSY`` is set are
 ignored, because the core reads them without a handshake while the job runs.
 
 3. Requests that meet
@@ -201,8 +217,13 @@ same address.
 -----------------------------------------
 
 While ``rst_n`` alone is asserted, APB reads and writes complete as usual.
-``STATUS.CORE_IN_RESET`` reads 1 and ``JOB_BUSY`` reads 0. A job start during a
-core reset is refused and sets ``START_REFUSED``.
+``STATUS.CORE_IN_RESET`` reads 1 and ``JOB_BUSY`` reads 0. After ``rst_n``
+rises, ``CORE_IN_RESET`` reads 1 until the core can take a start. A job or
+memory-test start written while ``CORE_IN_RESET`` reads 1 is refused and sets
+``START_REFUSED``. ``rst_n`` aborts a running job or memory test. A start whose
+write completes more than one ``clk`` cycle after ``rst_n`` falls is refused
+and sets ``START_REFUSED``. One whose write completes before ``rst_n`` falls
+has been taken, and its job or memory test is aborted without ``START_REFUSED``.
 
 3.8 A job start while busy
 --------------------------
@@ -216,6 +237,14 @@ A ``JOB_START`` while a job or the memory test runs is refused and sets
 A ``BIST_START`` while a job runs is refused and sets ``START_REFUSED``. The
 memory test overwrites every SRAM, which is harmless because staging and cache
 contents are never read before they are written in a job.
+
+3.10 APB accesses at an APB reset
+---------------------------------
+
+``apb_rst_n`` reaches the APB logic at the third rising ``apb_clk`` edge after
+it falls. An access that completes before that edge takes effect and is
+cleared with the registers. A later one is held with ``apb_pready`` low until
+the APB logic is out of reset, and then completes with correct data.
 
 4. Integration
 ==============

@@ -190,7 +190,8 @@ An LZ beat carries ``count`` bytes, byte i of ``data`` going to ``addr + i``.
 A count of 1 to 32 is legal. A count of 0 is legal only together with
 ``last``, and writes nothing. It is the way a decoder that has no bytes for a
 job ends its share. A beat with a count of 0 without ``last``, or above 32, is
-dropped and sets ``BEAT_ERR``.
+dropped and sets ``BEAT_ERR``. The ``last`` of a beat dropped for its count
+still ends its decoder's share.
 
 Each port has a registered ``ready`` and a two-entry skid buffer. A port takes
 beats only while a job runs, and only until its decoder's ``last`` beat.
@@ -435,8 +436,9 @@ then takes a new slot and is written as a further tile.
 ------------
 
 When ``hold`` has been high in slice k for more than 14 + k cycles, no complete
-tile waits and the packer is idle, the partial tile that has gone longest
-without a row is written raw with byte enables. The wait exceeds the in-flight
+tile waits and the packer is idle, the partial tile with the greatest age,
+counted in steps of 16 cycles since its last row up to 15 steps, the lowest
+slot among equals, is written raw with byte enables. The wait exceeds the in-flight
 window of that slice, the ``hold`` register, two top stages, the lane latency
 1 + k and the 10 rows of the input buffer, so a row that is still in the lane
 or the buffer when ``hold`` rises reaches its tile before the tile can be
@@ -484,8 +486,9 @@ Beats carry the local tile q, the slice s and the beat index within the tile.
 The east end adds the surface base, so the slices hold no job configuration.
 A tile beat is written at base + 256 (qN + s) + 64 x index. A metadata
 write-back of local word l from slice s is word w = lN + s, at metadata base +
-8w. Write-backs of one 64 B line that reach the east end back to back are
-merged into one beat.
+8w. Whether write-backs of one 64 B line are merged into one beat is free.
+Those that reach the east end back to back are merged, and after a write
+stall they can leave as separate beats.
 
 7.2 Jobs
 --------
@@ -508,7 +511,13 @@ job's.
 corner. ``apb_clk`` runs at 100 MHz and is asynchronous to ``clk``. Job
 commands cross to ``clk`` as toggles through two-stage synchronisers, the job
 registers cross as data held stable while a job runs, and status returns
-through synchronisers.
+with the command acknowledges as one snapshot word. The word is loaded on
+``clk`` with a request toggle and held until the ``apb_clk`` side, having
+synchronised the toggle, has taken it and returned an acknowledge toggle, so
+every ``STATUS`` read shows the state of one ``clk`` cycle. A word is sent
+when the state changes and again after an APB reset. Through a core reset
+the word still carries the starts that the core took before it, so the APB
+side refuses exactly the starts that the core never took.
 
 The top's tree enters at the ``clk`` pin on the west edge and runs along the
 south channel. The slice clock pins are its sinks, each with the slice's own
@@ -529,18 +538,24 @@ behind two-stage reset synchronisers, because ASAP7 has no scan flip-flop with
 an asynchronous reset. While a domain is in reset none of its ports accepts a
 transfer. The reset of each domain alone is described below.
 
-* ``rst_n`` alone aborts the job. Every slice, lane, chain, buffer and the
-  metadata path are cleared, and the ports hold ``lz0_ready``, ``lz1_ready``,
-  ``md_rsp_ready``, ``wr_valid`` and ``md_req_valid`` low. The APB registers
-  keep their values and stay accessible, and ``STATUS.CORE_IN_RESET`` reads 1.
-  The metadata read path outside the block must be reset with ``rst_n`` too,
-  so that no response to a request made before the reset arrives after it,
-  because responses are matched by order alone.
+* ``rst_n`` alone aborts the job and the memory test. Every slice, lane,
+  chain, buffer and the metadata path are cleared, and the ports hold
+  ``lz0_ready``, ``lz1_ready``, ``md_rsp_ready``, ``wr_valid`` and
+  ``md_req_valid`` low. The APB registers keep their values and stay
+  accessible, and ``STATUS.CORE_IN_RESET`` reads 1, after ``rst_n`` rises too,
+  until the core can take a start. A job or memory-test start written while
+  ``CORE_IN_RESET`` reads 1 is refused and sets ``START_REFUSED``. A start
+  whose write completes more than one ``clk`` cycle after ``rst_n`` falls is
+  refused in the same way, and one whose write completes before ``rst_n``
+  falls has been taken and is aborted. The metadata read path outside the
+  block must be reset with ``rst_n`` too, so that no response to a request
+  made before the reset arrives after it, because responses are matched by
+  order alone.
 * ``apb_rst_n`` alone clears the APB registers and the APB side of the
-  crossings. A running job goes on to its end with the configuration that it
-  started with, and the core keeps ``JOB_DONE`` and the error bits, which read
-  again once the status crossing has refreshed them. A job start that is still
-  crossing when ``rst_n`` is asserted is dropped and sets ``START_REFUSED``.
+  crossings. A running job or memory test goes on to its end, a job with the
+  configuration that it started with. The core keeps ``JOB_DONE``,
+  ``BIST_DONE``, ``BIST_FAIL``, ``BIST_RESULT`` and the error bits, which read
+  again once the status crossing has refreshed them.
 
 The minimum length of each reset is derived in the following table from the
 stages that it must pass and the state that it must clear. Each reset is
@@ -560,10 +575,11 @@ minimum length                                     16              4
 
 The ports stop accepting transfers within five ``clk`` edges of ``rst_n``
 falling, because the same stages lie between the pin and the port registers.
-An access may start in the first cycle after a reset ends. An APB access
-whose setup phase falls inside the reset or its synchroniser cycles is held
-with ``apb_pready`` low until the APB logic is out of reset, and then
-completes with correct data.
+An access may start in the first cycle after a reset ends. ``apb_rst_n``
+reaches the APB logic at the third rising ``apb_clk`` edge after it falls. An
+access that completes before that edge takes effect and is cleared with the
+registers. A later one is held with ``apb_pready`` low until the APB logic is
+out of reset, and then completes with correct data.
 
 8.3 Test
 --------
@@ -633,8 +649,21 @@ SRAMs. SLVT cells are at most 25% of each level.
 A slice retires a raw tile every 16 cycles, 16 B a cycle, so N slices give
 16N B a cycle against the 64 B that both inputs deliver. Because s = t mod N,
 each slice takes 64/N B a cycle at every N. A lane carries one beat a cycle at
-any alignment. On random tiles every tile is raw, so the write port carries one
-64 B beat a cycle.
+any alignment, except that lane 1 waits in a cycle in which both lanes' slots
+would overfill one slice's input buffer (section 5.4). On random tiles every
+tile is raw, so the write port carries one 64 B beat a cycle.
+
+Both inputs are taken at 64 B a cycle with no ready-low cycle when the two
+decoders take turns with chunks of one size (1 KB, 13 B into a row), as in
+the testbench's ``workload`` run. With chunks of varying size the target is
+missed. The testbench's ``chunks`` run cuts a surface of 1,600 random tiles
+into chunks of 320 to 2,911 B in address order and queues each on the
+decoder with fewer beats. The lanes then run some whole tiles N tiles apart,
+so both feed one slice a row a cycle while it drains one, and a chunk that
+starts or ends there adds a partial row's two units. Lane 1 then waits 1 to
+7 cycles in about 6,440 (63.97 to 64.00 B a cycle) at N = 6 and 8, and 4
+to 17 cycles in about 19,380 on 4,800 tiles (run ``2026-12-chunks``). A
+deeper input buffer or a second drain a cycle would be needed to remove it.
 
 11. Size and floorplan
 ======================
