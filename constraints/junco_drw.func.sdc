@@ -133,14 +133,14 @@ set_false_path -hold -from [get_ports apb_rst_n] -to $apb_reset_sync
 # in force, which a plain asynchronous group would remove.
 set_clock_groups -asynchronous -allow_paths -group [get_clocks clk] -group [get_clocks apb_clk]
 
-set to_core_sync [get_cells {u_cdc.u_command_sync.stage1_q* u_cdc.u_link_sync.stage1_q* u_cdc.u_link_reset_sync.stage1_q*}]
+set to_core_sync [get_cells {u_cdc.u_command_sync.stage1_q* u_cdc.u_link_sync.stage1_q*}]
 set to_apb_sync  [get_cells {u_cdc.u_snap_sync.stage1_q*}]
 set snapshot     [get_cells {u_cdc.snap_word*}]
 set job_registers [get_cells {u_apb_regs.surf_base* u_apb_regs.window* u_apb_regs.md_base*}]
 
-# Command toggles, the APB ready flag, the snapshot acknowledge and the APB
-# side's synchronised reset into the clk synchronisers: the bound keeps the
-# skew between the toggles below one core cycle.
+# Command toggles, the APB ready flag and the snapshot acknowledge into the
+# clk synchronisers: the bound keeps the skew between the toggles below one
+# core cycle.
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks apb_clk] -to $to_core_sync
 # These signals are asynchronous to clk, so no hold relation exists.
 set_false_path -hold -from [get_clocks apb_clk] -to $to_core_sync

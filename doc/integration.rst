@@ -610,8 +610,8 @@ reset crossings, top       ``rst_n`` and ``apb_rst_n`` are asynchronous pins, ea
 scan data, top             ``scan_in`` is taken by the first flop of each chain only in shift,
                            and the functional constraints cut its setup paths.
 command synchronisers      Start, BIST and clear commands as toggles enter the ``clk``
-                           synchroniser. The APB ready flag, the snapshot acknowledge and the
-                           APB side's synchronised reset enter their own ``clk`` synchronisers.
+                           synchroniser. The APB ready flag and the snapshot acknowledge enter
+                           their own ``clk`` synchroniser.
 job registers              Qualified by the synchronised start toggle and held from the
                            ``JOB_START`` write to the end of the job.
 status snapshot            The snapshot request toggle enters the ``apb_clk`` synchroniser.

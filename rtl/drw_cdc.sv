@@ -63,29 +63,23 @@ module drw_cdc (
 
   // The snapshot registers and the acknowledges on clk belong to the
   // crossing, so rst_n leaves them alone and the handshake runs through a
-  // core reset. They are cleared from the APB side's synchronised reset,
-  // which reaches them within three clk cycles, while the APB side is itself
-  // in reset and takes no snapshot.
-  logic link_rst_n;
+  // core reset. They are cleared while the synchronised APB ready flag is
+  // low, which is only while the APB side is itself in reset and takes no
+  // snapshot. Both flags come from registers that an APB reset clears, so
+  // their synchroniser needs no reset of its own.
   logic link_clear;
   logic apb_ready_sync;
   logic snap_ack_sync;
   logic snap_ack;
 
-  junco_reset_sync u_link_reset_sync (
-    .clk       (clk),
-    .rst_n_in  (apb_rst_n),
-    .rst_n_out (link_rst_n)
-  );
-
-  assign link_clear = !link_rst_n;
-
   junco_sync #(.WIDTH(2)) u_link_sync (
     .clk   (clk),
-    .rst_n (!link_clear),
+    .rst_n (1'b1),
     .d     ({apb_ready, snap_ack}),
     .q     ({apb_ready_sync, snap_ack_sync})
   );
+
+  assign link_clear = !apb_ready_sync;
 
   // ==========================================================================
   // Command toggles into clk
@@ -151,7 +145,7 @@ module drw_cdc (
   // starts taken before it, so that the APB side refuses exactly the starts
   // the core never took. An APB reset clears them with the APB toggles.
   always_ff @(posedge clk) begin
-    if (link_clear || !apb_ready_sync) begin
+    if (link_clear) begin
       seen       <= '0;
       ack_delay1 <= '0;
       ack_delay2 <= '0;
@@ -190,7 +184,7 @@ module drw_cdc (
   assign core_ack  = core_ready ? ack_delay2 : seen;
   assign core_word = {!core_ready, core_ack, bist_result, beat_err, window_err, start_refused,
                       bist_fail, bist_done, bist_busy, job_done, job_busy};
-  assign snap_load = snap_idle && apb_ready_sync && (ack_delay2 == seen || !core_ready)
+  assign snap_load = snap_idle && (ack_delay2 == seen || !core_ready)
                   && (snap_stale || core_word != snap_word);
 
   always_ff @(posedge clk) begin
@@ -198,16 +192,10 @@ module drw_cdc (
       snap_req   <= 1'b0;
       snap_word  <= '0;
       snap_stale <= 1'b1;
-    end else begin
-      if (!apb_ready_sync) begin
-        snap_stale <= 1'b1;
-      end else if (snap_load) begin
-        snap_stale <= 1'b0;
-      end
-      if (snap_load) begin
-        snap_req  <= !snap_req;
-        snap_word <= core_word;
-      end
+    end else if (snap_load) begin
+      snap_req   <= !snap_req;
+      snap_word  <= core_word;
+      snap_stale <= 1'b0;
     end
   end
 

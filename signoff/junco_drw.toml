@@ -136,8 +136,8 @@ reason = "start, BIST and clear commands as toggles into u_cdc.u_command_sync on
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_cdc.apb_ready", "u_cdc.snap_ack", "u_reset.u_apb_sync.stage2_q"]
-reason = "APB ready flag and snapshot acknowledge into u_cdc.u_link_sync, and the APB side's synchronised reset into u_cdc.u_link_reset_sync, on clk"
+from   = ["u_cdc.apb_ready", "u_cdc.snap_ack"]
+reason = "APB ready flag and snapshot acknowledge into u_cdc.u_link_sync on clk"
 
 [[crossing]]
 scheme = "qualified"
