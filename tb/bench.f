@@ -9,4 +9,5 @@ tb/junco_tb_job.sv
 tb/junco_tb_lz_source.sv
 tb/junco_tb_memory.sv
 tb/junco_tb_probes.sv
+tb/junco_tb_sync_skew.sv
 tb/junco_drw_tb.sv
