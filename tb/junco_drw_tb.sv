@@ -39,11 +39,23 @@ module junco_drw_tb;
     forever #(clk_period_ns / 2.0) clk = ~clk;
   end
 
-  // apb_clk starts at a seed-dependent phase and drifts against clk
+  // apb_clk starts at a seed-dependent phase and drifts against clk. A test
+  // steps the phase by setting apb_stretch_ns, which lengthens the next low
+  // half-cycle once.
+  real apb_stretch_ns;
+
   initial begin
     apb_clk = 1'b0;
+    apb_stretch_ns = 0.0;
     #(0.1 + real'($urandom % 1000) / 1000.0 * apb_period_ns);
-    forever #(apb_period_ns / 2.0) apb_clk = ~apb_clk;
+    forever begin
+      #(apb_period_ns / 2.0);
+      if (!apb_clk && apb_stretch_ns > 0.0) begin
+        #(apb_stretch_ns);
+        apb_stretch_ns = 0.0;
+      end
+      apb_clk = ~apb_clk;
+    end
   end
 
   // ==========================================================================
@@ -310,6 +322,13 @@ module junco_drw_tb;
     logic [31:0] value;
     apb_read(addr, value);
     if (value !== expected) report($sformatf("%s: read %h from %h, expected %h", what, value, addr, expected));
+  endtask
+
+  // A new apb_clk period from the next half-cycle on
+  task automatic set_apb_period(real period);
+    @(posedge apb_clk);
+    apb_period_ns = period;
+    repeat (2) @(posedge apb_clk);
   endtask
 
   // ==========================================================================
@@ -645,8 +664,9 @@ module junco_drw_tb;
     apb_write(REG_MD_BASE_HI, {24'd0, job.md_base_raw[39:32]});
   endtask
 
-  // Snapshots the job's metadata words, then writes JOB_START
-  task automatic start_job(junco_tb_job job, bit clear_errors = 1'b1);
+  // Snapshots the job's metadata words, then writes JOB_START, unless the
+  // test places that write on the pins itself
+  task automatic start_job(junco_tb_job job, bit clear_errors = 1'b1, bit write_start = 1'b1);
     memory.flush();
     job.words_before.delete();
     foreach (job.source[tile]) begin
@@ -667,7 +687,7 @@ module junco_drw_tb;
     lane_closed[0] = 1'b0;
     lane_closed[1] = 1'b0;
     job_open = 1'b1;
-    apb_write(REG_CONTROL, 32'h1 << CONTROL_JOB_START);
+    if (write_start) apb_write(REG_CONTROL, 32'h1 << CONTROL_JOB_START);
   endtask
 
   task automatic wait_beats_taken(longint lane0_total, longint lane1_total, longint limit);
@@ -1656,6 +1676,179 @@ module junco_drw_tb;
     end
   endtask
 
+  // ==========================================================================
+  // APB access at the entry of apb_rst_n
+  // ==========================================================================
+
+  // E0 to E6 are rising edges of apb_clk. apb_rst_n falls just after E0,
+  // rises just after E6 and passes its synchroniser at E1 and E2, so E3 is
+  // the first edge at which the register file is in reset. An access that
+  // completes at E1 or E2 acts and is then cleared with the registers. One
+  // whose access phase ends at E3 must see pready low there and complete
+  // after the release. The JOB_START cases keep the registers at their reset
+  // values, so the job is the same whether its start is held or not.
+  //
+  // The test alternates apb_clk between its own period and
+  // OTHER_APB_PERIOD_NS.
+  localparam real OTHER_APB_PERIOD_NS = 10.38;
+
+  int entry_cases;
+  int entry_violations;
+  int entry_held_early;
+  int entry_jobs;
+  int entry_refused;
+
+  task automatic run_reset_entry_case(bit start, int access_end);
+    junco_tb_job job;
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [31:0] expected;
+    string       what;
+    longint      lane0_total;
+    longint      lane1_total;
+    longint      waited;
+    int          position;
+    int          completed;
+    bit          accessing;
+    bit          ready_at_edge;
+    bit          before_reset;
+
+    what = $sformatf("%s completing at E%0d (apb_clk %0.2f ns)", start ? "JOB_START" : "WINDOW write", access_end,
+                     apb_period_ns);
+    entry_cases++;
+    if (start) begin
+      job = surface_job($sformatf("entry.%0d", entry_cases), KIND_SMOOTH, 1024, slices, 256, 0, 0, 40'h0, 40'h0);
+      lane0_total = lz0.accepted_beats + lz0.queued();
+      lane1_total = lz1.accepted_beats + lz1.queued();
+      program_job(job);
+      start_job(job, 1'b1, 1'b0);
+    end
+
+    // A random phase step, then E-1
+    @(posedge apb_clk);
+    #(APB_DRIVE_DELAY);
+    apb_stretch_ns = fraction_of(apb_period_ns);
+    repeat (3) @(posedge apb_clk);
+    #(APB_DRIVE_DELAY);
+
+    position = -1;
+    completed = -1;
+    accessing = 1'b0;
+    ready_at_edge = 1'b0;
+    forever begin
+      if (position == 0) apb_rst_n = 1'b0;
+      if (position == 6) apb_rst_n = 1'b1;
+      if (position == access_end - 2) begin
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'b1;
+        apb_paddr = start ? REG_CONTROL : REG_WINDOW;
+        apb_pwdata = start ? 32'h1 << CONTROL_JOB_START : 32'h0000_1234;
+      end
+      if (position == access_end - 1) begin
+        apb_penable = 1'b1;
+        accessing = 1'b1;
+      end
+      if ((completed > 0 && position >= 6) || position >= 60) break;
+      @(posedge apb_clk);
+      position++;
+      if (position == access_end) ready_at_edge = apb_pready === 1'b1;
+      if (accessing && apb_pready === 1'b1) begin
+        accessing = 1'b0;
+        completed = position;
+      end
+      #(APB_DRIVE_DELAY);
+      if (completed == position) begin
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+      end
+    end
+
+    // Edges and pready
+    if (completed < 0) begin
+      report($sformatf("%s: no pready within 60 apb_clk cycles", what));
+      entry_violations++;
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+    end
+    if (access_end == 3 && ready_at_edge) begin
+      report($sformatf("%s: pready high at E3, where apb_rst_n reaches the register file", what));
+      entry_violations++;
+    end
+    if (access_end < 3 && !ready_at_edge) begin
+      entry_held_early++;
+      note($sformatf("%s: held over the reset, completed at E%0d", what, completed));
+    end
+    before_reset = completed > 0 && completed < 3;
+    repeat (4) @(posedge apb_clk);
+
+    // Effect after the release
+    if (!start) begin
+      expected = before_reset ? 32'h0 : 32'h0000_1234;
+      apb_read(REG_WINDOW, value);
+      if (value !== expected) begin
+        report($sformatf("%s: pready at E%0d, WINDOW reads %h after the release, expected %h", what, completed, value,
+                         expected));
+        entry_violations++;
+      end
+      return;
+    end
+
+    waited = 0;
+    while ((lz0.accepted_beats < lane0_total || lz1.accepted_beats < lane1_total) && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (lz0.accepted_beats >= lane0_total && lz1.accepted_beats >= lane1_total) begin
+      entry_jobs++;
+      wait_done(job, 20000);
+      check_job(job);
+      return;
+    end
+    apb_read(REG_STATUS, status);
+    lz0.clear();
+    lz1.clear();
+    job_open = 1'b0;
+    lane_closed[0] = 1'b1;
+    lane_closed[1] = 1'b1;
+    if (!before_reset && status[STATUS_START_REFUSED]) begin
+      entry_refused++;
+      note($sformatf("%s: refused, STATUS %h", what, status));
+    end else begin
+      report($sformatf("%s: pready at E%0d, no job ran, STATUS %h", what, completed, status));
+      entry_violations++;
+    end
+  endtask
+
+  task automatic test_apb_reset_entry();
+    real base_period;
+    int  rounds;
+    base_period = apb_period_ns;
+    rounds = 4;
+    if ($value$plusargs("iterations=%d", rounds)) begin
+    end
+    memory.md_latency_min = 4;
+    memory.md_latency_max = 12;
+    entry_cases = 0;
+    entry_violations = 0;
+    entry_held_early = 0;
+    entry_jobs = 0;
+    entry_refused = 0;
+    for (int round = 0; round < rounds; round++) begin
+      set_apb_period(round % 2 == 1 ? OTHER_APB_PERIOD_NS : base_period);
+      for (int access_end = 1; access_end <= 3; access_end++) begin
+        run_reset_entry_case(1'b0, access_end);
+        run_reset_entry_case(1'b1, access_end);
+      end
+    end
+    set_apb_period(base_period);
+    $display("FIGURE apb_reset_entry_cases %0d", entry_cases);
+    $display("FIGURE apb_reset_entry_jobs %0d", entry_jobs);
+    $display("FIGURE apb_reset_entry_refused %0d", entry_refused);
+    $display("FIGURE apb_reset_entry_held_early %0d", entry_held_early);
+    $display("FIGURE apb_reset_entry_violations %0d", entry_violations);
+  endtask
+
   task automatic test_bist(bit fault);
     logic [31:0] status;
     logic [31:0] result;
@@ -2447,6 +2640,7 @@ module junco_drw_tb;
       "bist_fault": test_bist(1'b1);
       "backlog":    test_backlog();
       "slots":      test_slots();
+      "apb_reset_entry": test_apb_reset_entry();
       default:      report($sformatf("unknown test %s", test_name));
     endcase
 

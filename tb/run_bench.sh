@@ -7,8 +7,8 @@
 #   SLICES  6, 7 or 8 to build the design with that NUM_SLICES, or "default"
 #           for the design's own default, as the sign-off bench runs it
 #   TEST    a test of the bench (workload, packing, eviction, backtoback,
-#           wrport, mdport, apb, reset, bist, bist_fault, backlog, slots) or
-#           "all"
+#           wrport, mdport, apb, reset, bist, bist_fault, backlog, slots,
+#           apb_reset_entry) or "all"
 # The build adds the monitors inside the slices (tb/junco_tb_probes.sv, named
 # in tb/bench.f), which the sign-off bench leaves out.
 # SIM=four-state runs the four-state simulator (tools/sim4.sh) instead of
@@ -51,7 +51,7 @@ fi
 
 if [ "$test" = "all" ]; then
   tests=(workload packing eviction backtoback wrport mdport apb reset bist "bist_fault +sram_fault=fakeram_256x64 +sram_fault_writes=10"
-         backlog slots)
+         backlog slots apb_reset_entry)
 else
   tests=("$test $*")
 fi
