@@ -58,6 +58,21 @@ module junco_drw_tb;
     end
   end
 
+  // Rising edges of apb_clk, counted and timed; read them at least a delta
+  // after the edge
+  longint  apb_edges;
+  realtime apb_edge_time;
+
+  initial begin
+    apb_edges = 0;
+    apb_edge_time = 0.0;
+  end
+
+  always @(posedge apb_clk) begin
+    apb_edges++;
+    apb_edge_time = $realtime;
+  end
+
   // ==========================================================================
   // Design ports
   // ==========================================================================
@@ -324,6 +339,35 @@ module junco_drw_tb;
     if (value !== expected) report($sformatf("%s: read %h from %h, expected %h", what, value, addr, expected));
   endtask
 
+  // Transfers on the pins, for the tests that place an access on given edges.
+  // Each starts APB_DRIVE_DELAY after a rising edge of apb_clk and returns at
+  // the same point after its last edge, so calls follow back to back. The
+  // setup phase is sampled by edge number setup_edge at setup_time.
+  task automatic pin_transfer(bit write, logic [11:0] addr, logic [31:0] wdata, output logic [31:0] rdata,
+                              output longint setup_edge, output realtime setup_time);
+    int waited;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = wdata;
+    @(posedge apb_clk);
+    #(APB_DRIVE_DELAY);
+    setup_edge = apb_edges;
+    setup_time = apb_edge_time;
+    apb_penable = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge apb_clk);
+      waited++;
+    end while (apb_pready !== 1'b1 && waited < APB_TIMEOUT);
+    if (apb_pready !== 1'b1) report($sformatf("APB %s of %h on the pins got no pready", write ? "write" : "read", addr));
+    rdata = apb_prdata;
+    #(APB_DRIVE_DELAY);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
   // A new apb_clk period from the next half-cycle on
   task automatic set_apb_period(real period);
     @(posedge apb_clk);
@@ -343,6 +387,7 @@ module junco_drw_tb;
   bit     job_open;
   bit     monitors_on;
   int     reset_low_cycles;
+  int     reset_port_margin;
   longint surface_beats;
   longint metadata_beats;
   longint write_cycles;
@@ -360,6 +405,7 @@ module junco_drw_tb;
     job_open = 1'b0;
     monitors_on = 1'b0;
     reset_low_cycles = 0;
+    reset_port_margin = 0;
     surface_beats = 0;
     metadata_beats = 0;
     write_cycles = 0;
@@ -374,7 +420,7 @@ module junco_drw_tb;
 
     // Quiet ports in reset, allowing two synchroniser stages, one stage of
     // reset distribution and the port register after the pin
-    if (!rst_n && reset_low_cycles >= RESET_PORT_EDGES) begin
+    if (!rst_n && reset_low_cycles >= RESET_PORT_EDGES + reset_port_margin) begin
       if (lz0_ready !== 1'b0 || lz1_ready !== 1'b0) report("LZ ready is not low during rst_n");
       if (wr_valid !== 1'b0) report("wr_valid is not low during rst_n");
       if (md_req_valid !== 1'b0) report("md_req_valid is not low during rst_n");
@@ -528,7 +574,8 @@ module junco_drw_tb;
 
   always @(posedge apb_clk) begin
     apb_reset_low_cycles <= apb_rst_n ? 0 : apb_reset_low_cycles + 1;
-    if (!apb_rst_n && apb_reset_low_cycles >= RESET_PORT_EDGES && apb_pready !== 1'b0) report("pready is not low during apb_rst_n");
+    if (!apb_rst_n && apb_reset_low_cycles >= RESET_PORT_EDGES + reset_port_margin && apb_pready !== 1'b0)
+      report("pready is not low during apb_rst_n");
     if (monitors_on && apb_rst_n && apb_psel && $isunknown(apb_pready)) report("unknown pready");
   end
 
@@ -1688,8 +1735,8 @@ module junco_drw_tb;
   // after the release. The JOB_START cases keep the registers at their reset
   // values, so the job is the same whether its start is held or not.
   //
-  // The test alternates apb_clk between its own period and
-  // OTHER_APB_PERIOD_NS.
+  // These tests and those of the crossings alternate apb_clk between its
+  // own period and OTHER_APB_PERIOD_NS.
   localparam real OTHER_APB_PERIOD_NS = 10.38;
 
   int entry_cases;
@@ -1848,6 +1895,333 @@ module junco_drw_tb;
     $display("FIGURE apb_reset_entry_held_early %0d", entry_held_early);
     $display("FIGURE apb_reset_entry_violations %0d", entry_violations);
   endtask
+
+`ifdef JUNCO_TB_PROBES
+  // ==========================================================================
+  // Crossings with late arrivals
+  // ==========================================================================
+
+  // The synchroniser model (tb/junco_tb_sync_skew.sv) delays every bit into
+  // a first stage by its own amount within the constraints' bound, drawn
+  // again for every iteration. A reset pin that arrives late at its
+  // synchroniser is taken an edge later, so the ports go quiet an edge later.
+  function automatic void skew_on();
+    junco_tb_skew_pkg::enabled = 1'b1;
+    reset_port_margin = 1;
+    if (junco_tb_skew_pkg::stages == 0) report("no synchroniser model is bound");
+  endfunction
+
+  function automatic void report_skew(string prefix);
+    $display("FIGURE %s_skewed_bits %0d", prefix, junco_tb_skew_pkg::bits);
+    $display("FIGURE %s_late_captures %0d", prefix, junco_tb_skew_pkg::late_captures);
+    $display("FIGURE %s_metastable_captures %0d", prefix, junco_tb_skew_pkg::metastable_captures);
+    if (junco_tb_skew_pkg::late_captures == 0) report("the synchroniser model never took an old value");
+  endfunction
+
+  // A core reset after a job has been started and has ended. rst_n falls
+  // 50 ps after a clk edge, so the core side of the crossings enters reset
+  // on the fifth clk edge after it unless the reset synchroniser takes it
+  // late. In three iterations of four that edge is the last clk edge before
+  // an apb_clk edge, where the acknowledge and the core's ready bit can be
+  // captured on different apb_clk edges, and in the others it lies 1 to 10
+  // clk cycles earlier. START_REFUSED must read 0 after the release.
+  localparam int RESET_ENTRY_EDGES = 5;
+
+  task automatic test_crossing_reset();
+    junco_tb_job job;
+    logic [31:0] status;
+    real         base_period;
+    realtime     zero;
+    realtime     target;
+    realtime     now;
+    realtime     entry;
+    realtime     ahead;
+    longint      lane0_total;
+    longint      lane1_total;
+    int          iterations;
+    int          near;
+    int          refused;
+    int          lead;
+    int          edges;
+    int          waited;
+
+    base_period = apb_period_ns;
+    iterations = 48;
+    if ($value$plusargs("iterations=%d", iterations)) begin
+    end
+    skew_on();
+    near = 0;
+    refused = 0;
+    for (int iteration = 0; iteration < iterations; iteration++) begin
+      set_apb_period(iteration % 4 >= 2 ? OTHER_APB_PERIOD_NS : base_period);
+      junco_tb_skew_pkg::draw++;
+
+      // An empty job, started and ended
+      job = new_job($sformatf("crossing_reset.%0d", iteration), 40'h0E_0000_0000, 16'd0, 40'h0F_0000_0000);
+      close_lanes(job);
+      lane0_total = lz0.accepted_beats + lz0.queued();
+      lane1_total = lz1.accepted_beats + lz1.queued();
+      if (iteration == 0) program_job(job);
+      start_job(job);
+      wait_beats_taken(lane0_total, lane1_total, 5000);
+      wait_done(job, 20000);
+
+      // rst_n for 16 clk cycles, placed against an apb_clk edge
+      lead = iteration % 4 != 3 ? 0 : 1 + (iteration / 4) % 10;
+      @(posedge apb_clk);
+      #(APB_DRIVE_DELAY);
+      zero = apb_edge_time;
+      target = zero + 3.0 * apb_period_ns - real'(lead) * clk_period_ns;
+      @(posedge clk);
+      now = $realtime;
+      edges = int'($floor((target - now) / clk_period_ns + 1.0e-6));
+      repeat (edges - RESET_ENTRY_EDGES) @(posedge clk);
+      junco_tb_skew_pkg::slow_changes.delete();
+      junco_tb_skew_pkg::logging = 1'b1;
+      #(0.05);
+      rst_n = 1'b0;
+      job_open = 1'b0;
+      lane_closed[0] = 1'b1;
+      lane_closed[1] = 1'b1;
+      repeat (16) @(posedge clk);
+      #(fraction_of(clk_period_ns));
+      rst_n = 1'b1;
+      junco_tb_skew_pkg::logging = 1'b0;
+
+      // The entry's first change into an apb_clk stage, against the next
+      // apb_clk edge
+      ahead = -1.0;
+      if (junco_tb_skew_pkg::slow_changes.size() == 0) begin
+        report($sformatf("iteration %0d: no change crossed to apb_clk at the core reset", iteration));
+      end else begin
+        entry = junco_tb_skew_pkg::slow_changes[0];
+        ahead = zero + apb_period_ns * $ceil((entry - zero) / apb_period_ns - 1.0e-6) - entry;
+        if (ahead > 0.0 && ahead <= clk_period_ns + 1.0e-6) near++;
+      end
+
+      // STATUS after the release
+      waited = 0;
+      do begin
+        apb_read(REG_STATUS, status);
+        waited++;
+      end while (status[STATUS_CORE_IN_RESET] && waited < 100);
+      repeat (4) @(posedge apb_clk);
+      apb_read(REG_STATUS, status);
+      if (status[STATUS_START_REFUSED]) begin
+        refused++;
+        report($sformatf("iteration %0d: STATUS %h after rst_n alone, with the core entering reset %0.3f ns before an apb_clk edge (apb_clk %0.2f ns)",
+                         iteration, status, ahead, apb_period_ns));
+      end
+      if (status[STATUS_JOB_BUSY] || status[STATUS_CORE_IN_RESET])
+        report($sformatf("iteration %0d: STATUS %h after rst_n alone", iteration, status));
+    end
+
+    // A job runs clean afterwards
+    set_apb_period(base_period);
+    memory.clear_marks();
+    run_job(surface_job("after_crossing_reset", KIND_SMOOTH, 0, 2 * slices, 256, 0, 0, 40'h0E_0000_0000,
+                        40'h0F_0000_0000));
+    $display("FIGURE crossing_reset_iterations %0d", iterations);
+    $display("FIGURE crossing_reset_near_entries %0d", near);
+    $display("FIGURE crossing_reset_refused %0d", refused);
+    report_skew("crossing_reset");
+  endtask
+
+  // The end of a memory test with a faulty SRAM, or of a job, with STATUS
+  // read back to back from the start write on. In every read in which the
+  // command's BUSY bit is 0, its DONE and FAIL (and the error bits of a job)
+  // must read their final values, and so must a BIST_RESULT read right after
+  // the first one.
+  //
+  // A memory test, or an empty job, takes the same number of clk cycles
+  // every time from its first change into an apb_clk stage to its last one,
+  // which ends it. Once that span is known, apb_clk takes one phase step
+  // after the start that puts an edge 0 to 1.02 ns after the end, so the
+  // bits of the end can be captured on two edges. A mixed word reaches the
+  // register file's read data two edges later, and seven iterations in
+  // eight align the reads to sample there. Every fourth job carries tiles,
+  // with an end that varies and is not placed.
+  task automatic run_crossing_end(bit bist, int iteration, inout realtime span, inout int placed,
+                                  inout int violations, inout longint reads);
+    junco_tb_job job;
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] result;
+    logic [31:0] settled;
+    logic [31:0] settled_result;
+    logic [31:0] zero_reads[$];
+    logic [31:0] final_mask;
+    longint      setup_edge;
+    realtime     setup_time;
+    realtime     zero_time;
+    realtime     first_change;
+    realtime     last_change;
+    string       name;
+    int          busy_bit;
+    int          parity;
+    int          limit;
+    int          count;
+    bit          tiles;
+    bit          place;
+    bit          ended;
+    bit          bad;
+
+    tiles = !bist && iteration % 4 == 3;
+    place = span > 0.0 && !tiles;
+    name = $sformatf("%s %0d", bist ? "memory test" : tiles ? "job with tiles" : "empty job", iteration);
+    busy_bit = bist ? STATUS_BIST_BUSY : STATUS_JOB_BUSY;
+    final_mask = bist ? 32'h1 << STATUS_BIST_DONE | 32'h1 << STATUS_BIST_FAIL
+                      : 32'h1 << STATUS_JOB_DONE | 32'h1 << STATUS_WINDOW_ERR | 32'h1 << STATUS_BEAT_ERR;
+    limit = bist ? 4000 : 1000;
+    if (!bist) begin
+      if (tiles) begin
+        job = surface_job($sformatf("crossing_job.%0d", iteration), KIND_FLAT, 0, slices, 256, 0, 0,
+                          40'h16_0000_0000, 40'h17_0000_0000);
+      end else begin
+        job = new_job($sformatf("crossing_job.%0d", iteration), 40'h16_0000_0000, 16'd0, 40'h17_0000_0000);
+        close_lanes(job);
+      end
+      start_job(job, 1'b1, 1'b0);
+    end
+
+    // Start on the pins once the clear has been acknowledged
+    repeat (20) @(posedge apb_clk);
+    #(APB_DRIVE_DELAY);
+    junco_tb_skew_pkg::draw++;
+    junco_tb_skew_pkg::slow_changes.delete();
+    junco_tb_skew_pkg::logging = 1'b1;
+    pin_transfer(1'b1, REG_CONTROL, 32'h1 << (bist ? CONTROL_BIST_START : CONTROL_JOB_START), value, setup_edge,
+                 setup_time);
+
+    parity = -1;
+    ended = 1'b0;
+    count = 0;
+    fork
+      begin
+        realtime target;
+        realtime zero;
+        longint  zero_edge;
+        longint  whole;
+        int      waited;
+        waited = 0;
+        while (place && junco_tb_skew_pkg::slow_changes.size() == 0 && waited < 50) begin
+          @(posedge apb_clk);
+          waited++;
+        end
+        if (place && junco_tb_skew_pkg::slow_changes.size() > 0) begin
+          @(posedge apb_clk);
+          #(APB_DRIVE_DELAY);
+          zero = apb_edge_time;
+          zero_edge = apb_edges;
+          target = junco_tb_skew_pkg::slow_changes[0] + span
+                   + real'($urandom % 1001) / 1000.0 * (junco_tb_skew_pkg::BOUND_NS + junco_tb_skew_pkg::WINDOW_NS);
+          whole = longint'($floor((target - zero) / apb_period_ns));
+          apb_stretch_ns = target - zero - real'(whole) * apb_period_ns;
+          parity = int'((zero_edge + whole + 2 + longint'(iteration % 8 == 5)) % 2);
+        end
+      end
+      begin
+        bit aligned;
+        aligned = 1'b0;
+        while (!ended && count < limit) begin
+          if (parity >= 0 && !aligned) begin
+            if ((apb_edges + 1) % 2 != parity) begin
+              @(posedge apb_clk);
+              #(APB_DRIVE_DELAY);
+            end
+            aligned = 1'b1;
+          end
+          pin_transfer(1'b0, REG_STATUS, '0, status, setup_edge, setup_time);
+          count++;
+          if (!status[busy_bit]) begin
+            if (zero_reads.size() == 0) zero_time = setup_time;
+            zero_reads.push_back(status);
+            if (bist && zero_reads.size() == 1) pin_transfer(1'b0, REG_BIST_RESULT, '0, result, setup_edge, setup_time);
+            ended = zero_reads.size() == 4;
+          end
+        end
+      end
+    join
+    junco_tb_skew_pkg::logging = 1'b0;
+    reads += count;
+
+    // Final values
+    repeat (12) @(posedge apb_clk);
+    apb_read(REG_STATUS, settled);
+    if (bist) apb_read(REG_BIST_RESULT, settled_result);
+    if (!ended) report($sformatf("%s: BUSY still 1 after %0d reads (STATUS %h)", name, count, status));
+    if (bist && (!settled[STATUS_BIST_DONE] || !settled[STATUS_BIST_FAIL] || settled_result == 32'h0))
+      report($sformatf("%s: final STATUS %h, BIST_RESULT %h, expected a failing test", name, settled, settled_result));
+    if (!bist && !settled[STATUS_JOB_DONE]) report($sformatf("%s: final STATUS %h", name, settled));
+
+    bad = 1'b0;
+    foreach (zero_reads[k]) begin
+      if ((zero_reads[k] & final_mask) !== (settled & final_mask)) begin
+        bad = 1'b1;
+        report($sformatf("%s: read %0d with BUSY 0 gives STATUS %h, final %h (apb_clk %0.2f ns)", name, k, zero_reads[k],
+                         settled, apb_period_ns));
+      end
+    end
+    if (bist && zero_reads.size() > 0 && result !== settled_result) begin
+      bad = 1'b1;
+      report($sformatf("%s: BIST_RESULT %h right after BUSY read 0, final %h", name, result, settled_result));
+    end
+    if (bad) violations++;
+
+    // Span of this command, for the next one
+    if (!tiles && junco_tb_skew_pkg::slow_changes.size() > 0 && zero_reads.size() > 0) begin
+      first_change = junco_tb_skew_pkg::slow_changes[0];
+      last_change = first_change;
+      foreach (junco_tb_skew_pkg::slow_changes[k])
+        if (junco_tb_skew_pkg::slow_changes[k] < zero_time) last_change = junco_tb_skew_pkg::slow_changes[k];
+      if (place && last_change - first_change > span - 0.0005 && last_change - first_change < span + 0.0005) placed++;
+      span = last_change - first_change;
+    end
+
+    if (!bist) begin
+      wait_done(job, 20000);
+      if (tiles) check_job(job);
+    end
+  endtask
+
+  task automatic test_crossing_end(bit bist);
+    string   prefix;
+    real     base_period;
+    realtime span;
+    int      iterations;
+    int      placed;
+    int      violations;
+    longint  reads;
+    prefix = bist ? "crossing_bist" : "crossing_job";
+    iterations = bist ? 12 : 64;
+    if ($value$plusargs("iterations=%d", iterations)) begin
+    end
+    if (bist && !$test$plusargs("sram_fault="))
+      report("crossing_bist needs a faulty SRAM (+sram_fault=fakeram_256x64)");
+    if (bist && $test$plusargs("sram_fault_writes="))
+      report("crossing_bist needs a fault that stays (no +sram_fault_writes)");
+    skew_on();
+    memory.write_delay_max = 0;
+    memory.md_latency_min = 10;
+    memory.md_latency_max = 10;
+    if (!bist) program_job(new_job("crossing_job", 40'h16_0000_0000, 16'd0, 40'h17_0000_0000));
+    base_period = apb_period_ns;
+    span = 0.0;
+    placed = 0;
+    violations = 0;
+    reads = 0;
+    for (int iteration = 0; iteration < iterations; iteration++) begin
+      set_apb_period(iteration % 4 >= 2 ? OTHER_APB_PERIOD_NS : base_period);
+      run_crossing_end(bist, iteration, span, placed, violations, reads);
+    end
+    set_apb_period(base_period);
+    $display("FIGURE %s_iterations %0d", prefix, iterations);
+    $display("FIGURE %s_status_reads %0d", prefix, reads);
+    $display("FIGURE %s_placed_ends %0d", prefix, placed);
+    $display("FIGURE %s_violations %0d", prefix, violations);
+    report_skew(prefix);
+  endtask
+`endif
 
   task automatic test_bist(bit fault);
     logic [31:0] status;
@@ -2641,6 +3015,14 @@ module junco_drw_tb;
       "backlog":    test_backlog();
       "slots":      test_slots();
       "apb_reset_entry": test_apb_reset_entry();
+`ifdef JUNCO_TB_PROBES
+      "crossing_reset":  test_crossing_reset();
+      "crossing_bist":   test_crossing_end(1'b1);
+      "crossing_job":    test_crossing_end(1'b0);
+`else
+      "crossing_reset", "crossing_bist", "crossing_job":
+        report("the crossing tests need the synchroniser model of tb/junco_tb_sync_skew.sv (tb/bench.f)");
+`endif
       default:      report($sformatf("unknown test %s", test_name));
     endcase
 
@@ -2651,7 +3033,7 @@ module junco_drw_tb;
 `ifdef JUNCO_TB_PROBES
     report_probes();
 `endif
-    if (checked_tiles == 0 && test_name != "bist_fault") report("no tile was checked");
+    if (checked_tiles == 0 && test_name != "bist_fault" && test_name != "crossing_bist") report("no tile was checked");
     finish_bench();
   end
 

@@ -8,9 +8,11 @@
 #           for the design's own default, as the sign-off bench runs it
 #   TEST    a test of the bench (workload, packing, eviction, backtoback,
 #           wrport, mdport, apb, reset, bist, bist_fault, backlog, slots,
-#           apb_reset_entry) or "all"
-# The build adds the monitors inside the slices (tb/junco_tb_probes.sv, named
-# in tb/bench.f), which the sign-off bench leaves out.
+#           apb_reset_entry, crossing_reset, crossing_bist, crossing_job) or
+#           "all"
+# The build adds the monitors inside the slices (tb/junco_tb_probes.sv) and
+# the synchroniser model (tb/junco_tb_sync_skew.sv), both named in tb/bench.f,
+# which the sign-off bench leaves out.
 # SIM=four-state runs the four-state simulator (tools/sim4.sh) instead of
 # Verilator.
 # BENCH_DIR sets the build folder (default /var/cache/junco/bench).
@@ -18,7 +20,7 @@
 set -euo pipefail
 
 if [ $# -lt 2 ]; then
-  sed -n '6,17p' "$0"
+  sed -n '6,19p' "$0"
   exit 2
 fi
 
@@ -51,7 +53,7 @@ fi
 
 if [ "$test" = "all" ]; then
   tests=(workload packing eviction backtoback wrport mdport apb reset bist "bist_fault +sram_fault=fakeram_256x64 +sram_fault_writes=10"
-         backlog slots apb_reset_entry)
+         backlog slots apb_reset_entry crossing_reset "crossing_bist +sram_fault=fakeram_256x64" crossing_job)
 else
   tests=("$test $*")
 fi
