@@ -6,10 +6,10 @@
 # Usage: tb/run_bench.sh SLICES TEST [PLUSARGS...]
 #   SLICES  6, 7 or 8 to build the design with that NUM_SLICES, or "default"
 #           for the design's own default, as the sign-off bench runs it
-#   TEST    a test of the bench (workload, packing, eviction, backtoback,
-#           wrport, mdport, apb, reset, bist, bist_fault, backlog, slots,
-#           apb_reset_entry, crossing_reset, crossing_bist, crossing_job) or
-#           "all"
+#   TEST    a test of the bench (workload, chunks, packing, eviction,
+#           backtoback, wrport, mdport, apb, reset, bist, bist_fault, backlog,
+#           slots, apb_reset_entry, crossing_reset, crossing_bist,
+#           crossing_job) or "all"
 # The build adds the monitors inside the slices (tb/junco_tb_probes.sv) and
 # the synchroniser model (tb/junco_tb_sync_skew.sv), both named in tb/bench.f,
 # which the sign-off bench leaves out.
@@ -52,8 +52,9 @@ if [ "$slices" != "default" ]; then
 fi
 
 if [ "$test" = "all" ]; then
-  tests=(workload packing eviction backtoback wrport mdport apb reset bist "bist_fault +sram_fault=fakeram_256x64 +sram_fault_writes=10"
-         backlog slots apb_reset_entry crossing_reset "crossing_bist +sram_fault=fakeram_256x64" crossing_job)
+  tests=(workload chunks packing eviction backtoback wrport mdport apb reset bist
+         "bist_fault +sram_fault=fakeram_256x64 +sram_fault_writes=10" backlog slots apb_reset_entry crossing_reset
+         "crossing_bist +sram_fault=fakeram_256x64" crossing_job)
 else
   tests=("$test $*")
 fi
