@@ -2049,12 +2049,14 @@ module junco_drw_tb;
   endfunction
 
   // A core reset after a job has been started and has ended. rst_n falls
-  // 50 ps after a clk edge, so the core side of the crossings enters reset
-  // on the fifth clk edge after it unless the reset synchroniser takes it
-  // late. In three iterations of four that edge is the last clk edge before
-  // an apb_clk edge, where the acknowledge and the core's ready bit can be
-  // captured on different apb_clk edges, and in the others it lies 1 to 10
-  // clk cycles earlier. START_REFUSED must read 0 after the release.
+  // 50 ps after a clk edge, and the first change that the reset sends into
+  // an apb_clk stage comes a fixed number of clk edges later, or one more
+  // when the reset synchroniser takes the pin late. The fewest seen so far
+  // (from 5, where the core side of the crossing enters reset) places the
+  // fall. In three iterations of four that change comes on the last clk edge
+  // before an apb_clk edge, where the bits of the reset's entry can be
+  // captured on different apb_clk edges, and in the others 1 to 10 clk
+  // cycles earlier. START_REFUSED must read 0 after the release.
   localparam int RESET_ENTRY_EDGES = 5;
 
   task automatic test_crossing_reset();
@@ -2064,6 +2066,7 @@ module junco_drw_tb;
     realtime     zero;
     realtime     target;
     realtime     now;
+    realtime     fall;
     realtime     entry;
     realtime     ahead;
     longint      lane0_total;
@@ -2073,7 +2076,9 @@ module junco_drw_tb;
     int          refused;
     int          lead;
     int          edges;
+    int          entry_edges;
     int          waited;
+    bit          shown;
 
     base_period = apb_period_ns;
     iterations = 48;
@@ -2082,6 +2087,7 @@ module junco_drw_tb;
     skew_on();
     near = 0;
     refused = 0;
+    entry_edges = RESET_ENTRY_EDGES;
     for (int iteration = 0; iteration < iterations; iteration++) begin
       set_apb_period(iteration % 4 >= 2 ? OTHER_APB_PERIOD_NS : base_period);
       junco_tb_skew_pkg::draw++;
@@ -2101,14 +2107,15 @@ module junco_drw_tb;
       @(posedge apb_clk);
       #(APB_DRIVE_DELAY);
       zero = apb_edge_time;
-      target = zero + 3.0 * apb_period_ns - real'(lead) * clk_period_ns;
+      target = zero + 6.0 * apb_period_ns - real'(lead) * clk_period_ns;
       @(posedge clk);
       now = $realtime;
       edges = int'($floor((target - now) / clk_period_ns + 1.0e-6));
-      repeat (edges - RESET_ENTRY_EDGES) @(posedge clk);
+      repeat (edges - entry_edges) @(posedge clk);
       junco_tb_skew_pkg::slow_changes.delete();
       junco_tb_skew_pkg::logging = 1'b1;
       #(0.05);
+      fall = $realtime;
       rst_n = 1'b0;
       job_open = 1'b0;
       lane_closed[0] = 1'b1;
@@ -2118,28 +2125,34 @@ module junco_drw_tb;
       rst_n = 1'b1;
       junco_tb_skew_pkg::logging = 1'b0;
 
-      // The entry's first change into an apb_clk stage, against the next
-      // apb_clk edge
+      // The entry's first change into an apb_clk stage, against the clk edge
+      // before the fall and the next apb_clk edge
       ahead = -1.0;
       if (junco_tb_skew_pkg::slow_changes.size() == 0) begin
         report($sformatf("iteration %0d: no change crossed to apb_clk at the core reset", iteration));
       end else begin
+        int seen_edges;
         entry = junco_tb_skew_pkg::slow_changes[0];
+        seen_edges = int'($floor((entry - fall) / clk_period_ns)) + 1;
+        if (seen_edges > 0 && seen_edges < 40 && (iteration == 0 || seen_edges < entry_edges)) entry_edges = seen_edges;
         ahead = zero + apb_period_ns * $ceil((entry - zero) / apb_period_ns - 1.0e-6) - entry;
         if (ahead > 0.0 && ahead <= clk_period_ns + 1.0e-6) near++;
       end
 
-      // STATUS after the release
+      // STATUS once CORE_IN_RESET has risen and fallen again
+      shown = 1'b0;
       waited = 0;
       do begin
         apb_read(REG_STATUS, status);
+        shown |= status[STATUS_CORE_IN_RESET];
         waited++;
-      end while (status[STATUS_CORE_IN_RESET] && waited < 100);
+      end while ((status[STATUS_CORE_IN_RESET] || !shown) && waited < 200);
+      if (!shown) report($sformatf("iteration %0d: CORE_IN_RESET never read 1 after rst_n alone", iteration));
       repeat (4) @(posedge apb_clk);
       apb_read(REG_STATUS, status);
       if (status[STATUS_START_REFUSED]) begin
         refused++;
-        report($sformatf("iteration %0d: STATUS %h after rst_n alone, with the core entering reset %0.3f ns before an apb_clk edge (apb_clk %0.2f ns)",
+        report($sformatf("iteration %0d: STATUS %h after rst_n alone, its first change into apb_clk %0.3f ns before an apb_clk edge (apb_clk %0.2f ns)",
                          iteration, status, ahead, apb_period_ns));
       end
       if (status[STATUS_JOB_BUSY] || status[STATUS_CORE_IN_RESET])
