@@ -575,6 +575,11 @@ minimum length                                     16              4
 
 The ports stop accepting transfers within five ``clk`` edges of ``rst_n``
 falling, because the same stages lie between the pin and the port registers.
+These edges, like every count of ``clk`` edges after ``rst_n`` falls or rises
+in this document and the interface, are counted from the first edge that
+samples the new level at the synchroniser. Since the constraints let the pin
+take up to 1,000 ps to reach it, that is the first or the second edge after
+the pin changes.
 An access may start in the first cycle after a reset ends. ``apb_rst_n``
 reaches the APB logic at the third rising ``apb_clk`` edge after it falls. An
 access that completes before that edge takes effect and is cleared with the

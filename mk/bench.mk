@@ -14,7 +14,7 @@ BENCH_BINARY  = $(BENCH_BUILD)/obj/Vjunco_drw_tb
 BENCH_SOURCES = design.json tb/bench.f $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv)
 
 .PHONY: bench-build bench-random bench-random-2state bench-random-4state \
-        bench-slices-6 bench-slices-7 bench-slices-8 check-ready-latency check-ready-latency-cases
+        bench-slices-6 bench-slices-7 bench-slices-8 check-ready-latency check-ready-latency-cases bench-chunks bench-crossing
 
 # ----------------------------------------------------------------------------
 # Build
@@ -71,6 +71,52 @@ bench-random-4state: $(BENCH_BUILD)/files.f
 	      > $$log 2>&1 && code=0 || code=$$?; \
 	    if [ $$code -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then verdict=pass; else verdict=FAIL; status=1; fi; \
 	    printf '%-10s seed %-4s %s  %s\n' $$run $$seed $$verdict $$log; \
+	  done; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+# The APB reset entry, and the crossings with each synchroniser bit arriving
+# late within its constraint, in the bench build that carries the
+# synchroniser model (tb/junco_tb_sync_skew.sv), at every seed. A run and its
+# plusargs are joined by commas.
+BENCH_CROSSING_DIR  = $(abspath $(BENCH_DIR))/crossing
+BENCH_CROSSING_RUNS ?= apb_reset_entry crossing_reset crossing_bist,+sram_fault=fakeram_256x64 crossing_job
+
+bench-crossing:
+	BENCH_DIR=$(BENCH_CROSSING_DIR) bash tb/run_bench.sh default apb_reset_entry
+	@status=0; \
+	for entry in $(BENCH_CROSSING_RUNS); do \
+	  run=$${entry%%,*}; args=$$(echo "$$entry" | cut -s -d, -f2- | tr , ' '); \
+	  for seed in $(BENCH_SEEDS); do \
+	    log=$(BENCH_CROSSING_DIR)/$$run.$$seed.log; \
+	    $(BENCH_CROSSING_DIR)/default/obj/Vjunco_drw_tb +test=$$run $$args +seed=$$seed +period_ns=1.0 > $$log 2>&1 || true; \
+	    if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ]; then verdict=pass; else verdict=FAIL; status=1; fi; \
+	    printf '%-16s seed %-4s %s  %s\n' $$run $$seed $$verdict $$log; \
+	  done; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Chunks of varying size
+# ----------------------------------------------------------------------------
+# The ingest target on chunks of varying size, which the design misses
+# (specification, section 10). The run is not in the sign-off bench, whose
+# twelve runs are taken, and stays out of the own checks' list as a known
+# miss.
+BENCH_CHUNK_TILES ?= 1600 4800
+
+bench-chunks: $(BENCH_BINARY)
+	mkdir -p $(BENCH_DIR)/chunks
+	@status=0; \
+	for tiles in $(BENCH_CHUNK_TILES); do \
+	  for seed in $(BENCH_SEEDS); do \
+	    log=$(BENCH_DIR)/chunks/$$tiles.$$seed.log; \
+	    $(BENCH_BINARY) +test=chunks +chunks_tiles=$$tiles +seed=$$seed +period_ns=1.0 > $$log 2>&1 || true; \
+	    if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ]; then verdict=pass; else verdict=FAIL; status=1; fi; \
+	    printf 'chunks %-5s seed %-4s %s  %s\n' $$tiles $$seed $$verdict $$log; \
 	  done; \
 	done; \
 	exit $$status

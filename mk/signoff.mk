@@ -46,14 +46,14 @@ check-signoff-sources: $(TOP_DIR)/final/junco_drw.odb
 # What the sign-off command does not measure: flat timing, utilization, gaps
 # and SLVT share, scan shift through every chain, the memory test on the
 # netlists, four-state reset, IR at 1.25 times the workload, the ready
-# latency and the testbench from random start states. Each target runs its
-# own bad case first where it has one, and a failing check does not keep the
-# later ones from running.
+# latency, the testbench from random start states and its crossing runs.
+# Each target runs its own bad case first where it has one, and a failing
+# check does not keep the later ones from running.
 signoff-own: signoff-layouts
 	@status=0; \
 	for group in flat-timing check-layout "scan-shift-bad scan-shift-slice scan-shift-top" \
 	  "bist-netlist-bad bist-netlist" check-reset-x ir-drop \
-	  "check-ready-latency-cases check-ready-latency" bench-random; do \
+	  "check-ready-latency-cases check-ready-latency" bench-random bench-crossing; do \
 	  $(MAKE) -k $$group || { echo "signoff-own: $$group failed"; status=1; }; \
 	done; \
 	exit $$status

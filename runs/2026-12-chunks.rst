@@ -1,0 +1,76 @@
+.. ----------------------------------------------------------------------------
+.. 2026-12-chunks.rst  Ingest rate on chunks of varying size
+.. ----------------------------------------------------------------------------
+
+=====================================
+Ingest rate on chunks of varying size
+=====================================
+
+1. Run
+======
+
+The testbench's ``chunks`` run was built at ``NUM_SLICES`` 6 and 8 with
+``tb/run_bench.sh N chunks`` on the RTL of commit a974a15 and run with
+``+chunks_tiles=1600`` and ``4800`` at seeds 1 to 4. One job of random-pixel
+tiles is cut into chunks of 32 times a random 10 to 90 plus a random 0 to 31
+bytes (320 to 2,911 B) in address order, and each chunk is queued on the
+decoder with fewer beats queued (decoder 0 on a tie). Each decoder presents
+a beat every cycle from its first chunk on, the write port and the metadata
+request port are always ready, and metadata returns after one cycle. The
+run counts the cycles in which a decoder's beat is refused once both
+decoders run, and fails on any.
+
+2. Results
+==========
+
+Every job completed and matched the bench's model, the write port carried
+0.99 beats a cycle and no tile was evicted. The ready-low cycles of decoder
+1 are given in the following table, B a cycle counting 32 B for each taken
+beat over taken and refused cycles of both decoders.
+
+======  ==  =============================  ==============
+Tiles   N   Decoder 1 ready-low, seeds 1-4  B a cycle
+======  ==  =============================  ==============
+1,600   6   1, 1, 6, 2 in about 6,440       63.97 to 64.00
+1,600   8   1, 2, 5, 7 in about 6,440       63.97 to 64.00
+4,800   6   10, 9, 17, 13 in about 19,380   63.97 to 63.98
+4,800   8   4, 4, 8, 9 in about 19,380      63.99
+======  ==  =============================  ==============
+
+Decoder 0 was refused in one job, for 4 cycles (N = 6, 4,800 tiles, seed
+2). The figures equal those of the RTL of 1876baf, which differs only in
+the APB register file and its crossings. The ``workload`` run, which deals
+1 KB chunks 13 B into a row to the decoders in turn, still gives 64.00 B a
+cycle with no ready-low cycle.
+
+3. Cause
+========
+
+With chunks of varying size the two lanes at times run whole tiles N tiles
+apart, so both write a row a cycle into one slice while it drains one. The
+slice's buffer count of the specification, section 5.4, then climbs to 9,
+and a chunk that starts or ends in that slice adds a partial row's two
+units, or a lane stays in the slice for a second tile. Lane 1 waits until
+the count allows its slot.
+
+4. Tried and not kept
+=====================
+
+The distributor was changed on a branch to judge each slot against the
+count after that cycle's drain, which keeps the slice's buffer within its 10
+rows (the slice's own bound assertion held in every run). Decoder 1's
+ready-low cycles fell from 59 to 20 at N = 6 and from 40 to 20 at N = 8
+over the 8 jobs of each, so the target was still missed. The traced stops
+that remain come from a lane that must close its open row and start a
+partial row in the same slice (a charge of 4 against a count of 7), or that
+stays in the slice for a second tile while the count sits at 10. Removing
+them needs a deeper input buffer or a second drain a cycle. The change also
+broke the distributor's unit testbench, whose buffer model checks before the
+drain, and it was not kept.
+
+5. Not run
+==========
+
+The run is not part of the sign-off bench, which allows twelve runs, all of
+them taken. It was not run in the four-state simulator, and it does not
+exercise packing, metadata latency above one cycle or write stalls.

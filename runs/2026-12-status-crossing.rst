@@ -1,0 +1,86 @@
+.. ----------------------------------------------------------------------------
+.. 2026-12-status-crossing.rst  APB reset entry and the status crossing
+.. ----------------------------------------------------------------------------
+
+=======================================
+APB reset entry and the status crossing
+=======================================
+
+1. Faults
+=========
+
+Three faults of the APB register file and its crossings were found by
+reasoning over the RTL and shown in simulation with wire delays added by
+hand:
+
+* An access that completed at the ``apb_clk`` edge where the synchronised
+  APB reset first acts at the register file was acknowledged and then lost,
+  because ``pready`` was a register loaded before that edge. A WINDOW write
+  read 0 after the release, and a JOB_START ran no job.
+* The acknowledges and the core's not-ready bit crossed through separate
+  synchronisers, and the register file relied on both being captured on one
+  ``apb_clk`` edge. With 100 ps added on the acknowledge path alone, a core
+  reset after a start set START_REFUSED.
+* The status bits crossed bit by bit, so a read could mix old and new bits
+  that changed on one ``clk`` edge. At the end of a failing memory test one
+  read showed BIST_BUSY 0, BIST_DONE 1 and BIST_FAIL 0.
+
+2. Repair
+=========
+
+``pready`` is now the register gated by the synchronised reset (bd9a509).
+The acknowledges, the status and the not-ready bit cross as one 20-bit
+snapshot word, held on ``clk`` from a request toggle until the APB side has
+synchronised the toggle, taken the word and toggled its acknowledge back.
+A word is sent when the state changes and again after an APB reset, and
+never in the two cycles between a start pulse and its acknowledge, so an
+acknowledge and its effects arrive in one word. Through a core reset the
+crossing's ``clk`` side keeps running and the taken toggles are held, so the
+first word that shows the core in reset carries exactly the starts it took.
+
+A first version cleared the ``clk`` side from the APB reset taken into
+``clk`` on its own synchroniser. That cleared the taken toggles 2 to 3 ns
+after the ``apb_clk`` edge at which the reset reaches the register file's
+input, before a JOB_START written at that edge had passed the command
+synchroniser, so the start was acknowledged and never ran. The ``clk`` side
+is now cleared by the synchronised APB ready flag, which falls one
+``apb_clk`` cycle later, as the toggles' path was before (44e96b2).
+
+3. Tests
+========
+
+The testbench gained four runs, written from the specification and the
+fault descriptions, in a build that binds a synchroniser model into every
+``junco_sync`` and ``junco_reset_sync`` (``tb/junco_tb_sync_skew.sv``). The
+model gives each bit of each synchroniser its own late arrival of 0 to
+1,000 ps, the bound of the constraints, redrawn every iteration, and a
+random result inside a 20 ps window. ``make bench-crossing`` runs them at
+seeds 1 to 4. The results are given in the following table.
+
+=====================  ============================  ============================
+Run                    RTL of 1876baf                RTL of 44e96b2
+=====================  ============================  ============================
+``apb_reset_entry``    fails, 16 misses in 24 cases   passes, 24 cases
+``crossing_reset``     fails, 7 to 13 of 48           passes, 48 iterations
+``crossing_bist``      fails, 3 to 7 of 12            passes, 12 memory tests
+``crossing_job``       fails, 5 to 13 of 64           passes, 64 jobs
+=====================  ============================  ============================
+
+The first repair (bd9a509) failed ``apb_reset_entry`` in 4 of 24 cases, the
+JOB_START that completes at the second edge, which led to 44e96b2. The
+twelve runs of the sign-off bench and the unit testbench of the APB side at
+its three clock ratios pass on 44e96b2. The new runs are not in the
+sign-off bench, which allows twelve runs and no bound model.
+
+4. Weaknesses
+=============
+
+* The model delays only synchronisers' first stages. Data held stable and
+  qualified by a synchroniser (the job registers and the snapshot word) is
+  not delayed, so a word taken before it settles would not be caught; the
+  constraints bound those paths to one core cycle.
+* Back-to-back reads sample STATUS at every second ``apb_clk`` edge.
+* The reset-entry run drives the reset 1 ns after an edge and covers WINDOW
+  and JOB_START writes, not reads, BIST_START or CLEAR_ERRORS.
+* The model has late arrivals only, and no metastability that lasts more
+  than one cycle.
