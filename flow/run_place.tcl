@@ -16,6 +16,16 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # ----------------------------------------------------------------------------
 if {$::env(LEVEL) eq "top"} {
   source flow/lane_rows.tcl
+
+  # Lane 1's mapper fills the north channel's west end, whose horizontal
+  # tracks its own wires overflowed at global route. Padding spreads it.
+  set mapper {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match {gen_ingress\\\[1\\\].u_mapper/*} [$inst getName]]} {
+      lappend mapper [sta::find_instance [$inst getName]]
+    }
+  }
+  set_placement_padding -instances $mapper -left 2 -right 2
 }
 global_placement -density $::env(PLACE_DENSITY) -skip_initial_place -overflow 0.3
 source flow/scan_stitch.tcl

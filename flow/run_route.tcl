@@ -42,7 +42,16 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# At the top, hold from the input ports is left to the ECO on extracted
+# routes. On these estimated routes it read up to 90 ps short of the routed
+# result, and the surplus buffers crowded the west end's channels.
+if {$::env(LEVEL) eq "top"} {
+  set_false_path -hold -from [all_inputs]
+}
 repair_hold $::env(HOLD_MARGIN)
+if {$::env(LEVEL) eq "top"} {
+  unset_path_exceptions -hold -from [all_inputs]
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt
 check_placement -verbose
