@@ -43,10 +43,10 @@ junco_slice,bench_backlog_wait_beats_slice3,6
 junco_slice,bench_backlog_wait_beats_slice4,6
 junco_slice,bench_backlog_wait_beats_slice5,6
 junco_slice,bench_backtoback_tiles_across_jobs,3
-junco_slice,bench_bist_cycles,20613
+junco_slice,bench_bist_cycles,20844
 junco_slice,bench_cycles,3640
 junco_slice,bench_eviction_raw_tiles_pass0,107
-junco_slice,bench_eviction_raw_tiles_pass1,107
+junco_slice,bench_eviction_raw_tiles_pass1,100
 junco_slice,bench_flat_surface_beats,144
 junco_slice,bench_ingest_bytes_per_cycle,64
 junco_slice,bench_ingest_ready_low_cycles,0
