@@ -33,9 +33,9 @@ Level  Check       SS      FF
 slice  func setup  27.99   167.47
 slice  func hold   19.34   6.14
 slice  shift hold  19.34   6.14
-top    func setup  7.60    212.78
-top    func hold   37.90   8.10
-top    shift hold  27.88   6.19
+top    func setup  15.78   217.72
+top    func hold   35.15   11.56
+top    shift hold  35.15   10.58
 =====  ==========  ======  ======
 
 2. Ports and timing budgets
@@ -150,9 +150,11 @@ The constraints set no clock latency. The port delays of section 2 count
 from the mean clock arrival at the level's registers, which the sign-off
 command's constraint library finds on the built tree, so the outside logic
 of a port must be clocked in step with that arrival, or its budget must
-allow for the difference. Every figure of this section was measured on the
-final layouts of the release build (run ``2026-12-release-1``), whose slice
-is the slice of 4de02f3, stage for stage.
+allow for the difference. The slice's figures were measured on the final
+layouts of the release build (run ``2026-12-release-1``), whose slice equals
+the current one but for the names of three scan-out nets. The top's come
+from flat timing on the layouts of 02e4279 (run
+``2026-12-status-crossing``).
 
 Inside the slice the clock reaches the registers as the following table
 gives, from the slice's sign-off clocks check (ps). The last column is the
@@ -173,39 +175,42 @@ arrival, the same in both modes).
 =====  ========  =======  ========  =======
 Slice  SS early  SS late  FF early  FF late
 =====  ========  =======  ========  =======
-0      415.34    473.11   262.29    298.52
-1      400.20    457.62   252.31    287.66
-2      407.77    465.25   258.85    294.84
-3      411.51    470.91   262.24    299.16
-4      409.15    467.35   258.92    295.13
-5      409.23    466.38   261.02    296.99
+0      389.22    445.87   247.09    281.91
+1      383.79    439.23   244.85    279.23
+2      388.25    444.23   248.64    283.62
+3      393.38    450.48   250.15    285.29
+4      391.44    448.36   251.88    287.37
+5      395.02    451.67   257.21    293.47
 =====  ========  =======  ========  =======
 
-Neighbouring slice clock pins lie at most 15.50 ps apart at SS and 10.86 ps
-at FF (slices 0 and 1 at both), within the 20 ps that the hop budget plans
-for.
+Neighbouring slice clock pins lie at most 6.65 ps apart at SS (slices 0 and
+1) and 6.10 ps at FF (slices 4 and 5), within the 20 ps that the hop budget
+plans for.
 
 The latencies of the top's port registers are given in the following table,
 from the same flat timing (ps). The mean is taken over the top's own
-registers on that clock, 9,291 on ``clk`` and 165 on ``apb_clk`` in the
-functional mode and all 9,456 on ``clk`` in shift, where the clock mux
+registers on that clock, 9,296 on ``clk`` and 146 on ``apb_clk`` in the
+functional mode and all 9,442 on ``clk`` in shift, where the clock mux
 moves the APB registers onto ``clk``. Port budgets count from the top
 register nearest that mean, at the top alone and in flat timing alike.
 
 =====  ===========  ======  =========  ================  ======  ========
 Mode   Clock        Corner  Registers  Latency           Mean    Farthest
 =====  ===========  ======  =========  ================  ======  ========
-func   ``clk``      SS      2,167      722.77 to 767.36  741.95  25.41
-func   ``clk``      FF      2,167      446.65 to 481.87  463.07  18.80
-func   ``apb_clk``  SS      119        203.79 to 222.00  212.28  9.72
-func   ``apb_clk``  FF      119        121.98 to 133.71  126.64  7.07
-shift  ``clk``      SS      2,286      722.77 to 773.71  742.34  31.37
-shift  ``clk``      FF      2,286      446.65 to 484.51  463.32  21.19
+func   ``clk``      SS      2,167      691.44 to 742.02  715.52  26.50
+func   ``clk``      FF      2,167      432.35 to 472.39  449.55  22.83
+func   ``apb_clk``  SS      120        223.06 to 251.77  228.33  23.44
+func   ``apb_clk``  FF      120        135.34 to 149.06  138.37  10.69
+shift  ``clk``      SS      2,287      691.44 to 759.37  715.83  43.54
+shift  ``clk``      FF      2,287      432.35 to 476.23  449.80  26.43
 =====  ===========  ======  =========  ================  ======  ========
 
-In shift mode the farthest port registers are the APB registers behind the
-clock mux (``u_apb_regs.window[9]`` at both corners). Their inputs' hold is
-met by delay cells on those paths alone.
+The farthest port register on ``apb_clk``, and in shift mode on ``clk``, is
+the second stage of the APB reset synchroniser (``u_reset.u_apb_sync``),
+behind the clock mux. Port registers' hold is met by delay cells on their
+input paths alone. The register nearest the mean, from which the port
+budgets count, lies 2.53 ps from it at SS and 3.71 ps at FF on ``clk``
+(section 11.2).
 
 3.3 Crossings
 -------------
@@ -320,9 +325,9 @@ one SRAM after another with all slices in parallel. It uses two data
 backgrounds, solid and checkerboard, each with its inverse, so it takes
 4 x 256 words x 10 operations x 2 backgrounds = 20,480 cycles of ``clk``
 and a short drain, about 20.5 us. The testbench, which reads ``STATUS``
-every 20 ``apb_clk`` cycles, sees the test finished 20,613 ``clk`` cycles
-after its start write, in the slice's sign-off run on 4de02f3 and on the
-final netlists alike (run ``2026-12-top-loop-mirror``). The procedure is
+every 20 ``apb_clk`` cycles, sees the test finished 20,845 ``clk`` cycles
+after its start write, on the final netlists of 02e4279 (``make
+bist-netlist``, run ``2026-12-status-crossing``). The procedure is
 given in the following table. ``test_mode`` and ``scan_en`` are held low
 throughout.
 
@@ -557,18 +562,14 @@ sign-off configuration's list of pending items (``signoff/pending``).
 ---------------------------------------
 
 Flat timing of the top with every slice copy on its own parasitics meets
-setup and hold in both modes at both corners on the release layouts (run
-``2026-12-release-1``): functional setup +7.61 ps at SS, hold +25.59 ps at
-SS and +6.14 ps at FF in both modes, the worst hold lying inside the slices.
-It still fails, because every session finds 18 loaded drivers without
-parasitics: the three scan-out buffers of each slice copy, which drive the
-nets ``scan_out[k]_scan`` inside the slice. The scan stitching names those
-nets with brackets, the layout tool writes the names into the slice's SPEF
-without escaping them, and the timer, which reads each copy's SPEF under
-its instance path, finds no such net. The nets are 0.19 fF pin nets from a
-buffer to the slice's output buffer. The fix is a name without brackets in
-the scan stitching, which rebuilds both levels from the placement on, and
-it has not been made.
+setup and hold in both modes at both corners on the layouts of 02e4279 (run
+``2026-12-status-crossing``): functional setup +15.78 ps at SS, hold +25.59
+ps at SS and +6.14 ps at FF in both modes, the worst hold lying inside the
+slices, and every loaded driver annotated. It fails its reference rule: the
+top register nearest the mean clock latency of the top's own registers,
+from which the port budgets count, lies 2.53 ps from that mean at SS and
+3.71 ps at FF, and the check allows 1.0 ps. No top register lies nearer, so
+the budgets stand as the constraints define them.
 
 The testbench's ``chunks`` run misses the ingest target of 64.00 B a cycle
 with no ready-low cycle. It cuts a surface of random tiles into chunks of
@@ -576,8 +577,9 @@ with no ready-low cycle. It cuts a surface of random tiles into chunks of
 beats. The two lanes then run some whole tiles N tiles apart, so both feed
 one slice a row each a cycle and its buffer count climbs to 9. A chunk that
 starts or ends in that slice adds a partial row, and the distributor holds
-lane 1 for 1 to 8 cycles. The results at the RTL of 1876baf are given in
-the following table, over seeds 1 to 4 at each ``NUM_SLICES``. Decoder 0
+lane 1 for 1 to 8 cycles. The results on the RTL of a974a15 (run
+``2026-12-chunks``; the same as on 1876baf) are given in the following
+table, over seeds 1 to 4 at each ``NUM_SLICES``. Decoder 0
 was refused in one job only (4 cycles), and no tile was evicted.
 
 ======  =====  ==============================  =====================
