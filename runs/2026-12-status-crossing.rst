@@ -72,8 +72,41 @@ twelve runs of the sign-off bench and the unit testbench of the APB side at
 its three clock ratios pass on 44e96b2. The new runs are not in the
 sign-off bench, which allows twelve runs and no bound model.
 
-4. Weaknesses
-=============
+4. Layout
+=========
+
+The repaired RTL changed the top's netlist by a few cells, and its next
+layout did not route: global routing overflowed in the north channel's west
+end (13 gcells, up to two tracks over on M2, M4 and M6 at one cut near
+x = 57 um), where lane 1's mapper sat at a density of 0.8, and the router
+left 2,870 violations. Trials at global route are given in the following
+table (flow summaries).
+
+==============================================  ==============  ============
+Trial                                           Overflow        Router
+==============================================  ==============  ============
+as committed on 44e96b2                         13, 19 gcells   2,870
+west-end regions at density 0.55                4, 5 gcells     265 to 400
+north front region at density 0.45              5, 85 gcells    19,840
+mapper padded 1 site, input hold to the ECO     not finished    not run
+mapper padded 2 sites, input hold to the ECO    0, 0 gcells     0
+==============================================  ==============  ============
+
+The two overflow figures are before and after the route stage's repair.
+The last trial was kept (02e4279). With the input ports' hold left to it,
+its first functional ECO pass started at func setup -21.55 ps and hold
+-10.66 ps (FF) and ended at +15.18 and +5.67 ps, taking one surplus hold
+buffer off an input path; the last functional pass found setup already
+within its 10 ps margin (flow summaries).
+
+An earlier layout of the same RTL in this series (bd9a509 with the flow of
+a21b5a6) showed why the margin is there: sign-off read func setup at SS
+9.2 ps below the flow on the lz0 inputs (flow +0.39 ps, sign-off
+-8.82 ps), whose paths carried four to six hold buffers of the earlier
+stages and kept about 90 ps of hold at FF.
+
+5. Weaknesses
+================
 
 * The model delays only synchronisers' first stages. Data held stable and
   qualified by a synchroniser (the job registers and the snapshot word) is

@@ -73,3 +73,11 @@ run,level,stage,wns_ps,tns_ns,hold_wns_ps,overflow,drc,area_um2,commit_or_change
 2026-12-release-1,slice,signoff,+29.2,0,+7.0,0,0,30799,c92f748 release run (PASS; hold is func FF)
 2026-12-release-1,top,signoff,+5.6,0,+2.9,0,0,218372,c92f748 release run (FAIL on record only: power_mw counts the slices; hold is shift FF)
 2026-12-release-1,top,signoff,+5.6,0,+2.9,0,0,218372,9669ddc top whole run repeated in the release build (PASS; hold is shift FF)
+2026-12-status-crossing,top,final,0.39,0.000,9.70,0,0,,070c2b1 flow with the RTL of bd9a509 (ECO pass after the shift passes)
+2026-12-status-crossing,top,signoff,-8.82,,,,,,070c2b1 flow with the RTL of bd9a509 (slack only; 3 ends at the lz0 inputs)
+2026-12-status-crossing,top,final,5.17,0.000,9.97,0,0,,a21b5a6 with the RTL of bd9a509 (surplus hold buffers off; ECO setup margin 10 ps)
+2026-12-status-crossing,top,signoff,5.79,,6.71,,,,a21b5a6 with the RTL of bd9a509 (slack only)
+2026-12-status-crossing,top,groute,,,,19,2870,,44e96b2 (north channel west end; not kept)
+2026-12-status-crossing,top,groute,-4.93,,-0.57,5,265,,44e96b2 with west-end regions at density 0.55 and input hold left to the ECO (not kept)
+2026-12-status-crossing,top,groute,-2.35,,-14.45,85,19840,,44e96b2 with the north front region at density 0.45 (not kept)
+2026-12-status-crossing,top,final,15.78,0.000,10.58,0,0,,02e4279 (lane 1 mapper padded 2 sites; input hold left to the ECO)
