@@ -105,7 +105,84 @@ a21b5a6) showed why the margin is there: sign-off read func setup at SS
 -8.82 ps), whose paths carried four to six hold buffers of the earlier
 stages and kept about 90 ps of hold at FF.
 
-5. Weaknesses
+5. Sign-off
+===========
+
+Both levels were signed off on the layouts of 02e4279 with
+``signoff run -j 8 signoff/junco_slice.toml --record`` (on f169357, after
+recording the slice's bench figures that the snapshot crossing moves) and
+then ``signoff run -j 6 signoff/junco_drw.toml --record``. A first top run,
+started beside the first slice run's last checks, the own checks and then
+the second slice run, was killed for memory (15 GB) 22 minutes in. The
+first slice run failed its record check alone, on
+``bench_eviction_raw_tiles_pass1`` (100 against 107 recorded: the bench's
+next job starts a few cycles later now that STATUS returns through the
+snapshot), which was then recorded (f169357)::
+
+    SIGNOFF PASS junco_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL junco_drw (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail junco_slice: no run of its own has judged this GDS; see 'signoff help levels'
+
+The top's run (``--out build/signoff/junco_drw_2``, 108 minutes, 6,258 s of
+them in DRC) started while the slice's second whole run was going, and its
+levels check found no slice run that had judged the slice's GDS. ``signoff
+run signoff/junco_drw.toml --only levels`` after the slice's run ended
+passes. A whole top run ending in SIGNOFF PASS is not recorded here. The
+top's power figure of this run, 21.70 mW, is the top logic alone, since no
+slice run was there when it began.
+
+The figures of both runs are given in the following table.
+
+==========================  ==============================  ==============================
+Figure                      Slice                           Top
+==========================  ==============================  ==============================
+func setup, ps              +29.2 SS, +122.0 TT, +167.2 FF  +30.0 SS, +161.1 TT, +223.0 FF
+func hold, ps               +19.4 SS, +14.1 TT, +7.0 FF     +33.7 SS, +20.1 TT, +10.9 FF
+shift hold, ps              as func                         +33.7 SS, +17.7 TT, +7.5 FF
+router violations, DRC      0, 0                            0, 0
+coverage                    lines 99.83%, branches 99.52%   lines 99.37%, branches 98.87%
+mutants                     29 of 30, 18 of 20              29 of 30, 17 of 20
+clock latency, skew         268 ps SS, 34.0 ps              736 ps SS, 63.7 ps
+IR at the workload          0.20% (estimate)                0.46% on 21.70 mW (estimate)
+==========================  ==============================  ==============================
+
+The top's surviving mutants are 27 and 96 of the release run's list, 108,
+and 98, which holds the validity SRAM's chip enable of slice 1 at 1. Like
+96 it turns idle validity-SRAM cycles into reads whose data is not
+captured; it was caught in the release run, whose bench timing differed.
+No equivalence proof was made for them.
+
+The project's own checks on the same layouts are given in the following
+table (``make -k signoff-own``).
+
+=====================  ==========================================================
+Check                  Result
+=====================  ==========================================================
+check-layout           pass: slice 54.1% placed, 58.2% final; SLVT slice 9.3%,
+                       top 8.4% of cells; gaps 5.904 um, channels 11.904 to
+                       12.000 um
+scan-shift             pass: slice 4 chains, top 28, longest 4,358; bad cases
+                       fail
+bist-netlist           pass: 0, 0x3f, 0x01 (slice 0) and 0x20 (slice 5);
+                       20,845 test cycles; both bad cases flagged
+check-reset-x          pass
+ir-drop                met, estimates: at 1.25 times the workload slice 0.30%
+                       VDD, 0.34% VSS; top 1.33%, 1.76%; both levels 1.63%,
+                       2.10% (limit 3%)
+check-ready-latency    pass: worst 4 cycles in every slice
+bench-random           pass: reset, workload, mdport and slots from 4 seeds in
+                       both simulators
+bench-crossing         pass: the four runs at 4 seeds
+flat-timing            every driver annotated; setup and hold met in both
+                       modes (func setup +15.78 ps SS, hold +25.59 ps SS,
+                       +6.14 ps FF; neighbouring slice clock pins 6.65 ps SS,
+                       6.10 ps FF); fails its reference rule: the budget
+                       register lies 2.53 ps (SS) and 3.71 ps (FF) from the
+                       top's mean, rule 1.0 ps
+=====================  ==========================================================
+
+6. Weaknesses
 ================
 
 * The model delays only synchronisers' first stages. Data held stable and

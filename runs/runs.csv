@@ -82,3 +82,4 @@ run,level,stage,wns_ps,tns_ns,hold_wns_ps,overflow,drc,area_um2,commit_or_change
 2026-12-status-crossing,top,groute,-2.35,,-14.45,85,19840,,44e96b2 with the north front region at density 0.45 (not kept)
 2026-12-status-crossing,top,final,15.78,0.000,10.58,0,0,,02e4279 (lane 1 mapper padded 2 sites; input hold left to the ECO)
 2026-12-status-crossing,slice,signoff,+29.2,0,+7.0,0,0,30799,f169357 whole sign-off run with --record (PASS, 28 checks; hold is func FF)
+2026-12-status-crossing,top,signoff,+30.0,0,+7.5,0,0,218372,02e4279 whole sign-off run with --record (FAIL on levels only: started before the slice's run ended; --only levels passes after it; hold is shift FF)

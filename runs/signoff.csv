@@ -8,10 +8,10 @@ junco_drw,bench_backlog_wait_beats_slice3,6
 junco_drw,bench_backlog_wait_beats_slice4,6
 junco_drw,bench_backlog_wait_beats_slice5,6
 junco_drw,bench_backtoback_tiles_across_jobs,3
-junco_drw,bench_bist_cycles,20613
+junco_drw,bench_bist_cycles,20844
 junco_drw,bench_cycles,3640
 junco_drw,bench_eviction_raw_tiles_pass0,107
-junco_drw,bench_eviction_raw_tiles_pass1,107
+junco_drw,bench_eviction_raw_tiles_pass1,100
 junco_drw,bench_flat_surface_beats,144
 junco_drw,bench_ingest_bytes_per_cycle,64
 junco_drw,bench_ingest_ready_low_cycles,0
@@ -21,19 +21,19 @@ junco_drw,bench_workload_job_end_cycles,199
 junco_drw,bench_workload_start_ns,433
 junco_drw,bench_workload_window_cycles,3000
 junco_drw,bench_workload_write_beats_per_cycle,1
-junco_drw,cell_area_um2,6242.98
+junco_drw,cell_area_um2,6342.77
 junco_drw,core_area_um2,218206
 junco_drw,die_area_um2,218372
-junco_drw,excepted_endpoints,703
-junco_drw,exceptions,21
-junco_drw,hold_slack_ns,0.002884
+junco_drw,excepted_endpoints,765
+junco_drw,exceptions,23
+junco_drw,hold_slack_ns,0.007481
 junco_drw,max_delays_ns,3
 junco_drw,period_ns,1
-junco_drw,power_mw,234.542
-junco_drw,setup_slack_ns,0.008117
-junco_drw,synth_cells,25950
-junco_drw,timed_endpoints,55796
-junco_drw,wire_length_um,504700
+junco_drw,power_mw,21.6981
+junco_drw,setup_slack_ns,0.030025
+junco_drw,synth_cells,25989
+junco_drw,timed_endpoints,55730
+junco_drw,wire_length_um,528054
 junco_slice,bench_backlog_beats_per_cycle,1
 junco_slice,bench_backlog_rotation_breaks,0
 junco_slice,bench_backlog_wait_beats_slice0,6
