@@ -128,9 +128,15 @@ The top's run (``--out build/signoff/junco_drw_2``, 108 minutes, 6,258 s of
 them in DRC) started while the slice's second whole run was going, and its
 levels check found no slice run that had judged the slice's GDS. ``signoff
 run signoff/junco_drw.toml --only levels`` after the slice's run ended
-passes. A whole top run ending in SIGNOFF PASS is not recorded here. The
-top's power figure of this run, 21.70 mW, is the top logic alone, since no
-slice run was there when it began.
+passes. The top's power figure of that run, 21.70 mW, is the top logic
+alone, since no slice run was there when it began. The top's whole run was
+then repeated alone after the slice's (``signoff run -j 14
+signoff/junco_drw.toml --record``, 56 minutes)::
+
+    SIGNOFF PASS junco_drw: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures equal those of the first run in the table below, but for power,
+235.32 mW with the six slices, and IR at the workload, 0.66% (4.61 mV).
 
 The figures of both runs are given in the following table.
 

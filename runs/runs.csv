@@ -83,3 +83,4 @@ run,level,stage,wns_ps,tns_ns,hold_wns_ps,overflow,drc,area_um2,commit_or_change
 2026-12-status-crossing,top,final,15.78,0.000,10.58,0,0,,02e4279 (lane 1 mapper padded 2 sites; input hold left to the ECO)
 2026-12-status-crossing,slice,signoff,+29.2,0,+7.0,0,0,30799,f169357 whole sign-off run with --record (PASS, 28 checks; hold is func FF)
 2026-12-status-crossing,top,signoff,+30.0,0,+7.5,0,0,218372,02e4279 whole sign-off run with --record (FAIL on levels only: started before the slice's run ended; --only levels passes after it; hold is shift FF)
+2026-12-status-crossing,top,signoff,+30.0,0,+7.5,0,0,218372,02e4279 whole sign-off run repeated after the slice's with --record (PASS, 29 checks; hold is shift FF)

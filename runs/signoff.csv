@@ -29,7 +29,7 @@ junco_drw,exceptions,23
 junco_drw,hold_slack_ns,0.007481
 junco_drw,max_delays_ns,3
 junco_drw,period_ns,1
-junco_drw,power_mw,21.6981
+junco_drw,power_mw,235.323
 junco_drw,setup_slack_ns,0.030025
 junco_drw,synth_cells,25989
 junco_drw,timed_endpoints,55730

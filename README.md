@@ -33,14 +33,12 @@ placement, the input ports' hold is repaired on the extracted routes, and
 the ECO takes surplus hold buffers off input paths and repairs setup again
 after the shift-mode passes (`flow/run_eco.tcl`).
 
-Both levels were signed off again on these layouts (run record section
-5). The slice's whole run on f169357 ends in SIGNOFF PASS (28 checks). The
-top's whole run passes 28 checks, among them routing, DRC, LVS, slack in
-both modes at SS, TT and FF, clocks, crossings, rtl, equiv, ir and goals,
-and ends in SIGNOFF FAIL on one: `levels`, because it started while the
-slice's whole run was still going and found no slice run that had judged
-the slice's GDS. `signoff run --only levels` after the slice's run passes,
-but the top is not yet signed off by one whole run ending in SIGNOFF PASS.
+Both levels are signed off on these layouts (run record section 5). The
+slice's whole run on f169357 ends in SIGNOFF PASS (28 checks). The top's
+whole run, repeated after the slice's, ends in SIGNOFF PASS (29 checks,
+among them routing, DRC, LVS, slack in both modes at SS, TT and FF, clocks,
+crossings, rtl, equiv, ir and levels). Its first whole run had failed
+levels alone, having started while the slice's run was still going.
 
 Of the project's own checks on these layouts, all pass but flat timing
 (`make -j2 -k signoff` runs them beside the sign-off runs; figures below),
@@ -73,7 +71,7 @@ Each figure names the run and the commit that produced it. Runs are recorded in
 | Uncertainty, port delays, 5% OCV | sign-off clocks, constrained, exceptions and sdc checks pass at both levels, with the hop hold budget (inputs no earlier than 8 ps, outputs kept 50 ps) | whole sign-off runs on 02e4279 |
 | Coverage 90% of lines and branches | top: lines 99.37%, branches 98.87%; slice: lines 99.83%, branches 99.52% | sign-off coverage check, 02e4279 |
 | Mutants 26 of 30 (all) and 14 of 20 (control) | top 29 and 17; slice 29 and 18 (survivors and their reasons in `runs/2026-12-status-crossing.rst` and `runs/2026-12-release-1.rst`) | sign-off mutants check, 02e4279 |
-| Static IR at most 3% at 1.25 times peak power | estimates on the SRAMs' stated powers, final layouts: slice 0.30% VDD, 0.34% VSS; top 1.33% VDD, 1.76% VSS (share 2.375%); both levels 1.63% VDD, 2.10% VSS (maps `doc/images/ir_*.png`); sign-off ir check passes at both levels at the workload (slice 0.20%, top 0.46% on the top logic's 21.7 mW) | `make ir-drop`, 02e4279; whole sign-off runs |
+| Static IR at most 3% at 1.25 times peak power | estimates on the SRAMs' stated powers, final layouts: slice 0.30% VDD, 0.34% VSS; top 1.33% VDD, 1.76% VSS (share 2.375%); both levels 1.63% VDD, 2.10% VSS (maps `doc/images/ir_*.png`); sign-off ir check passes at both levels at the workload (slice 0.20%, top 0.66% with the six slices' 235.3 mW) | `make ir-drop`, 02e4279; whole sign-off runs |
 | No control output unknown after reset | passes (four-state, resets at 16 and 4 cycles) | `make check-reset-x`, 02e4279 |
 | Testbench from random start states | reset, workload, mdport and slots pass from 4 random seeds in both simulators | `make bench-random`, 02e4279 |
 | APB reset entry and status crossings with late synchroniser bits | APB accesses at the reset's first three edges, 48 core resets after a start, 12 failing memory tests and 64 jobs with STATUS read back to back pass at 4 seeds; every run fails on the RTL of 1876baf | `make bench-crossing`, 02e4279 (`runs/2026-12-status-crossing.rst`) |
