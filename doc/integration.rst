@@ -277,7 +277,7 @@ Reset alone    Effect
                ``STATUS.CORE_IN_RESET`` reads 1 and ``JOB_BUSY`` 0. After
                ``rst_n`` rises, ``CORE_IN_RESET`` reads 1 until the core
                can take a start. A job or memory-test start written while
-               ``CORE_IN_RESET`` reads 1, or more than one ``clk`` cycle
+               ``CORE_IN_RESET`` reads 1, or more than two ``clk`` cycles
                after ``rst_n`` falls, is refused and sets
                ``START_REFUSED``.
 ``apb_rst_n``  The APB registers and the APB side of the crossings are

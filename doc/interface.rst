@@ -221,9 +221,12 @@ While ``rst_n`` alone is asserted, APB reads and writes complete as usual.
 rises, ``CORE_IN_RESET`` reads 1 until the core can take a start. A job or
 memory-test start written while ``CORE_IN_RESET`` reads 1 is refused and sets
 ``START_REFUSED``. ``rst_n`` aborts a running job or memory test. A start whose
-write completes more than one ``clk`` cycle after ``rst_n`` falls is refused
-and sets ``START_REFUSED``. One whose write completes before ``rst_n`` falls
-has been taken, and its job or memory test is aborted without ``START_REFUSED``.
+write completes more than two ``clk`` cycles after ``rst_n`` falls is refused
+and sets ``START_REFUSED``. One whose write completes more than one ``clk``
+cycle before ``rst_n`` falls has been taken, and its job or memory test is
+aborted without ``START_REFUSED``. Between the two, either can happen, because
+the start and the reset pass separate synchronisers, and ``START_REFUSED``
+shows which.
 
 3.8 A job start while busy
 --------------------------

@@ -545,9 +545,11 @@ transfer. The reset of each domain alone is described below.
   accessible, and ``STATUS.CORE_IN_RESET`` reads 1, after ``rst_n`` rises too,
   until the core can take a start. A job or memory-test start written while
   ``CORE_IN_RESET`` reads 1 is refused and sets ``START_REFUSED``. A start
-  whose write completes more than one ``clk`` cycle after ``rst_n`` falls is
-  refused in the same way, and one whose write completes before ``rst_n``
-  falls has been taken and is aborted. The metadata read path outside the
+  whose write completes more than two ``clk`` cycles after ``rst_n`` falls is
+  refused in the same way, and one whose write completes more than one
+  ``clk`` cycle before ``rst_n`` falls has been taken and is aborted. Between
+  the two, the order in which the start's and the reset's synchronisers take
+  their inputs decides. The metadata read path outside the
   block must be reset with ``rst_n`` too, so that no response to a request
   made before the reset arrives after it, because responses are matched by
   order alone.

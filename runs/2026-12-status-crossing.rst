@@ -188,8 +188,41 @@ flat-timing            every driver annotated; setup and hold met in both
                        top's mean, rule 1.0 ps
 =====================  ==========================================================
 
-6. Weaknesses
-================
+6. A start against a core reset
+===============================
+
+The boundary between a start that is taken and one that is refused when
+``rst_n`` alone falls near the start's write was measured on the RTL of
+c3232a7 in a throwaway build of the top testbench (N = 8, ``apb_clk``
+10.07 ns), with the synchroniser model's arrivals held fixed. The fall of
+``rst_n`` was swept from 8 ns before to 8 ns after the ``apb_clk`` edge at
+which the write completes, in steps of 250 ps, with the reset held 16 ns,
+and then in 50 ps steps at write phases of 0.025 to 0.975 ns after a
+``clk`` edge. The offsets at which the outcome changes are given in the
+following table, as the time from the write's edge to the fall of the pin
+(negative where the reset falls first), with the write 0.375 ns after a
+``clk`` edge.
+
+======================================  ==================  ==================
+Added arrival at the synchronisers      Refused up to       Taken from
+======================================  ==================  ==================
+none, or 1,000 ps at both               -0.5 ns             -0.25 ns
+reset 0 ps, start 1,000 ps              +0.5 ns             +0.75 ns
+reset 1,000 ps, start 0 ps              -1.5 ns             -1.25 ns
+======================================  ==================  ==================
+
+JOB_START and BIST_START gave the same boundaries. Over all write phases a
+refused start was seen up to 0.95 ns before the pin fell and a taken one
+up to 1.95 ns after it. A taken start read START_REFUSED 0 and a refused
+one 1, no start ran after the reset, and no offset gave another outcome.
+The interface's section 3.7 and the specification's section 8.2 gave
+"more than one ``clk`` cycle after" and "before" as the bounds, which the
+two skewed cases break. They now give more than two cycles after for a
+refusal and more than one cycle before for a taken start. The sweep is not
+part of the testbench, and the testbench checks neither bound.
+
+7. Weaknesses
+=============
 
 * The model delays only synchronisers' first stages. Data held stable and
   qualified by a synchroniser (the job registers and the snapshot word) is
