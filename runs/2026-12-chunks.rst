@@ -39,7 +39,10 @@ Tiles   N   Decoder 1 ready-low, seeds 1-4  B a cycle
 
 Decoder 0 was refused in one job, for 4 cycles (N = 6, 4,800 tiles, seed
 2). The figures equal those of the RTL of 1876baf, which differs only in
-the APB register file and its crossings. The ``workload`` run, which deals
+the APB register file and its crossings. The same 16 jobs on the RTL of
+c3232a7, the layouts' RTL (``make bench-chunks`` at N = 6,
+``tb/run_bench.sh 8 chunks`` and its binary at N = 8), gave every figure of
+the table again. The ``workload`` run, which deals
 1 KB chunks 13 B into a row to the decoders in turn, still gives 64.00 B a
 cycle with no ready-low cycle.
 

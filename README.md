@@ -62,7 +62,7 @@ Each figure names the run and the commit that produced it. Runs are recorded in
 
 | Target (specification) | Result | Run, commit |
 |---|---|---|
-| Ingest 64.00 B a cycle, both inputs saturated | 1 KB chunks 13 B into a row (`workload`): 64.00, no ready-low cycle, 1.00 write beat a cycle; chunks of 320 to 2,911 B to the less loaded decoder (`chunks`): missed, decoder 1 refused 1 to 7 cycles in about 6,440 (1,600 tiles) and 4 to 17 in about 19,380 (4,800 tiles), 63.97 to 64.00 B a cycle, 0.99 write beats a cycle | sign-off bench of both levels, 02e4279; `make bench-chunks` and `tb/run_bench.sh` 6 and 8 `chunks`, seeds 1 to 4, a974a15 (`runs/2026-12-chunks.rst`) |
+| Ingest 64.00 B a cycle, both inputs saturated | 1 KB chunks 13 B into a row (`workload`): 64.00, no ready-low cycle, 1.00 write beat a cycle; chunks of 320 to 2,911 B to the less loaded decoder (`chunks`): missed, decoder 1 refused 1 to 7 cycles in about 6,440 (1,600 tiles) and 4 to 17 in about 19,380 (4,800 tiles), 63.97 to 64.00 B a cycle, 0.99 write beats a cycle | sign-off bench of both levels, 02e4279; `make bench-chunks` and `tb/run_bench.sh` 6 and 8 `chunks`, seeds 1 to 4, a974a15 and c3232a7 (`runs/2026-12-chunks.rst`) |
 | Ready falls within 4 cycles of a slice filling | worst 4 cycles in each of the 6 slices, the farthest included (2 timed fills each); RTL assertions `p_ready_loop`, `p_hold_stops_slot` | `make check-ready-latency`, 02e4279 |
 | Setup and hold closed, slow and fast corners, both modes | slice: func setup +29.2 ps SS, +122.0 TT, +167.2 FF, hold +19.4 ps SS, +7.0 ps FF; top: func setup +30.0 ps SS, +161.1 TT, +223.0 FF, hold +33.7 ps SS, +10.9 ps FF, shift hold +33.7 ps SS, +7.5 ps FF; the slack check passes at both levels | whole sign-off runs on 02e4279 |
 | Partition utilization 54% | slice 54.1% placed, 58.2% final; top end regions within their rows at the placement density of 0.8 (west +287.4 and +295.6 um2, east +25.6 um2) | `make check-layout`, 02e4279; top floorplan stage, bb0ce00 |
