@@ -28,14 +28,14 @@ Every job completed and matched the bench's model, the write port carried
 1 are given in the following table, B a cycle counting 32 B for each taken
 beat over taken and refused cycles of both decoders.
 
-======  ==  =============================  ==============
-Tiles   N   Decoder 1 ready-low, seeds 1-4  B a cycle
-======  ==  =============================  ==============
-1,600   6   1, 1, 6, 2 in about 6,440       63.97 to 64.00
-1,600   8   1, 2, 5, 7 in about 6,440       63.97 to 64.00
-4,800   6   10, 9, 17, 13 in about 19,380   63.97 to 63.98
-4,800   8   4, 4, 8, 9 in about 19,380      63.99
-======  ==  =============================  ==============
+======  ==  ================================  ==============
+Tiles   N   Decoder 1 ready-low, seeds 1-4    B a cycle
+======  ==  ================================  ==============
+1,600   6   1, 1, 6, 2 in about 6,440         63.97 to 64.00
+1,600   8   1, 2, 5, 7 in about 6,440         63.97 to 64.00
+4,800   6   10, 9, 17, 13 in about 19,380     63.97 to 63.98
+4,800   8   4, 4, 8, 9 in about 19,380        63.99
+======  ==  ================================  ==============
 
 Decoder 0 was refused in one job, for 4 cycles (N = 6, 4,800 tiles, seed
 2). The figures equal those of the RTL of 1876baf, which differs only in

@@ -84,3 +84,6 @@ run,level,stage,wns_ps,tns_ns,hold_wns_ps,overflow,drc,area_um2,commit_or_change
 2026-12-status-crossing,slice,signoff,+29.2,0,+7.0,0,0,30799,f169357 whole sign-off run with --record (PASS, 28 checks; hold is func FF)
 2026-12-status-crossing,top,signoff,+30.0,0,+7.5,0,0,218372,02e4279 whole sign-off run with --record (FAIL on levels only: started before the slice's run ended; --only levels passes after it; hold is shift FF)
 2026-12-status-crossing,top,signoff,+30.0,0,+7.5,0,0,218372,02e4279 whole sign-off run repeated after the slice's with --record (PASS, 29 checks; hold is shift FF)
+2026-12-release-2,slice,signoff,+29.2,0,+7.0,0,0,30799,788290a make -j2 -k signoff in a clean clone (PASS, 29 checks, record compared; hold is func FF)
+2026-12-release-2,top,final,+20.24,0,+10.29,0,0,,788290a flow final stage; no row on the die's lower edge (hold is func and shift FF)
+2026-12-release-2,top,signoff,+24.8,0,+4.5,0,0,218372,788290a whole sign-off run in the same build with --record (PASS, 29 checks; hold is shift FF)

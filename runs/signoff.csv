@@ -21,19 +21,19 @@ junco_drw,bench_workload_job_end_cycles,199
 junco_drw,bench_workload_start_ns,433
 junco_drw,bench_workload_window_cycles,3000
 junco_drw,bench_workload_write_beats_per_cycle,1
-junco_drw,cell_area_um2,6342.77
-junco_drw,core_area_um2,218206
+junco_drw,cell_area_um2,6164.7
+junco_drw,core_area_um2,217954
 junco_drw,die_area_um2,218372
-junco_drw,excepted_endpoints,765
+junco_drw,excepted_endpoints,735
 junco_drw,exceptions,23
-junco_drw,hold_slack_ns,0.007481
+junco_drw,hold_slack_ns,0.00446
 junco_drw,max_delays_ns,3
 junco_drw,period_ns,1
-junco_drw,power_mw,235.323
-junco_drw,setup_slack_ns,0.030025
+junco_drw,power_mw,234.458
+junco_drw,setup_slack_ns,0.024799
 junco_drw,synth_cells,25989
-junco_drw,timed_endpoints,55730
-junco_drw,wire_length_um,528054
+junco_drw,timed_endpoints,55736
+junco_drw,wire_length_um,510141
 junco_slice,bench_backlog_beats_per_cycle,1
 junco_slice,bench_backlog_rotation_breaks,0
 junco_slice,bench_backlog_wait_beats_slice0,6
