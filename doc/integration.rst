@@ -16,16 +16,15 @@ ports stand on the west edge, and the write and metadata ports on the east
 edge. The block runs ``clk`` at 1.0 GHz and ``apb_clk`` at 100 MHz, and takes
 one supply pair through 95 bumps.
 
-Both levels are routed to GDS from the RTL in the release run on c92f748
-(run ``2026-12-release-1``). The slice's whole sign-off run ends in SIGNOFF
-PASS with 29 checks. The top's passes 29 checks and fails the record check
-on its power figure alone, which now counts each slice with the power of
-the slice's own run in the same build. With the figure recorded again, the
-top's whole run repeated in the same build ends in SIGNOFF PASS (30 checks).
+Both levels are routed to GDS from the RTL in a clean clone of 788290a
+(run ``2026-12-release-2``). The slice's whole sign-off run ends in SIGNOFF
+PASS with 29 checks, and the top's, made in the same build with its new
+figures recorded, in SIGNOFF PASS with 29 checks. The project's own checks
+pass at both levels, and the hand-off views of both read back.
 
 The final timing of each level alone is given in the following table, as
-the worst slack in ps of the flow's own extracted timing. Flat timing of the
-top with every slice is given in sections 3.2 and 11.2.
+the worst slack in ps of the flow's own extracted timing on the layouts of
+788290a. Flat timing of the top with every slice is given in section 3.2.
 
 =====  ==========  ======  ======
 Level  Check       SS      FF
@@ -33,9 +32,9 @@ Level  Check       SS      FF
 slice  func setup  27.99   167.47
 slice  func hold   19.34   6.14
 slice  shift hold  19.34   6.14
-top    func setup  15.78   217.72
-top    func hold   35.15   11.56
-top    shift hold  35.15   10.58
+top    func setup  20.24   223.84
+top    func hold   34.54   10.29
+top    shift hold  30.07   10.29
 =====  ==========  ======  ======
 
 2. Ports and timing budgets
@@ -107,7 +106,7 @@ The hold budget of a hop is derived in the Junco-DRW specification,
 section 9. Every neighbour keeps its outputs for 50 ps after its clock, and
 an input then changes no earlier than 8 ps after the mean clock, once the
 20 ps neighbour skew and the derates on the unshared clock path are taken
-off. The slice clock pins of the top of 4de02f3 keep within that skew
+off. The slice clock pins of the top of 788290a keep within that skew
 (section 3.2).
 
 3. Clocks
@@ -153,8 +152,7 @@ of a port must be clocked in step with that arrival, or its budget must
 allow for the difference. The slice's figures were measured on the final
 layouts of the release build (run ``2026-12-release-1``), whose slice equals
 the current one but for the names of three scan-out nets. The top's come
-from flat timing on the layouts of 02e4279 (run
-``2026-12-status-crossing``).
+from flat timing on the layouts of 788290a (run ``2026-12-release-2``).
 
 Inside the slice the clock reaches the registers as the following table
 gives, from the slice's sign-off clocks check (ps). The last column is the
@@ -175,17 +173,16 @@ arrival, the same in both modes).
 =====  ========  =======  ========  =======
 Slice  SS early  SS late  FF early  FF late
 =====  ========  =======  ========  =======
-0      389.22    445.87   247.09    281.91
-1      383.79    439.23   244.85    279.23
-2      388.25    444.23   248.64    283.62
-3      393.38    450.48   250.15    285.29
-4      391.44    448.36   251.88    287.37
-5      395.02    451.67   257.21    293.47
+0      407.02    465.63   260.31    296.75
+1      400.66    458.08   252.31    287.62
+2      399.62    457.58   251.72    287.20
+3      408.61    467.26   264.21    301.29
+4      402.63    460.29   263.06    300.17
+5      407.93    466.46   263.07    300.07
 =====  ========  =======  ========  =======
 
-Neighbouring slice clock pins lie at most 6.65 ps apart at SS (slices 0 and
-1) and 6.10 ps at FF (slices 4 and 5), within the 20 ps that the hop budget
-plans for.
+Neighbouring slice clock pins lie at most 9.68 ps apart at SS and 14.09 ps
+at FF (slices 2 and 3), within the 20 ps that the hop budget plans for.
 
 The latencies of the top's port registers are given in the following table,
 from the same flat timing (ps). The mean is taken over the top's own
@@ -197,20 +194,19 @@ register nearest that mean, at the top alone and in flat timing alike.
 =====  ===========  ======  =========  ================  ======  ========
 Mode   Clock        Corner  Registers  Latency           Mean    Farthest
 =====  ===========  ======  =========  ================  ======  ========
-func   ``clk``      SS      2,167      691.44 to 742.02  715.52  26.50
-func   ``clk``      FF      2,167      432.35 to 472.39  449.55  22.83
-func   ``apb_clk``  SS      120        223.06 to 251.77  228.33  23.44
-func   ``apb_clk``  FF      120        135.34 to 149.06  138.37  10.69
-shift  ``clk``      SS      2,287      691.44 to 759.37  715.83  43.54
-shift  ``clk``      FF      2,287      432.35 to 476.23  449.80  26.43
+func   ``clk``      SS      2,167      715.57 to 742.39  726.49  15.89
+func   ``clk``      FF      2,167      446.25 to 465.92  455.34  10.58
+func   ``apb_clk``  SS      120        260.64 to 264.77  263.08  2.44
+func   ``apb_clk``  FF      120        159.63 to 166.98  165.11  5.49
+shift  ``clk``      SS      2,287      715.57 to 742.39  726.66  15.73
+shift  ``clk``      FF      2,287      446.25 to 470.20  455.54  14.66
 =====  ===========  ======  =========  ================  ======  ========
 
-The farthest port register on ``apb_clk``, and in shift mode on ``clk``, is
-the second stage of the APB reset synchroniser (``u_reset.u_apb_sync``),
-behind the clock mux. Port registers' hold is met by delay cells on their
-input paths alone. The register nearest the mean, from which the port
-budgets count, lies 2.53 ps from it at SS and 3.71 ps at FF on ``clk``
-(section 11.2).
+On ``clk`` the farthest port registers are the LZ ports' entry registers
+and, in shift mode at FF, an APB register behind the clock mux. Port
+registers' hold is met by delay cells on their input paths alone. The
+register nearest the mean, from which the port budgets count, lies within
+0.01 ps of it on both clocks at both corners.
 
 3.3 Crossings
 -------------
@@ -252,11 +248,12 @@ outside the block is reset with ``rst_n``. An APB access may start in the
 first cycle after ``apb_rst_n`` is released. ``apb_rst_n`` reaches the APB
 logic at the third rising ``apb_clk`` edge after it falls. An access that
 completes before that edge takes effect and is cleared with the registers,
-and a later one is held with ``apb_pready`` low until the APB logic is out of
-reset and then completes with correct data. The job registers are then written and ``JOB_START`` is
-set in ``CONTROL``. The four-state simulation passes with both resets at
-their minimum lengths, and no control output is unknown after them
-(``make check-reset-x`` on 4de02f3, run ``2026-12-top-loop-mirror``).
+and a later one is held with ``apb_pready`` low until the APB logic is out
+of reset and then completes with correct data. The job registers are then
+written and ``JOB_START`` is set in ``CONTROL``. The four-state simulation
+passes with both resets at their minimum lengths, and no control output is
+unknown after them (``make check-reset-x`` on 788290a, run
+``2026-12-release-2``).
 
 4.2 Each domain alone
 ---------------------
@@ -326,8 +323,8 @@ backgrounds, solid and checkerboard, each with its inverse, so it takes
 4 x 256 words x 10 operations x 2 backgrounds = 20,480 cycles of ``clk``
 and a short drain, about 20.5 us. The testbench, which reads ``STATUS``
 every 20 ``apb_clk`` cycles, sees the test finished 20,845 ``clk`` cycles
-after its start write, on the final netlists of 02e4279 (``make
-bist-netlist``, run ``2026-12-status-crossing``). The procedure is
+after its start write, on the final netlists of 788290a (``make
+bist-netlist``, run ``2026-12-release-2``). The procedure is
 given in the following table. ``test_mode`` and ``scan_en`` are held low
 throughout.
 
@@ -347,11 +344,12 @@ A ``BIST_START`` while a job runs is refused and sets ``START_REFUSED``, and
 so is a ``JOB_START`` while the test runs. ``BIST_DONE`` stays set until the
 next start of the test. The test overwrites every SRAM, which is harmless,
 because staging and cache contents are never read before a job writes them.
-The test was simulated on the final netlists of 4de02f3, the top's with the
+The test was simulated on the final netlists of 788290a, the top's with the
 six routed slices, from random register values (``make bist-netlist``, run
-``2026-12-top-loop-mirror``). It passed, and with a fault injected into the
-256x64 SRAM it found the fault. A run with the same fault that expects none
-fails, as it must.
+``2026-12-release-2``). It passed, and it found a fault injected into every
+256x64 SRAM (``BIST_RESULT`` 0x3f), into slice 0's stage A SRAM (0x01) and
+into slice 5's metadata SRAM (0x20). A run with a fault that expects none,
+and one that expects the fault in another slice, fail, as they must.
 
 8. Scan
 =======
@@ -394,18 +392,18 @@ APB ports                      both  4,500    0        on ``clk`` through the cl
 8.2 Chains
 ----------
 
-The chains of 4de02f3 are given in the following table, from the shift
-simulation of the final netlists (run ``2026-12-top-loop-mirror``).
+The chains of 788290a are given in the following table, from the shift
+simulation of the final netlists (run ``2026-12-release-2``).
 
 ===========  ======  ==================
 Chains       Count   Length in flops
 ===========  ======  ==================
 each slice   4       4,357 to 4,358
-top logic    4       2,364
-block        28      2,364 to 4,358
+top logic    4       2,360 to 2,361
+block        28      2,360 to 4,358
 ===========  ======  ==================
 
-The top logic synthesizes to 9,456 registers on bc4ab5f, and its four
+The top logic synthesizes to 9,442 registers on 02e4279, and its four
 chains hold them all in equal parts. The longest chain is a slice chain of
 4,358 flops, a load of 43.6 us at 100 MHz. All 28 chains shift on the final
 top netlist with the routed slices (``make scan-shift-top``), and the
@@ -479,7 +477,7 @@ floorplan of 4de02f3.
 ---------------------
 
 The figures of the following table are estimates, made on the final
-layouts of 4de02f3 (run ``2026-12-top-loop-mirror``). Power is counted at
+layouts of 788290a (run ``2026-12-release-2``). Power is counted at
 the typical corner (0.7 V, 25 C) from the testbench's workload, and the
 SRAMs have a typical-only Liberty model. The sign-off check counts each SRAM
 with its Liberty power, 1.345 pJ a clock edge, and the project's own
@@ -495,17 +493,17 @@ Level, analysis and load           Power mW  VDD %  VSS %  Share
 slice, sign-off, workload          35.60     0.16   0.20   0.5
 slice, own analysis, workload      44.6      0.24   0.28   0.5
 slice, own analysis, 1.25 x        56.7      0.30   0.34   0.625
-top, own analysis, workload        302.1     1.40   1.33   1.9
-top, own analysis, 1.25 x          383.0     1.76   1.67   2.375
-both levels, workload                        1.64   1.61   2.4
-both levels, 1.25 x                          2.06   2.01   3.0
+top, own analysis, workload        301.1     1.16   1.33   1.9
+top, own analysis, 1.25 x          381.8     1.46   1.67   2.375
+both levels, workload                        1.40   1.61   2.4
+both levels, 1.25 x                          1.76   2.01   3.0
 =================================  ========  =====  =====  =====
 
 The slices are single loads in the top's analysis, which takes its supply at
 the bumps, so the two levels' drops are added worst to worst. The slice's
 sign-off check takes its supply at the slice's M6 pins. The top's worst
-drops lie outside the bump rows near the west end, on VDD at (82.0, 4.0) um
-and on VSS at (46.1, 227.3) um, and the slice's near (21.3, 108) um on both
+drops lie outside the bump rows near the west end, on VDD at (44.0, 231.9)
+um and on VSS at (43.9, 231.7) um, and the slice's near (21.3, 108) um on both
 nets. ``make ir-drop`` also draws a map of each level, load and net. Only
 the typical corner was analysed, and current density was not checked.
 
@@ -541,13 +539,8 @@ writer would add the driver's delay to every arc, so the integration must
 apply its own drivers. The bump map (``bumps.csv``) is written by the top's
 floorplan stage (section 9.2).
 
-In the release run the slice's hand-off and its read-backs pass. The top's
-stops at its layout read-back: its bottom row stands on the die's edge, so
-that row's VSS rail, the grid's vias on it and the row's cells reach up to
-0.063 um below the die, and the abstract LEF's obstructions 0.023 um. Taking
-the row out of the floorplan moved the placement enough for the router to
-leave 193 violations at the west edge, so the row was kept and the fault
-is open (run ``2026-12-release-1``).
+The hand-offs of both levels and their read-backs pass on the layouts of
+788290a (run ``2026-12-release-2``).
 
 11. Open items and misses
 =========================
@@ -555,21 +548,12 @@ is open (run ``2026-12-release-1``).
 11.1 Open items
 ---------------
 
-The open items of both levels are listed, each with its reason, in the
-sign-off configuration's list of pending items (``signoff/pending``).
+No item of either level is open in the sign-off configuration. An item
+that the sign-off command does not pass would be listed with its reason in
+``signoff/pending``.
 
 11.2 Misses of the project's own checks
 ---------------------------------------
-
-Flat timing of the top with every slice copy on its own parasitics meets
-setup and hold in both modes at both corners on the layouts of 02e4279 (run
-``2026-12-status-crossing``): functional setup +15.78 ps at SS, hold +25.59
-ps at SS and +6.14 ps at FF in both modes, the worst hold lying inside the
-slices, and every loaded driver annotated. It fails its reference rule: the
-top register nearest the mean clock latency of the top's own registers,
-from which the port budgets count, lies 2.53 ps from that mean at SS and
-3.71 ps at FF, and the check allows 1.0 ps. No top register lies nearer, so
-the budgets stand as the constraints define them.
 
 The testbench's ``chunks`` run misses the ingest target of 64.00 B a cycle
 with no ready-low cycle. It cuts a surface of random tiles into chunks of
@@ -577,8 +561,8 @@ with no ready-low cycle. It cuts a surface of random tiles into chunks of
 beats. The two lanes then run some whole tiles N tiles apart, so both feed
 one slice a row each a cycle and its buffer count climbs to 9. A chunk that
 starts or ends in that slice adds a partial row, and the distributor holds
-lane 1 for 1 to 8 cycles. The results on the RTL of a974a15 (run
-``2026-12-chunks``; the same as on 1876baf) are given in the following
+lane 1 for 1 to 17 cycles a job. The results on the RTL of a974a15 and of
+c3232a7, the layouts' RTL (run ``2026-12-chunks``), are given in the following
 table, over seeds 1 to 4 at each ``NUM_SLICES``. Decoder 0
 was refused in one job only (4 cycles), and no tile was evicted.
 

@@ -111,8 +111,8 @@ Port               Width  Dir  Description
 ``apb_paddr``      12     in   byte address, 32-bit registers
 ``apb_pwdata``     32     in   write data
 ``apb_prdata``     32     out  read data
-``apb_pready``     1      out  high in the access phase, low in APB reset
-                              (section 3.10)
+``apb_pready``     1      out  high in the access phase, low while the
+                               APB logic is in reset (section 3.10)
 ``apb_pslverr``    1      out  always low
 =================  =====  ===  ==========================================
 

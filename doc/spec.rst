@@ -745,7 +745,10 @@ edge, and clock, reset, BIST and status lines from the south.
 At the top the slices stand on a 0.144 x 0.192 um grid, the least common
 multiples of the M3 and M5 track pitches in x and of the M4 and M6 pitches in
 y, so that every slice pin lies on a top track. The die in the table follows
-from that grid (placed top of run ``2026-12-top-route-4``).
+from that grid (placed top of run ``2026-12-top-route-4``). The top's rows
+start one row above the die's lower edge, because the rail of a row on that
+edge, the grid's vias on it and its cells' gate cuts would reach below the
+die.
 
 11.3 Top logic
 --------------

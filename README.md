@@ -9,7 +9,7 @@ level `junco_drw` holds `NUM_SLICES` = 6 copies of the hardened partition
 `junco_slice` (four SRAMs each, 24 in all) and the top logic, in a 4:1 strip
 under a power grid fed from a 50 um bump checkerboard.
 
-![Top level of 02e4279 routed: six slices in a row with 6 um gaps, the 12 um channels and end regions around them (the SRAMs inside the slices are not drawn)](doc/images/top_routed.png)
+![Top level of 788290a routed: six slices in a row with 6 um gaps, the 12 um channels and end regions around them (the SRAMs inside the slices are not drawn)](doc/images/top_routed.png)
 
 Both levels are routed clean. After the first full pass, whose top route
 left 95,419 violations because each 12 um channel carried a 356-bit lane
@@ -20,40 +20,36 @@ lane instead of one a slice (`runs/2026-12-top-loop-mirror.rst`). With the
 APB registers at the north channel's west end, narrow pins on M4 and a
 placement density of 0.8, the top routes with 0 violations.
 
-The current layouts are those of 02e4279. The APB register file's access
-at the reset's entry and its status crossing were repaired there
+The current layouts are those of 788290a. The APB register file's access
+at the reset's entry and its status crossing were repaired (bd9a509, 44e96b2)
 (`runs/2026-12-status-crossing.rst`): `apb_pready` is low from the cycle in
 which the synchronised APB reset falls, and acknowledges, status and the
 core's not-ready bit cross as one snapshot word with a request and
 acknowledge handshake, so every `STATUS` read shows one `clk` cycle's
 state. The slice's layout is that of the release run
 (`runs/2026-12-release-1.rst`) with its three scan-out nets named without
-brackets. The top was laid out again: lane 1's mapper is padded in
-placement, the input ports' hold is repaired on the extracted routes, and
-the ECO takes surplus hold buffers off input paths and repairs setup again
-after the shift-mode passes (`flow/run_eco.tcl`).
+brackets. In the top's layout lane 1's mapper is padded in placement, the
+input ports' hold is repaired on the extracted routes, the ECO takes
+surplus hold buffers off input paths and repairs setup again after the
+shift-mode passes (`flow/run_eco.tcl`), and the rows start one row above
+the die's lower edge, so nothing of the layout lies outside the die
+(`runs/2026-12-release-2.rst`).
 
-Both levels are signed off on these layouts (run record section 5). The
-slice's whole run on f169357 ends in SIGNOFF PASS (28 checks). The top's
-whole run, repeated after the slice's, ends in SIGNOFF PASS (29 checks,
-among them routing, DRC, LVS, slack in both modes at SS, TT and FF, clocks,
-crossings, rtl, equiv, ir and levels). Its first whole run had failed
-levels alone, having started while the slice's run was still going.
-
-Of the project's own checks on these layouts, all pass but flat timing
-(`make -j2 -k signoff` runs them beside the sign-off runs; figures below),
-which meets setup and hold in both modes and annotates every driver, and
-fails its reference rule: the top register nearest the mean clock latency
-of the top's registers lies 2.53 ps from it, against the rule's 1.0 ps
-(`signoff/pending`).
+Both levels are signed off on these layouts in a clean clone of 788290a
+(`runs/2026-12-release-2.rst`). There `make -j2 -k signoff` built both
+levels, ran the project's own checks, which all pass (figures below), and
+the slice's whole sign-off run, which ends in SIGNOFF PASS (29 checks, the
+record check comparing every figure with the committed ones). The top's
+whole run was then made by hand in the same build with `--record`, since
+its layout's figures were new, and ends in SIGNOFF PASS (29 checks, among
+them routing, DRC, LVS, slack in both modes at SS, TT and FF, clocks,
+crossings, rtl, equiv, ir and levels). The hand-off views of both levels
+pass their read-backs (`make handoff`).
 
 Open beyond that: the ingest target is missed on chunks of varying size,
 where the testbench's `chunks` run (`make bench-chunks`, a listed miss)
 sees decoder 1 refused for 1 to 17 cycles a job (`runs/2026-12-chunks.rst`,
-targets table below). The top's LEF and GDS reach up to 0.063 um below the
-die, since its bottom row stands on the die's edge, so `make handoff-top`
-fails its read-back (seen in the release run; not run again here). The
-top's clock tree is the flow's own.
+targets table below). The top's clock tree is the flow's own.
 
 ## Targets and results
 
@@ -62,25 +58,25 @@ Each figure names the run and the commit that produced it. Runs are recorded in
 
 | Target (specification) | Result | Run, commit |
 |---|---|---|
-| Ingest 64.00 B a cycle, both inputs saturated | 1 KB chunks 13 B into a row (`workload`): 64.00, no ready-low cycle, 1.00 write beat a cycle; chunks of 320 to 2,911 B to the less loaded decoder (`chunks`): missed, decoder 1 refused 1 to 7 cycles in about 6,440 (1,600 tiles) and 4 to 17 in about 19,380 (4,800 tiles), 63.97 to 64.00 B a cycle, 0.99 write beats a cycle | sign-off bench of both levels, 02e4279; `make bench-chunks` and `tb/run_bench.sh` 6 and 8 `chunks`, seeds 1 to 4, a974a15 and c3232a7 (`runs/2026-12-chunks.rst`) |
-| Ready falls within 4 cycles of a slice filling | worst 4 cycles in each of the 6 slices, the farthest included (2 timed fills each); RTL assertions `p_ready_loop`, `p_hold_stops_slot` | `make check-ready-latency`, 02e4279 |
-| Setup and hold closed, slow and fast corners, both modes | slice: func setup +29.2 ps SS, +122.0 TT, +167.2 FF, hold +19.4 ps SS, +7.0 ps FF; top: func setup +30.0 ps SS, +161.1 TT, +223.0 FF, hold +33.7 ps SS, +10.9 ps FF, shift hold +33.7 ps SS, +7.5 ps FF; the slack check passes at both levels | whole sign-off runs on 02e4279 |
-| Partition utilization 54% | slice 54.1% placed, 58.2% final; top end regions within their rows at the placement density of 0.8 (west +287.4 and +295.6 um2, east +25.6 um2) | `make check-layout`, 02e4279; top floorplan stage, bb0ce00 |
-| Top channels at most 12 um | final top: gaps 5.904 um between slices, 11.904 to 12.000 um at the channels and ends, die 936.48 x 233.18 um | `make check-layout`, 02e4279 |
-| SLVT at most 25% of cells | slice 9.3%, top 8.4% of cells (6.0% of the top's cell area) | `make check-layout`, 02e4279 |
-| Uncertainty, port delays, 5% OCV | sign-off clocks, constrained, exceptions and sdc checks pass at both levels, with the hop hold budget (inputs no earlier than 8 ps, outputs kept 50 ps) | whole sign-off runs on 02e4279 |
-| Coverage 90% of lines and branches | top: lines 99.37%, branches 98.87%; slice: lines 99.83%, branches 99.52% | sign-off coverage check, 02e4279 |
-| Mutants 26 of 30 (all) and 14 of 20 (control) | top 29 and 17; slice 29 and 18 (survivors and their reasons in `runs/2026-12-status-crossing.rst` and `runs/2026-12-release-1.rst`) | sign-off mutants check, 02e4279 |
-| Static IR at most 3% at 1.25 times peak power | estimates on the SRAMs' stated powers, final layouts: slice 0.30% VDD, 0.34% VSS; top 1.33% VDD, 1.76% VSS (share 2.375%); both levels 1.63% VDD, 2.10% VSS (maps `doc/images/ir_*.png`); sign-off ir check passes at both levels at the workload (slice 0.20%, top 0.66% with the six slices' 235.3 mW) | `make ir-drop`, 02e4279; whole sign-off runs |
-| No control output unknown after reset | passes (four-state, resets at 16 and 4 cycles) | `make check-reset-x`, 02e4279 |
-| Testbench from random start states | reset, workload, mdport and slots pass from 4 random seeds in both simulators | `make bench-random`, 02e4279 |
-| APB reset entry and status crossings with late synchroniser bits | APB accesses at the reset's first three edges, 48 core resets after a start, 12 failing memory tests and 64 jobs with STATUS read back to back pass at 4 seeds; every run fails on the RTL of 1876baf | `make bench-crossing`, 02e4279 (`runs/2026-12-status-crossing.rst`) |
-| Netlists equal to their RTL | final netlists of both levels proved by the sign-off equiv and rtl checks | whole sign-off runs on 02e4279 |
-| Netlist BIST simulation | the memory test passes on the final netlists (20,845 test cycles, BIST_RESULT 0); a fault in every 256x64 macro reads 0x3f, one in slice 0's stage A SRAM 0x01, one in slice 5's metadata SRAM 0x20; both bad cases fail | `make bist-netlist`, `make bist-netlist-bad`, 02e4279 |
-| Scan shift through every chain | slice: 4 chains of up to 4,358; top: 28 chains (24 of the slices, 4 of the top), longest 4,358, on the final netlists | `make scan-shift-slice`, `make scan-shift-top`, 02e4279 |
-| Flat timing, every slice copy with its own parasitics | setup and hold met in both modes, every driver annotated: func setup +15.78 ps SS, hold +25.59 ps SS, +6.14 ps FF; fails its reference rule (budget register 2.53 ps SS, 3.71 ps FF from the top's mean, rule 1.0 ps) | `make flat-timing`, 02e4279 |
-| Neighbouring slice clock pins within 20 ps; port registers | 6.65 ps at SS, 6.10 ps at FF; the top's port registers within 26.5 ps (func) and 43.5 ps (shift, the APB reset synchroniser) of the top's mean at SS | `make flat-timing`, 02e4279 |
-| Clean route, DRC and LVS | slice: 0 router violations, DRC and LVS pass; top: 0 router violations, DRC (0 violations) and LVS pass | whole sign-off runs on 02e4279 |
+| Ingest 64.00 B a cycle, both inputs saturated | 1 KB chunks 13 B into a row (`workload`): 64.00, no ready-low cycle, 1.00 write beat a cycle; chunks of 320 to 2,911 B to the less loaded decoder (`chunks`): missed, decoder 1 refused 1 to 7 cycles in about 6,440 (1,600 tiles) and 4 to 17 in about 19,380 (4,800 tiles), 63.97 to 64.00 B a cycle, 0.99 write beats a cycle | sign-off bench of both levels, release run on 788290a; `make bench-chunks` and `tb/run_bench.sh` 6 and 8 `chunks`, seeds 1 to 4, a974a15 and c3232a7 (`runs/2026-12-chunks.rst`) |
+| Ready falls within 4 cycles of a slice filling | worst 4 cycles in each of the 6 slices, the farthest included (2 timed fills each); RTL assertions `p_ready_loop`, `p_hold_stops_slot` | `make check-ready-latency`, release run on 788290a |
+| Setup and hold closed, slow and fast corners, both modes | slice: func setup +29.2 ps SS, +122.0 TT, +167.2 FF, hold +19.4 ps SS, +7.0 ps FF; top: func setup +24.8 ps SS, +155.9 TT, +225.0 FF, hold +34.3 ps SS, +10.3 ps FF, shift hold +33.3 ps SS, +4.5 ps FF; the slack check passes at both levels | whole sign-off runs, release run on 788290a |
+| Partition utilization 54% | slice 54.1% placed, 58.2% final; top end regions within their rows at the placement density of 0.8 (west +293.3 and +295.6 um2, east +29.3 um2) | `make check-layout` and the top's floorplan stage, release run on 788290a |
+| Top channels at most 12 um | final top: gaps 5.904 um between slices, 11.904 to 12.000 um at the channels and ends, die 936.48 x 233.18 um | `make check-layout`, release run on 788290a |
+| SLVT at most 25% of cells | slice 9.3%, top 7.6% of cells (5.8% of the top's cell area) | `make check-layout`, release run on 788290a |
+| Uncertainty, port delays, 5% OCV | sign-off clocks, constrained, exceptions and sdc checks pass at both levels, with the hop hold budget (inputs no earlier than 8 ps, outputs kept 50 ps) | whole sign-off runs, release run on 788290a |
+| Coverage 90% of lines and branches | top: lines 99.37%, branches 98.87%; slice: lines 99.83%, branches 99.52% | sign-off coverage check, release run on 788290a |
+| Mutants 26 of 30 (all) and 14 of 20 (control) | top 29 and 17; slice 29 and 18 (survivors and their reasons in `runs/2026-12-status-crossing.rst` and `runs/2026-12-release-1.rst`) | sign-off mutants check, release run on 788290a |
+| Static IR at most 3% at 1.25 times peak power | estimates on the SRAMs' stated powers, final layouts: slice 0.30% VDD, 0.34% VSS; top 1.46% VDD, 1.67% VSS (share 2.375%); both levels 1.76% VDD, 2.01% VSS (maps `doc/images/ir_*.png`); sign-off ir check passes at both levels at the workload (slice 0.20%, top 0.66% with the six slices' 234.5 mW) | `make ir-drop` and whole sign-off runs, release run on 788290a |
+| No control output unknown after reset | passes (four-state, resets at 16 and 4 cycles) | `make check-reset-x`, release run on 788290a |
+| Testbench from random start states | reset, workload, mdport and slots pass from 4 random seeds in both simulators | `make bench-random`, release run on 788290a |
+| APB reset entry and status crossings with late synchroniser bits | APB accesses at the reset's first three edges, 48 core resets after a start, 12 failing memory tests and 64 jobs with STATUS read back to back pass at 4 seeds; every run fails on the RTL of 1876baf | `make bench-crossing`, release run on 788290a (`runs/2026-12-status-crossing.rst`) |
+| Netlists equal to their RTL | final netlists of both levels proved by the sign-off equiv and rtl checks | whole sign-off runs, release run on 788290a |
+| Netlist BIST simulation | the memory test passes on the final netlists (20,845 test cycles, BIST_RESULT 0); a fault in every 256x64 macro reads 0x3f, one in slice 0's stage A SRAM 0x01, one in slice 5's metadata SRAM 0x20; both bad cases fail | `make bist-netlist`, `make bist-netlist-bad`, release run on 788290a |
+| Scan shift through every chain | slice: 4 chains of up to 4,358; top: 28 chains (24 of the slices, 4 of the top), longest 4,358, on the final netlists | `make scan-shift-slice`, `make scan-shift-top`, release run on 788290a |
+| Flat timing, every slice copy with its own parasitics | setup and hold met in both modes, every driver annotated, the port budgets' reference register within 0.01 ps of the top's mean: func setup +20.24 ps SS, hold +25.59 ps SS, +6.14 ps FF | `make flat-timing`, release run on 788290a |
+| Neighbouring slice clock pins within 20 ps; port registers | 9.68 ps at SS, 14.09 ps at FF; the top's port registers within 15.9 ps (func) and 15.7 ps (shift) of the top's mean at SS | `make flat-timing`, release run on 788290a |
+| Clean route, DRC and LVS | slice: 0 router violations, DRC and LVS pass; top: 0 router violations, DRC (0 violations) and LVS pass | whole sign-off runs, release run on 788290a |
 
 Cell counts at the first synthesis (slow corner): slice 62,977, top logic
 36,506; at the current RTL: slice 66,880 (4de02f3), top logic 25,989 with
