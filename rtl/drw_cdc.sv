@@ -79,18 +79,25 @@ module drw_cdc (
     .q     ({apb_ready_sync, snap_ack_sync})
   );
 
-  assign link_clear = !apb_ready_sync;
-
   // ==========================================================================
   // Command toggles into clk
   // ==========================================================================
 
-  // The toggles take one more stage than apb_ready. Both change on the same
-  // apb_clk edge at an APB reset, so the core is disarmed before it can see a
-  // toggle return to zero.
+  // The toggles and the ready flag change together on one apb_clk edge at a
+  // write or an APB reset. Their paths are bounded to 1,000 ps and a first
+  // stage may resolve a change an edge late, so the bits of one edge can
+  // reach the core two clk cycles apart. The core takes them as one word,
+  // and only a word read in three successive cycles, which skips every mix
+  // of two apb_clk edges because those lie 10 ns apart.
   logic [CHANNELS-1:0] toggle_sync;
+  logic [CHANNELS-1:0] toggle_seen1;
+  logic [CHANNELS-1:0] toggle_seen2;
   logic [CHANNELS-1:0] toggle_late;
-  logic [2:0]          settle;
+  logic                ready_seen1;
+  logic                ready_seen2;
+  logic                apb_ready_late;
+  logic                command_steady;
+  logic [4:0]          settle;
   logic                core_ready;
   logic                reset_shown;
   logic                armed;
@@ -110,26 +117,45 @@ module drw_cdc (
     .q     (toggle_sync)
   );
 
-  assign armed     = core_ready && apb_ready_sync;
-  assign snap_idle = (snap_req == snap_ack_sync);
+  assign command_steady = {apb_ready_sync, toggle_sync} == {ready_seen1, toggle_seen1}
+                       && {ready_seen1, toggle_seen1} == {ready_seen2, toggle_seen2};
+
+  // Ready flag word, kept through a core reset
+  always_ff @(posedge clk) begin
+    ready_seen1 <= apb_ready_sync;
+    ready_seen2 <= ready_seen1;
+    if (command_steady) begin
+      apb_ready_late <= apb_ready_sync;
+    end
+  end
+
+  assign link_clear = !apb_ready_late;
+  assign armed      = core_ready && apb_ready_late;
+  assign snap_idle  = (snap_req == snap_ack_sync);
 
   // After a core reset the core stays out of service until the APB side has
   // taken a snapshot that shows it, returned its toggles to zero and seen
   // them arrive.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      toggle_late <= '0;
-      settle      <= '0;
-      core_ready  <= 1'b0;
-      reset_shown <= 1'b0;
-      pulse       <= '0;
+      toggle_seen1 <= '0;
+      toggle_seen2 <= '0;
+      toggle_late  <= '0;
+      settle       <= '0;
+      core_ready   <= 1'b0;
+      reset_shown  <= 1'b0;
+      pulse        <= '0;
     end else begin
-      toggle_late <= toggle_sync;
-      settle      <= {settle[1:0], 1'b1};
+      toggle_seen1 <= toggle_sync;
+      toggle_seen2 <= toggle_seen1;
+      if (command_steady) begin
+        toggle_late <= toggle_sync;
+      end
+      settle <= {settle[3:0], 1'b1};
       if (snap_idle && !snap_stale && snap_word[WORD-1]) begin
         reset_shown <= 1'b1;
       end
-      if (settle[2] && reset_shown && toggle_late == '0 && seen == '0) begin
+      if (settle[4] && reset_shown && toggle_late == '0 && seen == '0) begin
         core_ready <= 1'b1;
       end
 
