@@ -561,19 +561,22 @@ with no ready-low cycle. It cuts a surface of random tiles into chunks of
 beats. The two lanes then run some whole tiles N tiles apart, so both feed
 one slice a row each a cycle and its buffer count climbs to 9. A chunk that
 starts or ends in that slice adds a partial row, and the distributor holds
-lane 1 for 1 to 17 cycles a job. The results on the RTL of a974a15 and of
-c3232a7, the layouts' RTL (run ``2026-12-chunks``), are given in the following
-table, over seeds 1 to 4 at each ``NUM_SLICES``. Decoder 0
-was refused in one job only (4 cycles), and no tile was evicted.
+lane 1, and at times lane 0. The spread over seeds 1 to 1,000 of each
+workload, on the RTL of 70bb544 (run ``2026-12-chunks``), is given in the
+following table as the median, the 95th percentile and the largest count
+of ready-low cycles a job. The largest count still grows with the number of
+draws (21 cycles over the first 300 at N = 6 and 1,600 tiles), so it is the
+worst draw seen and not a bound. No tile was evicted, and the write port
+carried 0.99 beats a cycle in every draw.
 
-======  =====  ==============================  =====================
-Tiles   N      Decoder 1 ready-low cycles      B a cycle
-======  =====  ==============================  =====================
-1,600   6      1, 1, 6, 2 in about 6,440       63.97 to 64.00
-1,600   8      1, 2, 5, 7 in about 6,440       63.97 to 64.00
-4,800   6      10, 9, 17, 13 in about 19,380   63.97 to 63.98
-4,800   8      4, 4, 8, 9 in about 19,380      63.99
-======  =====  ==============================  =====================
+======  ==  ================  =========  ==========  ==============
+Tiles   N   Job, cycles       Decoder 0  Decoder 1   B a cycle
+======  ==  ================  =========  ==========  ==============
+1,600   6   6,414 to 6,471    0, 2, 6    3, 12, 26   63.87 to 64.00
+1,600   8   6,413 to 6,470    0, 2, 6    1, 8, 25    63.88 to 64.00
+4,800   6   19,344 to 19,407  0, 4, 9    12, 32, 59  63.90 to 64.00
+4,800   8   19,342 to 19,407  0, 3, 6    6, 19, 39   63.93 to 64.00
+======  ==  ================  =========  ==========  ==============
 
 11.3 Waivers and declarations
 -----------------------------

@@ -667,10 +667,12 @@ missed. The testbench's ``chunks`` run cuts a surface of 1,600 random tiles
 into chunks of 320 to 2,911 B in address order and queues each on the
 decoder with fewer beats. The lanes then run some whole tiles N tiles apart,
 so both feed one slice a row a cycle while it drains one, and a chunk that
-starts or ends there adds a partial row's two units. Lane 1 then waits 1 to
-7 cycles in about 6,440 (63.97 to 64.00 B a cycle) at N = 6 and 8, and 4
-to 17 cycles in about 19,380 on 4,800 tiles (run ``2026-12-chunks``). A
-deeper input buffer or a second drain a cycle would be needed to remove it.
+starts or ends there adds a partial row's two units. Lane 1 then waits, and
+at times lane 0. Over 1,000 draws of 1,600 tiles (about 6,440 cycles) at
+N = 6, decoder 1 is refused in 794 jobs, for at most 26 cycles, and the
+lowest rate is 63.87 B a cycle. The Junco-DRW integration notes, section
+11.2, give the spread of every workload (run ``2026-12-chunks``). A deeper
+input buffer or a second drain a cycle would be needed to remove it.
 
 11. Size and floorplan
 ======================

@@ -105,14 +105,17 @@ bench-crossing:
 # The ingest target on chunks of varying size, which the design misses
 # (specification, section 10). The run is not in the sign-off bench, whose
 # twelve runs are taken, and stays out of the own checks' list as a known
-# miss.
+# miss. A longer BENCH_CHUNK_SEEDS list, such as "$(seq -s ' ' 1 300)" on the
+# command line, gives the spread over draws, which scripts/chunks_summary.py
+# prints from the logs.
 BENCH_CHUNK_TILES ?= 1600 4800
+BENCH_CHUNK_SEEDS ?= $(BENCH_SEEDS)
 
 bench-chunks: $(BENCH_BINARY)
 	mkdir -p $(BENCH_DIR)/chunks
 	@status=0; \
 	for tiles in $(BENCH_CHUNK_TILES); do \
-	  for seed in $(BENCH_SEEDS); do \
+	  for seed in $(BENCH_CHUNK_SEEDS); do \
 	    log=$(BENCH_DIR)/chunks/$$tiles.$$seed.log; \
 	    $(BENCH_BINARY) +test=chunks +chunks_tiles=$$tiles +seed=$$seed +period_ns=1.0 > $$log 2>&1 || true; \
 	    if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ]; then verdict=pass; else verdict=FAIL; status=1; fi; \

@@ -46,6 +46,50 @@ the table again. The ``workload`` run, which deals
 1 KB chunks 13 B into a row to the decoders in turn, still gives 64.00 B a
 cycle with no ready-low cycle.
 
+2.1 Spread over 1,000 draws
+---------------------------
+
+Seeds 1 to 4 understated the miss. The run was repeated on the RTL of
+70bb544 with ``tb/run_bench.sh N chunks`` binaries at N = 6 and 8 and
+``+seed=1`` to ``1000`` at 1,600 and 4,800 tiles, and
+``scripts/chunks_summary.py`` read the 4,000 logs (a seed names the same
+chunks at both slice counts, and the same binary, plusargs and seed give a
+byte-identical log). Seeds 1 to 4 gave the figures of the table above
+again. Each decoder's ready-low cycles a job are given below as the
+median, the 95th percentile and the largest count, with the lowest rate
+over both decoders::
+
+     N Tiles Draws  Dec  Refused min/med/p95/max  Draws refused
+     6  1600  1000    0      0     0     2     6            118
+     6  1600  1000    1      0     3    12    26            794
+     6  4800  1000    0      0     0     4     9            400
+     6  4800  1000    1      0    12    32    59            995
+     8  1600  1000    0      0     0     2     6             96
+     8  1600  1000    1      0     1     8    25            664
+     8  4800  1000    0      0     0     3     6            266
+     8  4800  1000    1      0     6    19    39            975
+
+======  ==  ==================  ===========================
+Tiles   N   Lowest B a cycle    Worst seed (decoder 0, 1)
+======  ==  ==================  ===========================
+1,600   6   63.87               478 (0, 26)
+1,600   8   63.88               698 (0, 25)
+4,800   6   63.90               254 (0, 59)
+4,800   8   63.93               66 (6, 39)
+======  ==  ==================  ===========================
+
+Over the first 300 seeds of 1,600 tiles the largest count was 21 at N = 6
+and 18 at N = 8, so the largest count still grows with the draws and is
+given as the worst draw seen, not as a bound. The 95th percentile moved
+from 11 to 12 and from 8 to 8. No tile was evicted, and the write port
+carried 0.99 beats a cycle in every draw. The documents now give this
+spread in place of the four seeds' figures.
+
+The rate counts 32 B for each chunk's shorter last beat, so it overstates
+the bytes slightly, and each decoder's own rate is taken over its own
+window, which runs past the window of both decoders when decoder 1 ends
+first.
+
 3. Cause
 ========
 

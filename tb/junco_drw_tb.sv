@@ -1250,6 +1250,8 @@ module junco_drw_tb;
     $display("FIGURE chunks_bytes_per_cycle_lane1 %0.2f", rate[1]);
     $display("FIGURE chunks_ready_low_cycles_lane0 %0d", refused[0]);
     $display("FIGURE chunks_ready_low_cycles_lane1 %0d", refused[1]);
+    $display("FIGURE chunks_counted_cycles_lane0 %0d", taken[0] + refused[0]);
+    $display("FIGURE chunks_counted_cycles_lane1 %0d", taken[1] + refused[1]);
     $display("FIGURE chunks_write_beats_per_cycle %0.2f", real'(writes) / real'(both_last - both_first - 63));
 `ifdef JUNCO_TB_PROBES
     begin

@@ -48,8 +48,8 @@ pass their read-backs (`make handoff`).
 
 Open beyond that: the ingest target is missed on chunks of varying size,
 where the testbench's `chunks` run (`make bench-chunks`, a listed miss)
-sees decoder 1 refused for 1 to 17 cycles a job (`runs/2026-12-chunks.rst`,
-targets table below). The top's clock tree is the flow's own.
+sees decoder 1 refused in most jobs, up to 59 cycles in the worst of 1,000
+draws of 4,800 tiles (`runs/2026-12-chunks.rst`, targets table below). The top's clock tree is the flow's own.
 
 ## Targets and results
 
@@ -58,7 +58,7 @@ Each figure names the run and the commit that produced it. Runs are recorded in
 
 | Target (specification) | Result | Run, commit |
 |---|---|---|
-| Ingest 64.00 B a cycle, both inputs saturated | 1 KB chunks 13 B into a row (`workload`): 64.00, no ready-low cycle, 1.00 write beat a cycle; chunks of 320 to 2,911 B to the less loaded decoder (`chunks`): missed, decoder 1 refused 1 to 7 cycles in about 6,440 (1,600 tiles) and 4 to 17 in about 19,380 (4,800 tiles), 63.97 to 64.00 B a cycle, 0.99 write beats a cycle | sign-off bench of both levels, release run on 788290a; `make bench-chunks` and `tb/run_bench.sh` 6 and 8 `chunks`, seeds 1 to 4, a974a15 and c3232a7 (`runs/2026-12-chunks.rst`) |
+| Ingest 64.00 B a cycle, both inputs saturated | 1 KB chunks 13 B into a row (`workload`): 64.00, no ready-low cycle, 1.00 write beat a cycle; chunks of 320 to 2,911 B to the less loaded decoder (`chunks`): missed; over 1,000 draws of 1,600 tiles (about 6,440 cycles) decoder 0 refused 0 cycles at the median, 2 at the 95th percentile, 6 at worst, decoder 1 3, 12 and 26 at N = 6 (1, 8 and 25 at N = 8), lowest rate 63.87 B a cycle; over 1,000 draws of 4,800 tiles decoder 0 0, 4 and 9, decoder 1 12, 32 and 59 at N = 6, lowest 63.90; the worst draw is not a bound; 0.99 write beats a cycle | sign-off bench, release run on 788290a; `tb/run_bench.sh` 6 and 8 `chunks`, seeds 1 to 1,000, 70bb544 (`runs/2026-12-chunks.rst`) |
 | Ready falls within 4 cycles of a slice filling | worst 4 cycles in each of the 6 slices, the farthest included (2 timed fills each); RTL assertions `p_ready_loop`, `p_hold_stops_slot` | `make check-ready-latency`, release run on 788290a |
 | Setup and hold closed, slow and fast corners, both modes | slice: func setup +29.2 ps SS, +122.0 TT, +167.2 FF, hold +19.4 ps SS, +7.0 ps FF; top: func setup +24.8 ps SS, +155.9 TT, +225.0 FF, hold +34.3 ps SS, +10.3 ps FF, shift hold +33.3 ps SS, +4.5 ps FF; the slack check passes at both levels | whole sign-off runs, release run on 788290a |
 | Partition utilization 54% | slice 54.1% placed, 58.2% final; top end regions within their rows at the placement density of 0.8 (west +293.3 and +295.6 um2, east +29.3 um2) | `make check-layout` and the top's floorplan stage, release run on 788290a |
