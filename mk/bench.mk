@@ -83,7 +83,7 @@ bench-random-4state: $(BENCH_BUILD)/files.f
 # synchroniser model (tb/junco_tb_sync_skew.sv), at every seed. A run and its
 # plusargs are joined by commas.
 BENCH_CROSSING_DIR  = $(abspath $(BENCH_DIR))/crossing
-BENCH_CROSSING_RUNS ?= apb_reset_entry crossing_reset crossing_bist,+sram_fault=fakeram_256x64 crossing_job
+BENCH_CROSSING_RUNS ?= apb_reset_entry crossing_reset crossing_bist,+sram_fault=fakeram_256x64 crossing_job crossing_clear_start crossing_apb_reset
 
 bench-crossing:
 	BENCH_DIR=$(BENCH_CROSSING_DIR) bash tb/run_bench.sh default apb_reset_entry

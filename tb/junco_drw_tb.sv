@@ -2366,6 +2366,431 @@ module junco_drw_tb;
     $display("FIGURE %s_violations %0d", prefix, violations);
     report_skew(prefix);
   endtask
+
+  // ==========================================================================
+  // Commands that cross on one apb_clk edge
+  // ==========================================================================
+
+  // A test pins the delay of each bit of the command crossing to a corner of
+  // the bound and places the apb_clk edge that launches the bits a few ps
+  // before a clk edge. A bit with no delay then meets that edge inside its
+  // window, and a bit with the full bound meets the next one inside its
+  // window, so the two can be taken two clk edges apart. One case in four
+  // takes random delays and a random phase instead.
+  localparam int COMMAND_JOB   = 0;
+  localparam int COMMAND_BIST  = 1;
+  localparam int COMMAND_CLEAR = 2;
+  localparam int LINK_READY    = 1;
+
+  string   command_sync;
+  string   link_sync;
+  int      sweep_offset;
+  realtime clk_edge_time;
+  bit      port_watch;
+  int      port_activity;
+
+  initial begin
+    clk_edge_time = 0.0;
+    port_watch = 1'b0;
+    port_activity = 0;
+  end
+
+  always @(posedge clk) begin
+    clk_edge_time = $realtime;
+    if (port_watch && (lz0_ready || lz1_ready || wr_valid || md_req_valid)) port_activity++;
+  end
+
+  // The synchroniser whose path ends in suffix
+  function automatic string find_sync(string suffix);
+    foreach (junco_tb_skew_pkg::owners[path]) begin
+      if (path.len() >= suffix.len() && path.substr(path.len() - suffix.len(), path.len() - 1) == suffix) return path;
+    end
+    report($sformatf("no synchroniser model at %s", suffix));
+    return "";
+  endfunction
+
+  function automatic void find_command_syncs();
+    sweep_offset = int'($urandom % 225);
+    command_sync = find_sync("u_cdc.u_command_sync");
+    link_sync = find_sync("u_cdc.u_link_sync");
+  endfunction
+
+  // Stretches apb_clk once so that the rising edge ahead edges after the last
+  // one comes phase ns before a rising edge of clk, and returns its time.
+  // Call it while apb_clk is high.
+  function automatic realtime place_apb_edge(int ahead, real phase);
+    realtime nominal;
+    realtime target;
+    real     stretch;
+    nominal = apb_edge_time + real'(ahead) * apb_period_ns;
+    target = clk_edge_time - phase + $ceil((nominal + phase - clk_edge_time) / clk_period_ns - 1.0e-6) * clk_period_ns;
+    stretch = real'(longint'((target - nominal) * 1000.0)) / 1000.0;
+    apb_stretch_ns = stretch;
+    return nominal + stretch;
+  endfunction
+
+  // Clock edges from the take of early to the take of late, when both took a
+  // change launched at launch; found is 0 otherwise
+  function automatic int split_edges(string early, string late, realtime launch, output bit found, output bit windows);
+    junco_tb_skew_pkg::take_t first;
+    junco_tb_skew_pkg::take_t second;
+    found = 1'b0;
+    windows = 1'b0;
+    if (!junco_tb_skew_pkg::takes.exists(early) || !junco_tb_skew_pkg::takes.exists(late)) return 0;
+    first = junco_tb_skew_pkg::takes[early];
+    second = junco_tb_skew_pkg::takes[late];
+    if (first.changed < launch - 0.0005 || first.changed > launch + 0.0005) return 0;
+    if (second.changed < launch - 0.0005 || second.changed > launch + 0.0005) return 0;
+    found = 1'b1;
+    windows = first.window && second.window;
+    return int'((second.taken - first.taken) / clk_period_ns);
+  endfunction
+
+  function automatic string take_text(string name, realtime launch);
+    junco_tb_skew_pkg::take_t take;
+    if (!junco_tb_skew_pkg::takes.exists(name)) return "unchanged";
+    take = junco_tb_skew_pkg::takes[name];
+    if (take.changed < launch - 0.0005 || take.changed > launch + 0.0005) return "unchanged";
+    return $sformatf("taken %0.3f ns after its change%s", take.taken - take.changed, take.window ? " in its window" : "");
+  endfunction
+
+  // Corner delays and phase of one case. Modes 0 and 1 give the early bits no
+  // delay and the late ones the bound, mode 2 the reverse, and mode 3 draws
+  // every delay and the phase at random. The phase steps 1 ps at a time
+  // through 1 to 9 ps in modes 0 and 2 and through -12 to 12 ps in mode 1,
+  // from a point that the seed sets.
+  function automatic real case_phase(int mode, int step);
+    case (mode)
+      0, 2:    return real'(1 + (step + sweep_offset) % 9) / 1000.0;
+      1:       return real'((step + sweep_offset) % 25 - 12) / 1000.0;
+      default: return real'($urandom % 1000) / 1000.0 * clk_period_ns;
+    endcase
+  endfunction
+
+  function automatic real case_delay(int mode, bit early);
+    case (mode)
+      0, 1:    return early ? 0.0 : junco_tb_skew_pkg::BOUND_NS;
+      2:       return early ? junco_tb_skew_pkg::BOUND_NS : 0.0;
+      default: return real'($urandom % 1001) / 1000.0 * junco_tb_skew_pkg::BOUND_NS;
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // CLEAR_ERRORS written with a start that is refused
+  // ==========================================================================
+
+  // CONTROL takes CLEAR_ERRORS with JOB_START or BIST_START while a job or
+  // the memory test runs. The clear acts first, so the refusal must stay:
+  // STATUS 500 ns later reads as before the write with START_REFUSED set.
+  // Parts 0 and 1 hold a job open with no last beat and write 0x5 and 0x6,
+  // parts 2 and 3 do the same while the memory test runs.
+  localparam int BIST_HOST_CYCLES = 12000;
+
+  int      clear_cases;
+  int      clear_placed;
+  int      clear_lost;
+  int      clear_one_edge;
+  int      clear_two_edge [2];
+  longint  bist_started;
+
+  task automatic start_bist_host();
+    logic [31:0] status;
+    int          waited;
+    waited = 0;
+    do begin
+      repeat (20) @(posedge apb_clk);
+      apb_read(REG_STATUS, status);
+      waited++;
+    end while (status[STATUS_BIST_BUSY] && waited < 400);
+    apb_write(REG_CONTROL, 32'h1 << CONTROL_BIST_START);
+    bist_started = cycle;
+    repeat (20) @(posedge apb_clk);
+    apb_read(REG_STATUS, status);
+    if (!status[STATUS_BIST_BUSY]) report($sformatf("STATUS %h after BIST_START", status));
+  endtask
+
+  task automatic run_clear_start_case(int part, int step);
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    logic [31:0] unused;
+    logic [31:0] expected;
+    longint      setup_edge;
+    realtime     setup_time;
+    realtime     launch;
+    string       start_bit;
+    string       clear_bit;
+    real         phase;
+    real         early_delay;
+    real         late_delay;
+    int          mode;
+    int          busy_bit;
+    int          edges;
+    bit          bist;
+    bit          found;
+    bit          windows;
+
+    bist = part == 1 || part == 2;
+    busy_bit = part < 2 ? STATUS_JOB_BUSY : STATUS_BIST_BUSY;
+    mode = step % 4;
+    start_bit = junco_tb_skew_pkg::bit_name(command_sync, bist ? COMMAND_BIST : COMMAND_JOB);
+    clear_bit = junco_tb_skew_pkg::bit_name(command_sync, COMMAND_CLEAR);
+    clear_cases++;
+
+    // Delays for the next draw
+    early_delay = case_delay(mode, 1'b1);
+    late_delay = case_delay(mode, 1'b0);
+    junco_tb_skew_pkg::pinned.delete();
+    junco_tb_skew_pkg::pin(command_sync, bist ? COMMAND_BIST : COMMAND_JOB, early_delay);
+    junco_tb_skew_pkg::pin(command_sync, COMMAND_CLEAR, late_delay);
+    junco_tb_skew_pkg::draw++;
+
+    if (part >= 2 && cycle - bist_started > BIST_HOST_CYCLES) start_bist_host();
+    apb_read(REG_STATUS, status_before);
+    if (part >= 2 && !status_before[STATUS_BIST_BUSY]) begin
+      start_bist_host();
+      apb_read(REG_STATUS, status_before);
+    end
+    if (!status_before[busy_bit]) report($sformatf("part %0d case %0d: STATUS %h before the write", part, step, status_before));
+
+    // The write, acting on the placed edge
+    @(posedge apb_clk);
+    #(APB_DRIVE_DELAY);
+    phase = case_phase(mode, step / 4);
+    launch = place_apb_edge(2, phase);
+    pin_transfer(1'b1, REG_CONTROL, 32'h1 << CONTROL_CLEAR_ERRORS | 32'h1 << (bist ? CONTROL_BIST_START : CONTROL_JOB_START),
+                 unused, setup_edge, setup_time);
+    repeat (50) @(posedge apb_clk);
+    apb_read(REG_STATUS, status_after);
+
+    // Split of the two bits
+    edges = split_edges(start_bit, clear_bit, launch, found, windows);
+    if (found) begin
+      clear_placed++;
+      if (edges == 1) clear_one_edge++;
+      if (edges >= 2 && windows) clear_two_edge[bist]++;
+    end
+
+    expected = status_before | 32'h1 << STATUS_START_REFUSED;
+    if (status_after !== expected) begin
+      clear_lost++;
+      report($sformatf("part %0d case %0d: STATUS %h after CONTROL %0h, expected %h; phase %0.3f ns, %s %0.3f ns %s, clear %0.3f ns %s",
+                       part, step, status_after, bist ? 6 : 5, expected, phase, bist ? "BIST" : "job", early_delay,
+                       take_text(start_bit, launch), late_delay, take_text(clear_bit, launch)));
+    end
+  endtask
+
+  task automatic test_crossing_clear_start();
+    junco_tb_job job;
+    logic [31:0] status;
+    int          iterations;
+    int          per_part;
+
+    iterations = 96;
+    if ($value$plusargs("iterations=%d", iterations)) begin
+    end
+    per_part = (iterations + 3) / 4;
+    skew_on();
+    find_command_syncs();
+    clear_cases = 0;
+    clear_placed = 0;
+    clear_lost = 0;
+    clear_one_edge = 0;
+    clear_two_edge = '{0, 0};
+
+    // A job held open, then the memory test
+    job = new_job("clear_start", 40'h1A_0000_0000, 16'd0, 40'h1B_0000_0000);
+    program_job(job);
+    start_job(job);
+    for (int part = 0; part < 4; part++) begin
+      if (part == 2) begin
+        close_lanes(job);
+        wait_beats_taken(lz0.accepted_beats + lz0.queued(), lz1.accepted_beats + lz1.queued(), 5000);
+        wait_done(job, 20000, 1'b1);
+        start_bist_host();
+      end
+      for (int step = 0; step < per_part; step++) run_clear_start_case(part, step);
+    end
+
+    // Memory test ended, errors cleared, and a job runs clean
+    junco_tb_skew_pkg::pinned.delete();
+    junco_tb_skew_pkg::draw++;
+    do begin
+      repeat (20) @(posedge apb_clk);
+      apb_read(REG_STATUS, status);
+    end while (status[STATUS_BIST_BUSY] && cycle < watchdog_cycles);
+    memory.clear_marks();
+    run_job(surface_job("after_clear_start", KIND_SMOOTH, 0, 2 * slices, 256, 0, 0, 40'h1A_0000_0000,
+                        40'h1B_0000_0000));
+
+    $display("FIGURE crossing_clear_start_cases %0d", clear_cases);
+    $display("FIGURE crossing_clear_start_placed %0d", clear_placed);
+    $display("FIGURE crossing_clear_start_one_edge_splits %0d", clear_one_edge);
+    $display("FIGURE crossing_clear_start_two_edge_splits_job %0d", clear_two_edge[0]);
+    $display("FIGURE crossing_clear_start_two_edge_splits_bist %0d", clear_two_edge[1]);
+    $display("FIGURE crossing_clear_start_refusals_lost %0d", clear_lost);
+    if (clear_two_edge[0] == 0 || clear_two_edge[1] == 0)
+      report("no case split a start and the clear by two clk edges inside both windows");
+    report_skew("crossing_clear_start");
+  endtask
+
+  // ==========================================================================
+  // apb_rst_n alone after an odd number of commands
+  // ==========================================================================
+
+  // Each iteration leaves some command toggles at 1 with every command
+  // acknowledged and the job done, then asserts apb_rst_n alone for six
+  // apb_clk cycles. The edge at which the APB logic enters reset, the third
+  // after the fall, returns the toggles to zero and drops the APB ready flag
+  // together. Nothing may start, and the core keeps its status, so STATUS
+  // reads as before the reset and the LZ, write and metadata ports stay
+  // quiet. The variants leave the toggles as follows.
+  //   variant  job  BIST  clear  commands
+  //   0        1    0     0      job
+  //   1        1    1     1      clear, job, refused memory test
+  //   2        0    0     1      job, clear, refused job
+  //   3        1    0     1      clear, job
+  // Variants 1 and 2 end with START_REFUSED set, which an unwritten clear
+  // would lose.
+  int reset_placed;
+  int reset_two_edge;
+  int reset_started;
+
+  task automatic command_write(int command);
+    apb_write(REG_CONTROL, 32'h1 << command);
+    repeat (20) @(posedge apb_clk);
+  endtask
+
+  task automatic run_apb_reset_case(int iteration, int variant, int mode, int step);
+    junco_tb_job job;
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    logic [31:0] status;
+    realtime     launch;
+    string       ready_bit;
+    string       command_bits [3];
+    string       takes_seen;
+    real         phase;
+    bit          refused;
+    bit          found;
+    bit          windows;
+    bit          split;
+    int          edges;
+    int          waited;
+
+    // Commands, from toggles at zero
+    job = new_job($sformatf("apb_reset.%0d", iteration), 40'h1C_0000_0000, 16'd0, 40'h1D_0000_0000);
+    program_job(job);
+    if (variant == 1 || variant == 3) command_write(CONTROL_CLEAR_ERRORS);
+    refused = variant == 1 || variant == 2;
+    start_job(job, 1'b0);
+    repeat (20) @(posedge apb_clk);
+    if (variant == 1) command_write(CONTROL_BIST_START);
+    if (variant == 2) begin
+      command_write(CONTROL_CLEAR_ERRORS);
+      command_write(CONTROL_JOB_START);
+    end
+    close_lanes(job);
+    wait_beats_taken(lz0.accepted_beats + lz0.queued(), lz1.accepted_beats + lz1.queued(), 5000);
+    wait_done(job, 20000, refused);
+    repeat (20) @(posedge apb_clk);
+    apb_read(REG_STATUS, status_before);
+
+    // Delays for the next draw
+    ready_bit = junco_tb_skew_pkg::bit_name(link_sync, LINK_READY);
+    foreach (command_bits[k]) command_bits[k] = junco_tb_skew_pkg::bit_name(command_sync, k);
+    junco_tb_skew_pkg::pinned.delete();
+    foreach (command_bits[k]) junco_tb_skew_pkg::pin(command_sync, k, case_delay(mode, 1'b1));
+    junco_tb_skew_pkg::pin(link_sync, LINK_READY, case_delay(mode, 1'b0));
+    junco_tb_skew_pkg::draw++;
+    repeat (4) @(posedge apb_clk);
+
+    // apb_rst_n from just after E0 to just after E6, with E3 placed
+    port_activity = 0;
+    port_watch = 1'b1;
+    @(posedge apb_clk);
+    #(APB_DRIVE_DELAY);
+    phase = case_phase(mode, step);
+    launch = place_apb_edge(3, phase);
+    apb_rst_n = 1'b0;
+    repeat (5) @(posedge apb_clk);
+
+    // Splits of each toggle from the ready flag, before the release raises
+    // the flag again
+    split = 1'b0;
+    foreach (command_bits[k]) begin
+      edges = split_edges(command_bits[k], ready_bit, launch, found, windows);
+      if (found && edges >= 2 && windows) split = 1'b1;
+    end
+    if (junco_tb_skew_pkg::takes.exists(ready_bit)) begin
+      realtime changed;
+      changed = junco_tb_skew_pkg::takes[ready_bit].changed;
+      if (changed > launch - 0.0005 && changed < launch + 0.0005) reset_placed++;
+    end
+    if (split) reset_two_edge++;
+    takes_seen = $sformatf("ready %s, job %s, BIST %s, clear %s", take_text(ready_bit, launch),
+                           take_text(command_bits[0], launch), take_text(command_bits[1], launch),
+                           take_text(command_bits[2], launch));
+
+    @(posedge apb_clk);
+    #(APB_DRIVE_DELAY);
+    apb_rst_n = 1'b1;
+    repeat (50) @(posedge apb_clk);
+    apb_read(REG_STATUS, status_after);
+    port_watch = 1'b0;
+
+    if (status_after !== status_before || port_activity != 0) begin
+      reset_started++;
+      report($sformatf("iteration %0d (variant %0d): STATUS %h after apb_rst_n alone, %h before, %0d cycles of port activity; phase %0.3f ns, %s",
+                       iteration, variant, status_after, status_before, port_activity, phase, takes_seen));
+    end
+
+    // An unwritten job is ended with empty beats, an unwritten memory test
+    // waited out
+    if (status_after[STATUS_JOB_BUSY]) begin
+      job = new_job($sformatf("apb_reset.%0d.unwritten", iteration), 40'h0, 16'd0, 40'h0);
+      lane_closed[0] = 1'b0;
+      lane_closed[1] = 1'b0;
+      job_open = 1'b1;
+      close_lanes(job);
+      wait_beats_taken(lz0.accepted_beats + lz0.queued(), lz1.accepted_beats + lz1.queued(), 5000);
+      wait_done(job, 20000, 1'b0, 1'b1);
+    end
+    waited = 0;
+    do begin
+      repeat (20) @(posedge apb_clk);
+      apb_read(REG_STATUS, status);
+      waited++;
+    end while ((status[STATUS_JOB_BUSY] || status[STATUS_BIST_BUSY]) && waited < 400);
+    if (status[STATUS_JOB_BUSY] || status[STATUS_BIST_BUSY])
+      report($sformatf("iteration %0d: STATUS %h long after the reset", iteration, status));
+  endtask
+
+  task automatic test_crossing_apb_reset();
+    int iterations;
+    int modes [8];
+
+    iterations = 64;
+    if ($value$plusargs("iterations=%d", iterations)) begin
+    end
+    modes = '{0, 1, 0, 2, 0, 1, 0, 3};
+    skew_on();
+    find_command_syncs();
+    reset_placed = 0;
+    reset_two_edge = 0;
+    reset_started = 0;
+    for (int iteration = 0; iteration < iterations; iteration++)
+      run_apb_reset_case(iteration, iteration % 4, modes[(iteration / 4) % 8], iteration / 4);
+
+    memory.clear_marks();
+    run_job(surface_job("after_crossing_apb_reset", KIND_SMOOTH, 0, 2 * slices, 256, 0, 0, 40'h1C_0000_0000,
+                        40'h1D_0000_0000));
+    $display("FIGURE crossing_apb_reset_iterations %0d", iterations);
+    $display("FIGURE crossing_apb_reset_placed %0d", reset_placed);
+    $display("FIGURE crossing_apb_reset_two_edge_splits %0d", reset_two_edge);
+    $display("FIGURE crossing_apb_reset_unwritten_starts %0d", reset_started);
+    if (reset_two_edge == 0) report("no iteration split a toggle and the ready flag by two clk edges inside both windows");
+    report_skew("crossing_apb_reset");
+  endtask
 `endif
 
   task automatic test_bist(bit fault);
@@ -3165,8 +3590,10 @@ module junco_drw_tb;
       "crossing_reset":  test_crossing_reset();
       "crossing_bist":   test_crossing_end(1'b1);
       "crossing_job":    test_crossing_end(1'b0);
+      "crossing_clear_start": test_crossing_clear_start();
+      "crossing_apb_reset":   test_crossing_apb_reset();
 `else
-      "crossing_reset", "crossing_bist", "crossing_job":
+      "crossing_reset", "crossing_bist", "crossing_job", "crossing_clear_start", "crossing_apb_reset":
         report("the crossing tests need the synchroniser model of tb/junco_tb_sync_skew.sv (tb/bench.f)");
 `endif
       default:      report($sformatf("unknown test %s", test_name));

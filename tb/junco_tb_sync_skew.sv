@@ -28,6 +28,43 @@ package junco_tb_skew_pkg;
   bit          logging = 1'b0;
   realtime     slow_changes[$];
 
+  // Delays set by a test, keyed by bit name, which replace the drawn ones
+  // from the next draw on
+  real         pinned [string];
+
+  // The last change taken by each bit. A take counts as in the window when
+  // any edge sampled that change inside the window, whichever way it
+  // resolved.
+  typedef struct {
+    realtime changed;
+    realtime taken;
+    bit      window;
+  } take_t;
+
+  take_t       takes [string];
+  bit          owners [string];
+
+  // Bit b of the synchroniser instance at path, e.g.
+  // junco_drw_tb.dut.u_cdc.u_command_sync[2]
+  function automatic string bit_name(string path, int b);
+    return $sformatf("%s[%0d]", path, b);
+  endfunction
+
+  function automatic void pin(string path, int b, real delay);
+    pinned[bit_name(path, b)] = delay;
+  endfunction
+
+  // The synchroniser that holds a stage, two levels above it
+  function automatic string owner_of(string path);
+    int dots;
+    dots = 0;
+    for (int i = path.len() - 1; i > 0; i--) begin
+      if (path[i] == ".") dots++;
+      if (dots == 2) return path.substr(0, i - 1);
+    end
+    return path;
+  endfunction
+
   function automatic int unsigned scramble(int unsigned state);
     state ^= state << 13;
     state ^= state >> 17;
@@ -71,8 +108,10 @@ module junco_tb_first_stage #(
   logic [WIDTH-1:0] current;
   logic [WIDTH-1:0] previous;
   realtime          changed_at [WIDTH];
+  bit               window_hit [WIDTH];
   realtime          last_edge;
   bit               slow;
+  string            owner;
 
   function automatic real uniform();
     state = junco_tb_skew_pkg::scramble(state);
@@ -88,16 +127,21 @@ module junco_tb_first_stage #(
       if (pick < 0.25) delay_ns[b] = 0.0;
       else if (pick < 0.5) delay_ns[b] = junco_tb_skew_pkg::BOUND_NS;
       else delay_ns[b] = uniform() * junco_tb_skew_pkg::BOUND_NS;
+      if (junco_tb_skew_pkg::pinned.exists(junco_tb_skew_pkg::bit_name(owner, b)))
+        delay_ns[b] = junco_tb_skew_pkg::pinned[junco_tb_skew_pkg::bit_name(owner, b)];
     end
     draw_seen = junco_tb_skew_pkg::draw;
   endfunction
 
   initial begin
     state = junco_tb_skew_pkg::seed_of($sformatf("%m"));
+    owner = junco_tb_skew_pkg::owner_of($sformatf("%m"));
+    junco_tb_skew_pkg::owners[owner] = 1'b1;
     draw_delays();
     current = d;
     previous = d;
     foreach (changed_at[b]) changed_at[b] = -1000.0;
+    foreach (window_hit[b]) window_hit[b] = 1'b0;
     last_edge = 0.0;
     slow = 1'b0;
     junco_tb_skew_pkg::stages++;
@@ -110,6 +154,7 @@ module junco_tb_first_stage #(
         previous[b] = current[b];
         current[b] = d[b];
         changed_at[b] = $realtime;
+        window_hit[b] = 1'b0;
         if (slow && junco_tb_skew_pkg::logging) junco_tb_skew_pkg::slow_changes.push_back($realtime);
       end
     end
@@ -139,11 +184,18 @@ module junco_tb_first_stage #(
           if (previous[b] !== d[b]) junco_tb_skew_pkg::late_captures++;
         end else if (age < delay_ns[b] + junco_tb_skew_pkg::WINDOW_NS / 2.0) begin
           next[b] = uniform() < 0.5 ? previous[b] : current[b];
+          window_hit[b] = 1'b1;
           junco_tb_skew_pkg::metastable_captures++;
         end
       end
     end
     if (CLEARED && !rst_n) next = '0;
+    else begin
+      for (int b = 0; b < WIDTH; b++) begin
+        if (next[b] !== stage[b] && next[b] === current[b] && changed_at[b] >= 0.0)
+          junco_tb_skew_pkg::takes[junco_tb_skew_pkg::bit_name(owner, b)] = '{changed_at[b], now, window_hit[b]};
+      end
+    end
     stage <= next;
   end
 

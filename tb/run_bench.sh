@@ -9,7 +9,7 @@
 #   TEST    a test of the bench (workload, chunks, packing, eviction,
 #           backtoback, wrport, mdport, apb, reset, bist, bist_fault, backlog,
 #           slots, apb_reset_entry, crossing_reset, crossing_bist,
-#           crossing_job) or "all"
+#           crossing_job, crossing_clear_start, crossing_apb_reset) or "all"
 # The build adds the monitors inside the slices (tb/junco_tb_probes.sv) and
 # the synchroniser model (tb/junco_tb_sync_skew.sv), both named in tb/bench.f,
 # which the sign-off bench leaves out.
@@ -54,7 +54,7 @@ fi
 if [ "$test" = "all" ]; then
   tests=(workload chunks packing eviction backtoback wrport mdport apb reset bist
          "bist_fault +sram_fault=fakeram_256x64 +sram_fault_writes=10" backlog slots apb_reset_entry crossing_reset
-         "crossing_bist +sram_fault=fakeram_256x64" crossing_job)
+         "crossing_bist +sram_fault=fakeram_256x64" crossing_job crossing_clear_start crossing_apb_reset)
 else
   tests=("$test $*")
 fi
