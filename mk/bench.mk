@@ -14,7 +14,8 @@ BENCH_BINARY  = $(BENCH_BUILD)/obj/Vjunco_drw_tb
 BENCH_SOURCES = design.json tb/bench.f $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv)
 
 .PHONY: bench-build bench-random bench-random-2state bench-random-4state \
-        bench-slices-6 bench-slices-7 bench-slices-8 check-ready-latency check-ready-latency-cases bench-chunks bench-crossing
+        bench-slices-6 bench-slices-7 bench-slices-8 check-ready-latency check-ready-latency-cases bench-chunks bench-crossing \
+        bench-status-latency
 
 # ----------------------------------------------------------------------------
 # Build
@@ -96,6 +97,33 @@ bench-crossing:
 	    if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ]; then verdict=pass; else verdict=FAIL; status=1; fi; \
 	    printf '%-16s seed %-4s %s  %s\n' $$run $$seed $$verdict $$log; \
 	  done; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# STATUS latency
+# ----------------------------------------------------------------------------
+# The latencies of STATUS after changes in the core and at the resets, against
+# their bounds, and the start procedure after a reset, at every seed. The run
+# uses the build of the crossing runs, which is made again only when a source
+# is newer. The build script runs a short test after its build, whose verdict
+# is left to the runs below, so that a failing run keeps the binary.
+BENCH_STATUS_BINARY = $(BENCH_CROSSING_DIR)/default/obj/Vjunco_drw_tb
+BENCH_STATUS_ARGS  ?=
+
+$(BENCH_STATUS_BINARY): $(BENCH_SOURCES)
+	rm -f $@
+	BENCH_DIR=$(BENCH_CROSSING_DIR) bash tb/run_bench.sh default status_latency +iterations=8 || test -x $@
+
+bench-status-latency: $(BENCH_STATUS_BINARY)
+	mkdir -p $(BENCH_CROSSING_DIR)/status
+	@status=0; \
+	for seed in $(BENCH_SEEDS); do \
+	  log=$(BENCH_CROSSING_DIR)/status/status_latency.$$seed.log; \
+	  $(BENCH_STATUS_BINARY) +test=status_latency $(BENCH_STATUS_ARGS) +seed=$$seed +period_ns=1.0 > $$log 2>&1 || true; \
+	  if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ]; then verdict=pass; else verdict=FAIL; status=1; fi; \
+	  printf 'status_latency seed %-4s %s  %s\n' $$seed $$verdict $$log; \
+	  grep -E '^FIGURE status_(latency_[a-z_]+_max_ns|procedure_refused)' $$log | sed 's/^/    /'; \
 	done; \
 	exit $$status
 

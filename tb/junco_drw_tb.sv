@@ -3526,6 +3526,1457 @@ module junco_drw_tb;
   endfunction
 `endif
 
+`ifdef JUNCO_TB_PROBES
+  // ==========================================================================
+  // STATUS latency
+  // ==========================================================================
+
+  // STATUS is read on the pins, every second apb_clk cycle or with random
+  // gaps, while the core's own state and the snapshots are logged. A latency
+  // runs from a change in the core, or from a reset pin, to the start of the
+  // setup phase of the first read that shows the new state.
+  localparam real LATENCY_BOUND_NS = 100.0;
+  localparam real RELEASE_BOUND_NS = 200.0;
+  localparam real IN_FLIGHT_NS     = 3.5;
+
+  wire [31:0] core_status = {21'd0, dut.beat_err, dut.window_err, dut.job_start_refused || dut.bist_refused, 2'b00,
+                             !dut.u_cdc.core_ready, dut.bist_fail, dut.bist_done, dut.bist_busy, dut.job_done,
+                             dut.job_busy};
+
+  bit          status_logging;
+  realtime     status_clk_edge;
+  realtime     apb_edge_before;
+  logic [31:0] core_status_seen;
+  logic        snap_req_seen;
+  logic        snap_ack_seen;
+  logic        link_clear_seen;
+  realtime     link_releases[$];
+  realtime     pulse_times[$];
+  int          pulse_kinds[$];
+  realtime     core_times[$];
+  logic [31:0] core_values[$];
+  realtime     load_times[$];
+  realtime     take_times[$];
+
+  initial begin
+    status_logging = 1'b0;
+    status_clk_edge = 0.0;
+    apb_edge_before = 0.0;
+  end
+
+  // A register read on an edge shows the value it took on the edge before
+  always @(posedge clk) begin
+    if (status_logging) begin
+      if (core_status !== core_status_seen) begin
+        core_times.push_back($realtime - clk_period_ns);
+        core_values.push_back(core_status);
+      end
+      if (dut.u_cdc.snap_req !== snap_req_seen) load_times.push_back($realtime - clk_period_ns);
+      if (link_clear_seen === 1'b1 && dut.u_cdc.link_clear === 1'b0) link_releases.push_back($realtime - clk_period_ns);
+      if (dut.job_start_pulse === 1'b1 || dut.bist_start_pulse === 1'b1) begin
+        pulse_times.push_back($realtime - clk_period_ns);
+        pulse_kinds.push_back(dut.bist_start_pulse === 1'b1 ? 1 : 0);
+      end
+    end
+    core_status_seen = core_status;
+    snap_req_seen = dut.u_cdc.snap_req;
+    link_clear_seen = dut.u_cdc.link_clear;
+    status_clk_edge = $realtime;
+  end
+
+  always @(posedge apb_clk) begin
+    if (status_logging && dut.u_cdc.snap_ack !== snap_ack_seen) take_times.push_back(apb_edge_before);
+    snap_ack_seen = dut.u_cdc.snap_ack;
+    apb_edge_before = $realtime;
+  end
+
+  function automatic void status_log_begin();
+    core_times.delete();
+    core_values.delete();
+    load_times.delete();
+    take_times.delete();
+    link_releases.delete();
+    pulse_times.delete();
+    pulse_kinds.delete();
+    core_times.push_back($realtime);
+    core_values.push_back(core_status);
+    core_status_seen = core_status;
+    snap_req_seen = dut.u_cdc.snap_req;
+    status_logging = 1'b1;
+  endfunction
+
+  // ==========================================================================
+  // STATUS poller
+  // ==========================================================================
+
+  // Writes requested while the poller runs take the next transfer slot from
+  // which they complete no earlier than one apb_clk cycle before their target
+  // time.
+  bit          poll_on;
+  bit          poll_running;
+  bit          poll_gaps;
+  realtime     read_starts[$];
+  realtime     read_edges[$];
+  logic [31:0] read_values[$];
+  logic [11:0] write_addrs[$];
+  logic [31:0] write_values[$];
+  realtime     write_targets[$];
+  realtime     write_edges[$];
+
+  task automatic status_poller();
+    logic [31:0] value;
+    longint      setup_edge;
+    realtime     setup_time;
+    realtime     start;
+    @(posedge apb_clk);
+    #(APB_DRIVE_DELAY);
+    while (poll_on || write_addrs.size() > 0) begin
+      if (write_addrs.size() > 0
+          && $realtime - APB_DRIVE_DELAY + 3.0 * apb_period_ns >= write_targets[0]) begin
+        pin_transfer(1'b1, write_addrs[0], write_values[0], value, setup_edge, setup_time);
+        write_edges.push_back(apb_edge_time);
+        write_addrs.delete(0);
+        write_values.delete(0);
+        write_targets.delete(0);
+      end else begin
+        start = $realtime;
+        pin_transfer(1'b0, REG_STATUS, '0, value, setup_edge, setup_time);
+        read_starts.push_back(start);
+        read_edges.push_back(setup_time);
+        read_values.push_back(value);
+        if (poll_gaps) begin
+          repeat ($urandom % 2) begin
+            @(posedge apb_clk);
+            #(APB_DRIVE_DELAY);
+          end
+        end
+      end
+    end
+  endtask
+
+  initial begin
+    poll_on = 1'b0;
+    poll_running = 1'b0;
+    poll_gaps = 1'b0;
+    forever begin
+      wait (poll_on);
+      status_poller();
+      poll_running = 1'b0;
+    end
+  end
+
+  task automatic poll_begin(bit gaps);
+    read_starts.delete();
+    read_edges.delete();
+    read_values.delete();
+    write_edges.delete();
+    poll_gaps = gaps;
+    poll_running = 1'b1;
+    poll_on = 1'b1;
+  endtask
+
+  task automatic poll_end();
+    poll_on = 1'b0;
+    while (poll_running) @(posedge apb_clk);
+  endtask
+
+  // Returns the edge at which the write completed
+  task automatic poll_write(logic [11:0] addr, logic [31:0] value, realtime target, output realtime done);
+    int number;
+    int waited;
+    number = write_edges.size() + write_addrs.size();
+    write_addrs.push_back(addr);
+    write_values.push_back(value);
+    write_targets.push_back(target);
+    waited = 0;
+    while (write_edges.size() <= number && waited < 5000) begin
+      @(posedge apb_clk);
+      waited++;
+    end
+    if (write_edges.size() <= number) begin
+      report($sformatf("poller: write of %h to %h never went out", value, addr));
+      done = $realtime;
+    end else begin
+      done = write_edges[number];
+    end
+  endtask
+
+  // ==========================================================================
+  // Latency results
+  // ==========================================================================
+
+  real     latency_bound;
+  real     release_bound;
+  real     result_max [string];
+  real     result_cycles [string];
+  int      result_count [string];
+  string   result_worst [string];
+  real     item_max [string];
+  real     item_cycles [string];
+  int      item_count [string];
+  string   item_worst [string];
+  real     command_max;
+  int      command_count;
+  int      status_checks;
+  real     load_wait_min;
+  real     entry_min;
+  real     entry_max;
+  int      power_up_ready;
+
+  // The first change of a core STATUS bit to value at or after from
+  function automatic realtime core_change(int index, logic value, realtime from);
+    for (int k = 1; k < core_values.size(); k++)
+      if (core_times[k] >= from && core_values[k][index] === value && core_values[k - 1][index] !== value)
+        return core_times[k];
+    return -1.0;
+  endfunction
+
+  // The first read after read number after, set up at or after from, that
+  // shows value in the bit
+  function automatic int first_read(int index, logic value, realtime from, int after = -1);
+    foreach (read_starts[k])
+      if (k > after && read_starts[k] >= from && read_values[k][index] === value) return k;
+    return -1;
+  endfunction
+
+  function automatic realtime load_after(realtime from);
+    foreach (load_times[k]) if (load_times[k] > from + 0.001) return load_times[k];
+    return -1.0;
+  endfunction
+
+  // A change waited for a snapshot in flight when its own word was loaded
+  // later than the cycle after it, plus the two cycles of a command's hold
+  function automatic string flight_of(realtime change);
+    realtime load;
+    load = load_after(change);
+    if (load < 0.0) return "no load";
+    return load - change > IN_FLIGHT_NS ? "word in flight" : "crossing idle";
+  endfunction
+
+  // The word a read shows was taken before its setup edge and loaded before
+  // that
+  function automatic string breakdown(realtime from, int read);
+    realtime take;
+    realtime load;
+    take = -1.0;
+    load = -1.0;
+    foreach (take_times[k]) if (take_times[k] < read_edges[read] - 0.001) take = take_times[k];
+    foreach (load_times[k]) if (load_times[k] < take) load = load_times[k];
+    return $sformatf("word loaded %0.3f, taken %0.3f, read set up %0.3f, sampled %0.3f ns", load - from,
+                     take - from, read_starts[read] - from, read_edges[read] - from);
+  endfunction
+
+  function automatic void status_trace(realtime from, int read, real lead = 60.0);
+    realtime stop;
+    stop = read >= 0 ? read_edges[read] + 25.0 : from + 300.0;
+    $display("TRACE from %0.3f ns, times relative to it", from);
+    foreach (core_times[k])
+      if (core_times[k] >= from - lead && core_times[k] <= stop)
+        $display("TRACE   %0.3f core status %h", core_times[k] - from, core_values[k]);
+    foreach (load_times[k])
+      if (load_times[k] >= from - lead && load_times[k] <= stop)
+        $display("TRACE   %0.3f snapshot loaded", load_times[k] - from);
+    foreach (take_times[k])
+      if (take_times[k] >= from - lead && take_times[k] <= stop)
+        $display("TRACE   %0.3f snapshot taken", take_times[k] - from);
+    foreach (read_starts[k])
+      if (read_starts[k] >= from - lead && read_starts[k] <= stop)
+        $display("TRACE   %0.3f read set up, sampled %0.3f, STATUS %h", read_starts[k] - from,
+                 read_edges[k] - from, read_values[k]);
+  endfunction
+
+  function automatic void latency_result(string item, string category, realtime from, int read, real bound,
+                                         int iteration, string what);
+    real   ns;
+    real   cycles;
+    string text;
+    string key;
+    if (read < 0) begin
+      report($sformatf("iteration %0d, %s: no read showed it", iteration, what));
+      status_trace(from, -1);
+      return;
+    end
+    ns = read_starts[read] - from;
+    cycles = ns / apb_period_ns;
+    text = $sformatf("iteration %0d, %s: %0.3f ns, %0.2f cycles of %0.2f ns; %s", iteration, what, ns, cycles,
+                     apb_period_ns, breakdown(from, read));
+    key = {item, ": ", category};
+    if (!result_count.exists(key)) begin
+      result_count[key] = 0;
+      result_max[key] = -1.0e9;
+      result_cycles[key] = -1.0e9;
+    end
+    result_count[key]++;
+    if (ns > result_max[key]) begin
+      result_max[key] = ns;
+      result_worst[key] = text;
+    end
+    if (cycles > result_cycles[key]) result_cycles[key] = cycles;
+    if (!item_count.exists(item)) begin
+      item_count[item] = 0;
+      item_max[item] = -1.0e9;
+      item_cycles[item] = -1.0e9;
+    end
+    item_count[item]++;
+    if (ns > item_max[item]) begin
+      item_max[item] = ns;
+      item_worst[item] = text;
+    end
+    if (cycles > item_cycles[item]) item_cycles[item] = cycles;
+    if (ns > bound) begin
+      report($sformatf("%s (%s), over the bound of %0.1f ns", text, category, bound));
+      status_trace(from, read);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Scenario helpers
+  // ==========================================================================
+
+  // The core is ready, every command acknowledged and its last state shown
+  // on the APB side
+  function automatic bit crossing_settled();
+    return dut.u_cdc.core_ready === 1'b1 && dut.u_cdc.snap_idle === 1'b1 && dut.u_cdc.snap_stale === 1'b0
+        && dut.u_cdc.core_word === dut.u_cdc.snap_word && dut.u_cdc.apb_word === dut.u_cdc.snap_word
+        && {dut.clear_toggle, dut.bist_toggle, dut.job_toggle} === {dut.apb_clear_ack, dut.apb_bist_ack, dut.apb_job_ack};
+  endfunction
+
+  task automatic wait_settled(string what, int limit = 600);
+    int waited;
+    waited = 0;
+    while (!crossing_settled() && waited < limit) begin
+      @(posedge apb_clk);
+      waited++;
+    end
+    if (!crossing_settled()) report($sformatf("%s: the crossing never settled", what));
+    @(posedge apb_clk);
+    #(APB_DRIVE_DELAY);
+  endtask
+
+  function automatic void drop_lanes();
+    lz0.clear();
+    lz1.clear();
+    lz0.paused = 1'b0;
+    lz1.paused = 1'b0;
+    job_open = 1'b0;
+    lane_closed[0] = 1'b1;
+    lane_closed[1] = 1'b1;
+  endfunction
+
+  // No job or memory test, errors cleared
+  task automatic status_idle(string what);
+    drop_lanes();
+    if (dut.job_busy !== 1'b0 || dut.bist_busy !== 1'b0 || dut.u_cdc.core_ready !== 1'b1) begin
+      note_fall(what);
+      pulse_core_reset(16);
+    end
+    wait_settled(what);
+    apb_write(REG_CONTROL, 32'h1 << CONTROL_CLEAR_ERRORS);
+    wait_settled(what);
+  endtask
+
+  // The model resolves a bit inside a 20 ps window around its arrival, so a
+  // reset pin that falls just before a clk edge with an arrival of 1,000 ps
+  // can reach its synchroniser on the third edge, and the ports go quiet one
+  // edge later than the crossing tests allow. These tests place the fall
+  // anywhere, so the ports get a second edge.
+  function automatic void port_margin();
+    reset_port_margin = 2;
+    if ($value$plusargs("port_margin=%d", reset_port_margin)) begin
+    end
+  endfunction
+
+  // With +status_notes, every core reset of these tests is logged against
+  // the clk edge before it and the arrival drawn for the rst_n synchroniser
+  function automatic void note_fall(string what);
+    if ($test$plusargs("status_notes"))
+      note($sformatf("%s: rst_n falls at %0.3f ns, %0.3f ns after a clk edge, rst_n arrival %0.3f ns", what,
+                     $realtime, $realtime - status_clk_edge, junco_tb_skew_pkg::drawn_at("u_reset.u_core_sync")));
+  endfunction
+
+  function automatic real random_ns(real low, real high);
+    return low + real'($urandom % 100001) / 100000.0 * (high - low);
+  endfunction
+
+  function automatic string spacing(bit gaps);
+    return gaps ? "random gaps" : "every 2 cycles";
+  endfunction
+
+  // ==========================================================================
+  // Changes in the core
+  // ==========================================================================
+
+  // An empty job held open by its lanes, a BIST_START that the core refuses
+  // while the job runs, then the lanes released and a CLEAR_ERRORS aimed at
+  // up to 40 ns either side of the job's end, so that either change can wait
+  // for the other's snapshot. The spans are learnt in the first case.
+  realtime end_span;
+  realtime clear_span;
+  realtime bist_span;
+
+  task automatic change_result(string what, int index, logic value, realtime change, bit gaps, int iteration);
+    if (change < 0.0) begin
+      report($sformatf("iteration %0d: no core change for %s", iteration, what));
+      return;
+    end
+    if (load_after(change) > 0.0 && load_after(change) - change < load_wait_min)
+      load_wait_min = load_after(change) - change;
+    latency_result("change", {what, ", ", flight_of(change), ", ", spacing(gaps)}, change,
+                   first_read(index, value, change), latency_bound, iteration, what);
+  endtask
+
+  task automatic status_job_case(int iteration, bit gaps);
+    junco_tb_job job;
+    realtime     started;
+    realtime     refused_write;
+    realtime     cleared_write;
+    realtime     released;
+    realtime     target;
+    realtime     busy_rise;
+    realtime     busy_fall;
+    realtime     refused_rise;
+    realtime     refused_fall;
+    real         offset;
+    int          waited;
+    int          read;
+
+    job = new_job($sformatf("status_job.%0d", iteration), 40'h1A_0000_0000, 16'd0, 40'h1B_0000_0000);
+    lz0.paused = 1'b1;
+    lz1.paused = 1'b1;
+    close_lanes(job);
+    start_job(job, 1'b1, 1'b0);
+    status_log_begin();
+    poll_begin(gaps);
+    poll_write(REG_CONTROL, 32'h1 << CONTROL_JOB_START, 0.0, started);
+
+    waited = 0;
+    while (dut.apb_job_ack !== dut.job_toggle && waited < 200) begin
+      @(posedge apb_clk);
+      waited++;
+    end
+    poll_write(REG_CONTROL, 32'h1 << CONTROL_BIST_START, 0.0, refused_write);
+    waited = 0;
+    while (dut.apb_bist_ack !== dut.bist_toggle && waited < 200) begin
+      @(posedge apb_clk);
+      waited++;
+    end
+    repeat ($urandom % 6) @(posedge apb_clk);
+
+    // Lanes released just after a clk edge
+    @(posedge clk);
+    #(0.2);
+    lz0.paused = 1'b0;
+    lz1.paused = 1'b0;
+    released = $realtime;
+    offset = random_ns(-40.0, 40.0);
+    target = end_span > 0.0 ? released + end_span + offset - clear_span : 0.0;
+    poll_write(REG_CONTROL, 32'h1 << CONTROL_CLEAR_ERRORS, target, cleared_write);
+
+    waited = 0;
+    while (!(dut.job_busy === 1'b0 && dut.apb_job_busy === 1'b0 && dut.apb_start_refused === 1'b0
+             && dut.u_cdc.snap_idle === 1'b1) && waited < 2000) begin
+      @(posedge apb_clk);
+      waited++;
+    end
+    repeat (8) @(posedge apb_clk);
+    poll_end();
+    status_logging = 1'b0;
+    job_open = 1'b0;
+
+    busy_rise = core_change(STATUS_JOB_BUSY, 1'b1, started);
+    busy_fall = busy_rise < 0.0 ? -1.0 : core_change(STATUS_JOB_BUSY, 1'b0, busy_rise);
+    refused_rise = core_change(STATUS_START_REFUSED, 1'b1, refused_write);
+    refused_fall = refused_rise < 0.0 ? -1.0 : core_change(STATUS_START_REFUSED, 1'b0, refused_rise);
+    if (busy_rise < 0.0 || busy_fall < 0.0 || refused_rise < 0.0 || refused_fall < 0.0) begin
+      report($sformatf("iteration %0d: job case incomplete (busy %0.3f to %0.3f, refused %0.3f to %0.3f)",
+                       iteration, busy_rise, busy_fall, refused_rise, refused_fall));
+      status_trace(started, -1);
+      return;
+    end
+    if (end_span <= 0.0) begin
+      end_span = busy_fall - released;
+      clear_span = refused_fall - cleared_write;
+      note($sformatf("status latency: job end %0.3f ns after the lanes' release, clear %0.3f ns after its write",
+                     end_span, clear_span));
+    end
+
+    // The command's own crossing, which STATUS hides behind the pending start
+    if (busy_rise - started > command_max) command_max = busy_rise - started;
+    command_count++;
+    foreach (read_starts[k]) begin
+      if (read_edges[k] > started && read_edges[k] <= busy_fall) begin
+        status_checks++;
+        if (!read_values[k][STATUS_JOB_BUSY] || read_values[k][STATUS_JOB_DONE])
+          report($sformatf("iteration %0d: STATUS %h read %0.3f ns after JOB_START, before the job's end",
+                           iteration, read_values[k], read_edges[k] - started));
+      end
+    end
+    read = first_read(STATUS_BIST_BUSY, 1'b0, refused_write);
+    status_checks++;
+    if (read < 0 || !read_values[read][STATUS_START_REFUSED])
+      report($sformatf("iteration %0d: the refused BIST_START did not read with START_REFUSED (%h)", iteration,
+                       read < 0 ? 32'hx : read_values[read]));
+
+    change_result("JOB_BUSY falls at the job's end", STATUS_JOB_BUSY, 1'b0, busy_fall, gaps, iteration);
+    change_result("JOB_DONE rises at the job's end", STATUS_JOB_DONE, 1'b1,
+                  core_change(STATUS_JOB_DONE, 1'b1, busy_rise), gaps, iteration);
+    change_result("START_REFUSED set by the core", STATUS_START_REFUSED, 1'b1, refused_rise, gaps, iteration);
+    change_result("START_REFUSED cleared in the core", STATUS_START_REFUSED, 1'b0, refused_fall, gaps, iteration);
+  endtask
+
+  // A memory test, a JOB_START that the core refuses while it runs, and a
+  // CLEAR_ERRORS aimed at up to 40 ns either side of its end
+  task automatic status_bist_case(int iteration, bit gaps);
+    realtime started;
+    realtime refused_write;
+    realtime cleared_write;
+    realtime target;
+    realtime bist_rise;
+    realtime bist_fall;
+    realtime refused_rise;
+    realtime refused_fall;
+    real     offset;
+    int      waited;
+    int      read;
+
+    status_log_begin();
+    poll_begin(gaps);
+    poll_write(REG_CONTROL, 32'h1 << CONTROL_BIST_START, 0.0, started);
+    waited = 0;
+    while (dut.apb_bist_ack !== dut.bist_toggle && waited < 200) begin
+      @(posedge apb_clk);
+      waited++;
+    end
+    poll_write(REG_CONTROL, 32'h1 << CONTROL_JOB_START, 0.0, refused_write);
+    waited = 0;
+    while (dut.apb_job_ack !== dut.job_toggle && waited < 200) begin
+      @(posedge apb_clk);
+      waited++;
+    end
+    bist_rise = core_change(STATUS_BIST_BUSY, 1'b1, started);
+    offset = random_ns(-40.0, 40.0);
+    target = bist_span > 0.0 && clear_span > 0.0 && bist_rise > 0.0 ? bist_rise + bist_span + offset - clear_span
+                                                                      : 0.0;
+    poll_write(REG_CONTROL, 32'h1 << CONTROL_CLEAR_ERRORS, target, cleared_write);
+
+    waited = 0;
+    while (!(dut.bist_busy === 1'b0 && dut.apb_bist_busy === 1'b0 && dut.apb_start_refused === 1'b0
+             && dut.u_cdc.snap_idle === 1'b1) && waited < 5000) begin
+      @(posedge apb_clk);
+      waited++;
+    end
+    repeat (8) @(posedge apb_clk);
+    poll_end();
+    status_logging = 1'b0;
+
+    bist_fall = bist_rise < 0.0 ? -1.0 : core_change(STATUS_BIST_BUSY, 1'b0, bist_rise);
+    refused_rise = core_change(STATUS_START_REFUSED, 1'b1, refused_write);
+    refused_fall = refused_rise < 0.0 ? -1.0 : core_change(STATUS_START_REFUSED, 1'b0, refused_rise);
+    if (bist_rise < 0.0 || bist_fall < 0.0 || refused_rise < 0.0 || refused_fall < 0.0) begin
+      report($sformatf("iteration %0d: memory test case incomplete (busy %0.3f to %0.3f, refused %0.3f to %0.3f)",
+                       iteration, bist_rise, bist_fall, refused_rise, refused_fall));
+      return;
+    end
+    if (bist_span <= 0.0) begin
+      bist_span = bist_fall - bist_rise;
+      note($sformatf("status latency: memory test busy for %0.3f ns", bist_span));
+    end
+
+    read = first_read(STATUS_JOB_BUSY, 1'b0, refused_write);
+    status_checks++;
+    if (read < 0 || !read_values[read][STATUS_START_REFUSED])
+      report($sformatf("iteration %0d: the refused JOB_START did not read with START_REFUSED (%h)", iteration,
+                       read < 0 ? 32'hx : read_values[read]));
+    read = first_read(STATUS_BIST_BUSY, 1'b0, bist_fall);
+    status_checks++;
+    if (read < 0 || !read_values[read][STATUS_BIST_DONE] || read_values[read][STATUS_BIST_FAIL])
+      report($sformatf("iteration %0d: the memory test ended with STATUS %h", iteration,
+                       read < 0 ? 32'hx : read_values[read]));
+
+    change_result("BIST_BUSY falls at the test's end", STATUS_BIST_BUSY, 1'b0, bist_fall, gaps, iteration);
+    change_result("START_REFUSED set by the core", STATUS_START_REFUSED, 1'b1, refused_rise, gaps, iteration);
+    change_result("START_REFUSED cleared in the core", STATUS_START_REFUSED, 1'b0, refused_fall, gaps, iteration);
+  endtask
+
+  // ==========================================================================
+  // APB reset and power-up
+  // ==========================================================================
+
+  // Reads between the release and the first read of the core's state must
+  // give 0
+  function automatic void check_zero_reads(realtime from, int read, int iteration, string what);
+    foreach (read_starts[k]) begin
+      if (k < read && read_starts[k] >= from) begin
+        status_checks++;
+        if (read_values[k] !== 32'h0)
+          report($sformatf("iteration %0d, %s: STATUS %h before the first snapshot", iteration, what,
+                           read_values[k]));
+      end
+    end
+  endfunction
+
+  // apb_rst_n alone, with JOB_DONE set or with the core held in reset
+  task automatic status_apb_reset_case(int iteration, bit gaps, bit core_held);
+    junco_tb_job job;
+    realtime     rise;
+    string       what;
+    int          held;
+    int          read;
+
+    if (!core_held) begin
+      job = new_job($sformatf("status_done.%0d", iteration), 40'h1A_0000_0000, 16'd0, 40'h1B_0000_0000);
+      close_lanes(job);
+      start_job(job);
+      wait_beats_taken(lz0.accepted_beats + lz0.queued(), lz1.accepted_beats + lz1.queued(), 5000);
+      wait_done(job, 20000);
+    end else begin
+      @(posedge clk);
+      #(fraction_of(clk_period_ns));
+      rst_n = 1'b0;
+      note_fall($sformatf("iteration %0d", iteration));
+      drop_lanes();
+      repeat (20 + $urandom % 60) @(posedge clk);
+    end
+
+    status_log_begin();
+    @(posedge apb_clk);
+    #(fraction_of(apb_period_ns));
+    apb_rst_n = 1'b0;
+    held = 4 + $urandom % 4;
+    repeat (held) @(posedge apb_clk);
+    #(fraction_of(apb_period_ns));
+    apb_rst_n = 1'b1;
+    rise = $realtime;
+    poll_begin(gaps);
+    repeat (40) @(posedge apb_clk);
+    poll_end();
+    status_logging = 1'b0;
+
+    what = core_held ? "CORE_IN_RESET after apb_rst_n, core held in reset" : "JOB_DONE after apb_rst_n";
+    read = first_read(core_held ? STATUS_CORE_IN_RESET : STATUS_JOB_DONE, 1'b1, rise);
+    check_zero_reads(rise, read, iteration, what);
+    latency_result("apb release", {what, ", ", spacing(gaps)}, rise, read, latency_bound, iteration, what);
+
+    if (core_held) begin
+      #(fraction_of(clk_period_ns));
+      rst_n = 1'b1;
+    end
+    wait_settled("apb reset case");
+  endtask
+
+  // Both resets at their minimum lengths, apb_rst_n first and rst_n up to
+  // 28 ns later, before apb_rst_n can rise, so that either can be released
+  // first. The first snapshot shows the core in reset, the next one ready.
+  task automatic status_power_up_case(int iteration, bit gaps);
+    realtime core_rise;
+    realtime apb_rise;
+    realtime later;
+    realtime lag;
+    realtime first_load;
+    realtime link_release;
+    string   order;
+    int      set_read;
+    int      clear_read;
+    bit      core_in_reset;
+
+    drop_lanes();
+    status_log_begin();
+    lag = random_ns(0.0, 28.0);
+    @(posedge apb_clk);
+    #(fraction_of(apb_period_ns));
+    apb_rst_n = 1'b0;
+    fork
+      begin
+        #(lag);
+        rst_n = 1'b0;
+        note_fall($sformatf("iteration %0d", iteration));
+        repeat (16) @(posedge clk);
+        #(fraction_of(clk_period_ns));
+        rst_n = 1'b1;
+        core_rise = $realtime;
+      end
+      begin
+        repeat (4) @(posedge apb_clk);
+        #(fraction_of(apb_period_ns));
+        apb_rst_n = 1'b1;
+        apb_rise = $realtime;
+        poll_begin(gaps);
+      end
+    join
+    later = core_rise > apb_rise ? core_rise : apb_rise;
+    order = core_rise > apb_rise ? "rst_n released last" : "apb_rst_n released last";
+    wait_settled("power-up case");
+    repeat (6) @(posedge apb_clk);
+    poll_end();
+    status_logging = 1'b0;
+
+    // Where rst_n ends before apb_rst_n reaches the APB logic, the core can
+    // leave reset through a whole handshake first, and the first snapshot
+    // after the release then shows it ready, which reads as 0. The APB reset
+    // can act after its pin has risen, so the first snapshot is the one after
+    // the clk side's clear ends.
+    link_release = -1.0;
+    foreach (link_releases[k]) if (link_release < 0.0 && link_releases[k] > apb_rise) link_release = link_releases[k];
+    if (link_release < 0.0) report($sformatf("iteration %0d: the crossing's clear never ended after power-up", iteration));
+    first_load = link_release < 0.0 ? -1.0 : load_after(link_release);
+    core_in_reset = 1'b1;
+    foreach (core_times[k]) if (core_times[k] < first_load) core_in_reset = core_values[k][STATUS_CORE_IN_RESET];
+    if (first_load > 0.0 && !core_in_reset) begin
+      power_up_ready++;
+      check_zero_reads(apb_rise, read_starts.size(), iteration, "power-up, core ready before the first snapshot");
+      return;
+    end
+    set_read = first_read(STATUS_CORE_IN_RESET, 1'b1, apb_rise);
+    check_zero_reads(apb_rise, set_read, iteration, "power-up");
+    latency_result("apb release", {"CORE_IN_RESET at power-up, ", order, ", ", spacing(gaps)}, apb_rise, set_read,
+                   latency_bound, iteration, $sformatf("power-up, %s %0.3f ns apart", order, later - (
+                   core_rise > apb_rise ? apb_rise : core_rise)));
+    if (set_read < 0) return;
+    clear_read = first_read(STATUS_CORE_IN_RESET, 1'b0, later, set_read);
+    latency_result("core release", {"power-up, from the later release, ", order, ", ", spacing(gaps)}, later,
+                   clear_read, release_bound, iteration, "power-up, CORE_IN_RESET 0 after the later release");
+  endtask
+
+  // ==========================================================================
+  // Core reset
+  // ==========================================================================
+
+  // rst_n alone, held 16 ns or longer, after nothing, a finished job, or with
+  // a job or a memory test running, or just after a JOB_START so that the
+  // start's snapshot is in flight. The toggles at the fall give the parity
+  // of the earlier commands.
+  task automatic status_core_reset_case(int iteration, bit gaps);
+    junco_tb_job job;
+    realtime     started;
+    realtime     fall;
+    realtime     rise;
+    realtime     entry;
+    real         hold;
+    logic [2:0]  toggles;
+    string       history;
+    string       length;
+    string       parity;
+    int          prelude;
+    int          set_read;
+    int          clear_read;
+    int          waited;
+
+    prelude = $urandom % 5;
+    job = new_job($sformatf("status_reset.%0d", iteration), 40'h1A_0000_0000, 16'd0, 40'h1B_0000_0000);
+    case (prelude)
+      1: begin
+        close_lanes(job);
+        start_job(job, 1'(($urandom % 2)));
+        wait_beats_taken(lz0.accepted_beats + lz0.queued(), lz1.accepted_beats + lz1.queued(), 5000);
+        wait_done(job, 20000);
+        history = "after a job";
+      end
+      2: begin
+        lz0.paused = 1'b1;
+        lz1.paused = 1'b1;
+        close_lanes(job);
+        start_job(job, 1'(($urandom % 2)));
+        repeat ($urandom % 30) @(posedge apb_clk);
+        history = "job running";
+      end
+      3: begin
+        apb_write(REG_CONTROL, 32'h1 << CONTROL_BIST_START);
+        repeat ($urandom % 30) @(posedge apb_clk);
+        history = "memory test running";
+      end
+      4: begin
+        lz0.paused = 1'b1;
+        lz1.paused = 1'b1;
+        close_lanes(job);
+        start_job(job, 1'b0, 1'b0);
+        history = "JOB_START just before";
+      end
+      default: begin
+        if ($urandom % 2) apb_write(REG_CONTROL, 32'h1 << CONTROL_CLEAR_ERRORS);
+        history = "idle";
+      end
+    endcase
+
+    status_log_begin();
+    poll_begin(gaps);
+    if (prelude == 4) begin
+      poll_write(REG_CONTROL, 32'h1 << CONTROL_JOB_START, 0.0, started);
+      #(random_ns(0.0, 60.0));
+    end else begin
+      repeat (2 + $urandom % 4) @(posedge apb_clk);
+      #(fraction_of(apb_period_ns));
+    end
+    toggles = {dut.clear_toggle, dut.bist_toggle, dut.job_toggle};
+    hold = $urandom % 2 ? 16.0 : random_ns(17.0, 150.0);
+    fall = $realtime;
+    rst_n = 1'b0;
+    note_fall($sformatf("iteration %0d", iteration));
+    job_open = 1'b0;
+    lane_closed[0] = 1'b1;
+    lane_closed[1] = 1'b1;
+    #(hold);
+    rise = $realtime;
+    rst_n = 1'b1;
+    waited = 0;
+    while (!(crossing_settled() && dut.apb_core_ready === 1'b1) && waited < 200) begin
+      @(posedge apb_clk);
+      waited++;
+    end
+    repeat (6) @(posedge apb_clk);
+    poll_end();
+    status_logging = 1'b0;
+    drop_lanes();
+
+    length = hold < 16.5 ? "held 16 ns" : "held longer";
+    parity = toggles != 3'b000 ? $sformatf("toggles %b", toggles) : "toggles 000";
+    set_read = first_read(STATUS_CORE_IN_RESET, 1'b1, fall);
+    entry = core_change(STATUS_CORE_IN_RESET, 1'b1, fall);
+    if (entry >= 0.0 && entry - fall < entry_min) entry_min = entry - fall;
+    if (entry >= 0.0 && entry - fall > entry_max) entry_max = entry - fall;
+    latency_result("core entry", {length, ", ", entry < 0.0 ? "no core change" : flight_of(entry), ", ", history,
+                   ", ", spacing(gaps)}, fall, set_read, latency_bound, iteration,
+                   $sformatf("CORE_IN_RESET 1 after rst_n falls, %s, %s, %0.3f ns", history, length, hold));
+    if (set_read < 0) return;
+    clear_read = first_read(STATUS_CORE_IN_RESET, 1'b0, rise, set_read);
+    latency_result("core release", {length, ", ", parity != "toggles 000" ? "a toggle at 1" : "toggles at 0", ", ",
+                   history, ", ", spacing(gaps)}, rise, clear_read, release_bound, iteration,
+                   $sformatf("CORE_IN_RESET 0 after rst_n rises, %s, %s, %0.3f ns, %s", history, length, hold,
+                             parity));
+    if (clear_read >= 0) begin
+      foreach (read_values[k]) begin
+        if (k > clear_read && read_values[k][STATUS_CORE_IN_RESET]) begin
+          report($sformatf("iteration %0d: CORE_IN_RESET read 1 again %0.3f ns after rst_n rose", iteration,
+                           read_starts[k] - rise));
+          status_trace(rise, k);
+          break;
+        end
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Start procedure after a reset
+  // ==========================================================================
+
+  // Ten apb_clk cycles after the later release (+procedure_wait), STATUS
+  // every second cycle until CORE_IN_RESET reads 0, then BIST_START or the
+  // five job registers and JOB_START. The start must be taken.
+  int procedure_runs;
+  int procedure_refused;
+  int procedure_reads_max;
+  int procedure_wait;
+  int procedure_taken_refused;
+  int procedure_second_starts;
+
+  task automatic status_procedure_case(int iteration, bit power_up, bit bist);
+    logic [31:0] value;
+    longint      setup_edge;
+    realtime     setup_time;
+    realtime     later;
+    realtime     core_rise;
+    realtime     apb_rise;
+    realtime     written;
+    string       what;
+    int          reads;
+    int          taken;
+    bit          started;
+    bit          odd;
+
+    // A refusal of the run before must not read in this one, and rst_n
+    // alone keeps the APB side's refusals
+    apb_write(REG_CONTROL, 32'h1 << CONTROL_CLEAR_ERRORS);
+    repeat (4) @(posedge apb_clk);
+    drop_lanes();
+    status_log_begin();
+    read_starts.delete();
+    read_edges.delete();
+    read_values.delete();
+    if (power_up) begin
+      realtime lag;
+      lag = random_ns(0.0, 28.0);
+      @(posedge apb_clk);
+      #(fraction_of(apb_period_ns));
+      apb_rst_n = 1'b0;
+      fork
+        begin
+          #(lag);
+          rst_n = 1'b0;
+          note_fall($sformatf("iteration %0d", iteration));
+          repeat (16) @(posedge clk);
+          #(fraction_of(clk_period_ns));
+          rst_n = 1'b1;
+          core_rise = $realtime;
+        end
+        begin
+          repeat (4) @(posedge apb_clk);
+          #(fraction_of(apb_period_ns));
+          apb_rst_n = 1'b1;
+          apb_rise = $realtime;
+        end
+      join
+      later = core_rise > apb_rise ? core_rise : apb_rise;
+      what = $sformatf("power-up, %s released last", core_rise > apb_rise ? "rst_n" : "apb_rst_n");
+    end else begin
+      @(posedge clk);
+      #(fraction_of(clk_period_ns));
+      rst_n = 1'b0;
+      note_fall($sformatf("iteration %0d", iteration));
+      #($urandom % 2 ? 16.0 : random_ns(17.0, 150.0));
+      rst_n = 1'b1;
+      later = $realtime;
+      what = "rst_n alone";
+    end
+    what = {what, bist ? ", BIST_START" : ", JOB_START"};
+
+    repeat (procedure_wait) @(posedge apb_clk);
+    if (procedure_wait == 0) @(posedge apb_clk);
+    #(APB_DRIVE_DELAY);
+    reads = 0;
+    do begin
+      read_starts.push_back($realtime);
+      pin_transfer(1'b0, REG_STATUS, '0, value, setup_edge, setup_time);
+      read_edges.push_back(setup_time);
+      read_values.push_back(value);
+      reads++;
+    end while (value[STATUS_CORE_IN_RESET] && reads < 200);
+    if (reads > procedure_reads_max) procedure_reads_max = reads;
+    if (bist) begin
+      pin_transfer(1'b1, REG_CONTROL, 32'h1 << CONTROL_BIST_START, value, setup_edge, setup_time);
+    end else begin
+      pin_transfer(1'b1, REG_SURF_BASE_LO, 32'h0000_0000, value, setup_edge, setup_time);
+      pin_transfer(1'b1, REG_SURF_BASE_HI, 32'h0000_001A, value, setup_edge, setup_time);
+      pin_transfer(1'b1, REG_WINDOW, 32'h0000_0000, value, setup_edge, setup_time);
+      pin_transfer(1'b1, REG_MD_BASE_LO, 32'h0000_0000, value, setup_edge, setup_time);
+      pin_transfer(1'b1, REG_MD_BASE_HI, 32'h0000_001B, value, setup_edge, setup_time);
+      pin_transfer(1'b1, REG_CONTROL, 32'h1 << CONTROL_JOB_START, value, setup_edge, setup_time);
+    end
+    written = apb_edge_time;
+    repeat (30) @(posedge apb_clk);
+    apb_read(REG_STATUS, value);
+    status_logging = 1'b0;
+    started = bist ? dut.bist_busy === 1'b1 : dut.job_busy === 1'b1;
+    procedure_runs++;
+
+    // Start pulses that reached the core
+    taken = 0;
+    foreach (pulse_times[k]) if (pulse_kinds[k] == int'(bist)) taken++;
+    odd = 1'b0;
+    if (taken == 0 && !value[STATUS_START_REFUSED]) begin
+      odd = 1'b1;
+      report($sformatf("iteration %0d, %s: the start was neither taken nor refused (STATUS %h)", iteration, what,
+                       value));
+    end
+    if (taken > 0 && value[STATUS_START_REFUSED]) begin
+      odd = 1'b1;
+      procedure_taken_refused++;
+      report($sformatf("iteration %0d, %s: the core took the start and STATUS %h shows it refused", iteration, what,
+                       value));
+    end
+    if (taken > 1) begin
+      odd = 1'b1;
+      procedure_second_starts++;
+      report($sformatf("iteration %0d, %s: %0d start pulses reached the core for one write", iteration, what, taken));
+    end
+    if (value[STATUS_START_REFUSED] || !started || !value[bist ? STATUS_BIST_BUSY : STATUS_JOB_BUSY]) begin
+      procedure_refused++;
+      report($sformatf("iteration %0d, %s: STATUS %h after the start, core %s (%0d reads)", iteration, what, value,
+                       started ? "running" : "not running", reads));
+    end
+    if (odd || (value[STATUS_START_REFUSED] && procedure_refused <= 3)) begin
+      status_trace(later, -1, 120.0);
+      $display("TRACE   %0.3f start written (%s)", written - later, bist ? "BIST_START" : "JOB_START");
+      foreach (pulse_times[k])
+        $display("TRACE   %0.3f %s start pulse in the core", pulse_times[k] - later, pulse_kinds[k] == 1 ? "BIST" : "job");
+      foreach (link_releases[k]) $display("TRACE   %0.3f crossing's clear ends", link_releases[k] - later);
+    end
+  endtask
+
+  // ==========================================================================
+  // Test
+  // ==========================================================================
+
+  function automatic void print_results(string item, string name, real bound);
+    if (!item_count.exists(item)) begin
+      report($sformatf("no %s latency was measured", item));
+      return;
+    end
+    $display("FIGURE status_latency_%s_cases %0d", name, item_count[item]);
+    $display("FIGURE status_latency_%s_max_ns %0.3f", name, item_max[item]);
+    $display("FIGURE status_latency_%s_max_cycles %0.2f", name, item_cycles[item]);
+    $display("FIGURE status_latency_%s_bound_ns %0.1f", name, bound);
+    $display("WORST %s: %s", item, item_worst[item]);
+  endfunction
+
+  task automatic test_status_latency();
+    real base_period;
+    int  iterations;
+    int  bist_every;
+    bit  gaps;
+
+    iterations = 48;
+    bist_every = 24;
+    latency_bound = LATENCY_BOUND_NS;
+    release_bound = RELEASE_BOUND_NS;
+    if ($value$plusargs("iterations=%d", iterations)) begin
+    end
+    if ($value$plusargs("bist_every=%d", bist_every)) begin
+    end
+    if ($value$plusargs("latency_bound_ns=%f", latency_bound)) begin
+    end
+    if ($value$plusargs("release_bound_ns=%f", release_bound)) begin
+    end
+    if (!$test$plusargs("watchdog=")) watchdog_cycles = cycle + 64'(iterations) * 8000 + 400000;
+    $display("status latency: %0d iterations, a memory test every %0d, bounds %0.1f and %0.1f ns", iterations,
+             bist_every, latency_bound, release_bound);
+
+    skew_on();
+    port_margin();
+    memory.md_latency_min = 4;
+    memory.md_latency_max = 12;
+    program_job(new_job("status_latency", 40'h1A_0000_0000, 16'd0, 40'h1B_0000_0000));
+    base_period = apb_period_ns;
+    end_span = 0.0;
+    clear_span = 0.0;
+    bist_span = 0.0;
+    command_max = 0.0;
+    command_count = 0;
+    load_wait_min = 1.0e9;
+    power_up_ready = 0;
+    entry_min = 1.0e9;
+    entry_max = -1.0e9;
+    status_checks = 0;
+    procedure_runs = 0;
+    procedure_refused = 0;
+    procedure_reads_max = 0;
+    procedure_wait = 10;
+    procedure_taken_refused = 0;
+    procedure_second_starts = 0;
+    if ($value$plusargs("procedure_wait=%d", procedure_wait)) begin
+    end
+
+    for (int iteration = 0; iteration < iterations; iteration++) begin
+      set_apb_period((iteration / 16) % 2 == 1 ? OTHER_APB_PERIOD_NS : base_period);
+      junco_tb_skew_pkg::draw++;
+      gaps = (iteration / 8) % 2 == 1;
+      #(APB_DRIVE_DELAY);
+      apb_stretch_ns = fraction_of(apb_period_ns);
+      if (iteration % 8 != 5 && iteration % 8 != 6) status_idle($sformatf("iteration %0d", iteration));
+      case (iteration % 8)
+        0, 4:    status_job_case(iteration, gaps);
+        1:       status_apb_reset_case(iteration, gaps, (iteration / 8) % 2 == 1);
+        2:       status_power_up_case(iteration, gaps);
+        3, 7:    status_core_reset_case(iteration, gaps);
+        5:       status_procedure_case(iteration, 1'b1, (iteration / 8) % 2 == 0);
+        default: status_procedure_case(iteration, 1'b0, (iteration / 8) % 2 == 0);
+      endcase
+      if (bist_every > 0 && iteration % bist_every == bist_every - 1) begin
+        status_idle($sformatf("iteration %0d", iteration));
+        status_bist_case(iteration, gaps);
+      end
+    end
+
+    // A job runs clean afterwards
+    set_apb_period(base_period);
+    status_idle("after the iterations");
+    memory.clear_marks();
+    run_job(surface_job("after_status_latency", KIND_SMOOTH, 0, 2 * slices, 256, 0, 0, 40'h1A_0000_0000,
+                        40'h1B_0000_0000));
+
+    foreach (result_count[key])
+      $display("LATENCY %s: %0d cases, max %0.3f ns, %0.2f cycles; worst %s", key, result_count[key],
+               result_max[key], result_cycles[key], result_worst[key]);
+    $display("FIGURE status_latency_iterations %0d", iterations);
+    print_results("change", "change", latency_bound);
+    print_results("apb release", "apb_release", latency_bound);
+    print_results("core entry", "core_entry", latency_bound);
+    print_results("core release", "core_release", release_bound);
+    $display("FIGURE status_latency_command_max_ns %0.3f", command_max);
+    $display("FIGURE status_latency_command_cases %0d", command_count);
+    $display("FIGURE status_latency_checks %0d", status_checks);
+    $display("FIGURE status_latency_load_wait_min_ns %0.3f", load_wait_min);
+    $display("FIGURE status_latency_core_entry_after_pin_ns %0.3f %0.3f", entry_min, entry_max);
+    $display("FIGURE status_latency_power_up_ready_first %0d", power_up_ready);
+    $display("FIGURE status_procedure_runs %0d", procedure_runs);
+    $display("FIGURE status_procedure_refused %0d", procedure_refused);
+    $display("FIGURE status_procedure_reads_max %0d", procedure_reads_max);
+    $display("FIGURE status_procedure_wait_cycles %0d", procedure_wait);
+    $display("FIGURE status_procedure_taken_and_refused %0d", procedure_taken_refused);
+    $display("FIGURE status_procedure_second_starts %0d", procedure_second_starts);
+    if (procedure_runs == 0) report("no start procedure was run");
+    report_skew("status_latency");
+  endtask
+
+  // ==========================================================================
+  // Start written after a core reset
+  // ==========================================================================
+
+  // A start whose write completes on apb_clk edge k after rst_n falls, held
+  // 16 ns, with every command toggle at zero before the reset. The start must
+  // either reach the core once and read START_REFUSED 0, or never reach it
+  // and read 1. Each case is set against the edge at which the APB side takes
+  // the first snapshot that shows the core in reset.
+  int after_counts [string];
+
+  task automatic after_reset_case(bit bist, int k, int round);
+    logic [31:0] value;
+    longint      setup_edge;
+    realtime     setup_time;
+    realtime     fall;
+    realtime     written;
+    realtime     take;
+    string       what;
+    string       outcome;
+    int          taken;
+    int          relation;
+
+    // Toggles to zero: a core reset with no command after it
+    drop_lanes();
+    pulse_core_reset(16);
+    wait_settled("after-reset case");
+    if ({dut.clear_toggle, dut.bist_toggle, dut.job_toggle} !== 3'b000)
+      report($sformatf("after-reset case: toggles %b before the reset",
+                       {dut.clear_toggle, dut.bist_toggle, dut.job_toggle}));
+
+    junco_tb_skew_pkg::draw++;
+    apb_stretch_ns = fraction_of(apb_period_ns);
+    @(posedge apb_clk);
+    #(fraction_of(apb_period_ns));
+    status_log_begin();
+    fall = $realtime;
+    rst_n = 1'b0;
+    fork
+      begin
+        #(16.0);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (k - 2) @(posedge apb_clk);
+        if (k > 2) #(APB_DRIVE_DELAY);
+        pin_transfer(1'b1, REG_CONTROL, 32'h1 << (bist ? CONTROL_BIST_START : CONTROL_JOB_START), value, setup_edge,
+                     setup_time);
+        written = apb_edge_time;
+      end
+    join
+    wait_settled("after-reset case");
+    apb_read(REG_STATUS, value);
+    status_logging = 1'b0;
+
+    taken = 0;
+    foreach (pulse_times[i]) if (pulse_kinds[i] == int'(bist)) taken++;
+    take = -1.0;
+    foreach (take_times[i]) if (take < 0.0 && take_times[i] > fall) take = take_times[i];
+    relation = take < 0.0 ? 99 : int'($floor((written - take) / apb_period_ns + 0.5));
+    what = $sformatf("round %0d, %s completing at edge %0d after rst_n falls, %0d edges from the first snapshot's take",
+                     round, bist ? "BIST_START" : "JOB_START", k, relation);
+    if (taken == 1 && !value[STATUS_START_REFUSED]) outcome = "taken";
+    else if (taken == 0 && value[STATUS_START_REFUSED]) outcome = "refused";
+    else if (taken == 0) outcome = "lost";
+    else if (taken > 1 && value[STATUS_START_REFUSED]) outcome = "taken twice and refused";
+    else if (taken > 1) outcome = "taken twice";
+    else outcome = "taken and refused";
+    after_counts[$sformatf("%s, edge %0d: %s", bist ? "BIST_START" : "JOB_START", k, outcome)]++;
+    after_counts[$sformatf("relation %0d: %s", relation, outcome)]++;
+    if (outcome != "taken" && outcome != "refused") begin
+      report($sformatf("%s: %s, STATUS %h", what, outcome, value));
+      if (after_counts[$sformatf("relation %0d: %s", relation, outcome)] <= 2) begin
+        status_trace(fall, -1, 20.0);
+        $display("TRACE   %0.3f start written", written - fall);
+        foreach (pulse_times[i])
+          $display("TRACE   %0.3f %s start pulse in the core", pulse_times[i] - fall, pulse_kinds[i] == 1 ? "BIST" : "job");
+      end
+    end
+    if (value[STATUS_START_REFUSED] || value[STATUS_CORE_IN_RESET]) apb_write(REG_CONTROL, 32'h1 << CONTROL_CLEAR_ERRORS);
+  endtask
+
+  task automatic test_start_after_reset();
+    int rounds;
+    rounds = 8;
+    if ($value$plusargs("rounds=%d", rounds)) begin
+    end
+    if (!$test$plusargs("watchdog=")) watchdog_cycles = 64'h7FFF_FFFF_FFFF;
+    skew_on();
+    port_margin();
+    for (int round = 0; round < rounds; round++)
+      for (int k = 2; k <= 14; k++)
+        for (int kind = 0; kind < 2; kind++) after_reset_case(kind == 1, k, round);
+    foreach (after_counts[key]) $display("AFTER_RESET %s: %0d", key, after_counts[key]);
+    status_idle("after the cases");
+    memory.clear_marks();
+    run_job(surface_job("after_start_after_reset", KIND_SMOOTH, 0, 2 * slices, 256, 0, 0, 40'h1A_0000_0000,
+                        40'h1B_0000_0000));
+  endtask
+
+  // ==========================================================================
+  // Start against a core reset
+  // ==========================================================================
+
+  // The write of a start completes at an apb_clk edge placed phase ns after
+  // a clk edge, and rst_n falls offset ns from that edge (negative where it
+  // falls first), held 16 ns. The synchroniser model's arrivals are fixed:
+  // the rst_n synchroniser and the command synchroniser take their own
+  // values and every other stage none.
+  bit      sweep_on;
+  bit      sweep_not_ready;
+  realtime sweep_pulses[$];
+  int      sweep_pulse_kinds[$];
+  realtime sweep_busy_rises[$];
+  logic    sweep_busy_seen;
+
+  initial begin
+    sweep_on = 1'b0;
+    sweep_not_ready = 1'b0;
+    sweep_busy_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (sweep_on) begin
+      if (dut.job_start_pulse === 1'b1) begin
+        sweep_pulses.push_back($realtime - clk_period_ns);
+        sweep_pulse_kinds.push_back(0);
+      end
+      if (dut.bist_start_pulse === 1'b1) begin
+        sweep_pulses.push_back($realtime - clk_period_ns);
+        sweep_pulse_kinds.push_back(1);
+      end
+      if ((dut.job_busy === 1'b1 || dut.bist_busy === 1'b1) && !sweep_busy_seen)
+        sweep_busy_rises.push_back($realtime - clk_period_ns);
+    end
+    sweep_busy_seen = dut.job_busy === 1'b1 || dut.bist_busy === 1'b1;
+  end
+
+  always @(posedge apb_clk) begin
+    if (sweep_on && dut.apb_core_ready === 1'b0) sweep_not_ready = 1'b1;
+  end
+
+  // Steps apb_clk so that the edge two cycles after the next one lies phase
+  // ns after a clk edge; called just after an apb_clk edge, it returns just
+  // after the next one with the time of the later edge
+  task automatic sweep_place(real phase, output realtime write_edge);
+    real base;
+    real offset;
+    real step;
+    base = apb_edge_time + 3.0 * apb_period_ns;
+    offset = base - status_clk_edge;
+    offset = offset - clk_period_ns * $floor(offset / clk_period_ns);
+    step = phase - offset;
+    if (step < 0.0) step += clk_period_ns;
+    apb_stretch_ns = step;
+    @(posedge apb_clk);
+    #(APB_DRIVE_DELAY);
+    write_edge = apb_edge_time + 2.0 * apb_period_ns;
+  endtask
+
+  int sweep_lost;
+  int sweep_wrong;
+  int sweep_after;
+  int sweep_unstarted;
+  int sweep_cases;
+
+  task automatic sweep_case(bit bist, real phase, int offset_ps, output bit refused);
+    logic [31:0] value;
+    longint      setup_edge;
+    realtime     setup_time;
+    realtime     write_edge;
+    realtime     done_edge;
+    realtime     fall;
+    realtime     rise;
+    string       what;
+    bit          fired;
+    bit          started;
+    int          waited;
+
+    wait_settled("sweep");
+    sweep_pulses.delete();
+    sweep_pulse_kinds.delete();
+    sweep_busy_rises.delete();
+    sweep_not_ready = 1'b0;
+    sweep_on = 1'b1;
+    sweep_place(phase, write_edge);
+    fall = write_edge + real'(offset_ps) / 1000.0;
+    rise = fall + 16.0;
+    fork
+      begin
+        pin_transfer(1'b1, REG_CONTROL, 32'h1 << (bist ? CONTROL_BIST_START : CONTROL_JOB_START), value, setup_edge,
+                     setup_time);
+        done_edge = apb_edge_time;
+      end
+      begin
+        #(fall - $realtime);
+        rst_n = 1'b0;
+        #(16.0);
+        rst_n = 1'b1;
+      end
+    join
+    what = $sformatf("%s written %0.3f ns after a clk edge, rst_n at %0.3f ns", bist ? "BIST_START" : "JOB_START",
+                     phase, real'(offset_ps) / 1000.0);
+    if (done_edge < write_edge - 0.002 || done_edge > write_edge + 0.002)
+      report($sformatf("%s: the write completed at %0.3f ns, placed at %0.3f ns", what, done_edge, write_edge));
+
+    waited = 0;
+    while (!sweep_not_ready && waited < 100) begin
+      @(posedge apb_clk);
+      waited++;
+    end
+    if (!sweep_not_ready) report($sformatf("%s: CORE_IN_RESET never reached the APB side", what));
+    wait_settled("sweep");
+    apb_read(REG_STATUS, value);
+    sweep_on = 1'b0;
+    refused = value[STATUS_START_REFUSED];
+
+    fired = 1'b0;
+    started = 1'b0;
+    foreach (sweep_pulses[k]) begin
+      if (sweep_pulses[k] < rise) begin
+        if (sweep_pulse_kinds[k] == int'(bist)) fired = 1'b1;
+      end else begin
+        sweep_after++;
+        report($sformatf("%s: a start pulse %0.3f ns after rst_n rose", what, sweep_pulses[k] - rise));
+      end
+    end
+    foreach (sweep_busy_rises[k]) begin
+      if (sweep_busy_rises[k] < rise) started = 1'b1;
+      else report($sformatf("%s: the core went busy %0.3f ns after rst_n rose", what, sweep_busy_rises[k] - rise));
+    end
+    if (dut.job_busy !== 1'b0 || dut.bist_busy !== 1'b0) report($sformatf("%s: the core runs after the reset", what));
+    if (value[STATUS_JOB_BUSY] || value[STATUS_BIST_BUSY] || value[STATUS_CORE_IN_RESET])
+      report($sformatf("%s: STATUS %h after the reset", what, value));
+    if (!fired && !refused) begin
+      sweep_lost++;
+      report($sformatf("%s: not taken and not refused (STATUS %h)", what, value));
+    end
+    if (fired && refused) begin
+      sweep_wrong++;
+      report($sformatf("%s: taken by the core and refused (STATUS %h)", what, value));
+    end
+    if (fired && !started) sweep_unstarted++;
+    sweep_cases++;
+    if ($test$plusargs("sweep_verbose"))
+      $display("SWEEP_CASE %s: %s%s", what, refused ? "refused" : "taken", fired && !started ? ", never started" : "");
+    apb_write(REG_CONTROL, 32'h1 << CONTROL_CLEAR_ERRORS);
+  endtask
+
+  // Largest refused and smallest taken offset over a range
+  task automatic sweep_range(bit bist, real phase, int from_ps, int to_ps, int step_ps, output int refused_max,
+                             output int taken_min);
+    bit refused;
+    refused_max = -1000000;
+    taken_min = 1000000;
+    for (int offset_ps = from_ps; offset_ps <= to_ps; offset_ps += step_ps) begin
+      sweep_case(bist, phase, offset_ps, refused);
+      if (refused && offset_ps > refused_max) refused_max = offset_ps;
+      if (!refused && offset_ps < taken_min) taken_min = offset_ps;
+    end
+  endtask
+
+  task automatic test_start_reset_sweep();
+    string arrivals [4];
+    real   reset_ns [4];
+    real   start_ns [4];
+    int    arrival_only;
+    int    coarse_from;
+    int    coarse_to;
+    int    fine_from;
+    int    fine_to;
+    int    fine_step;
+    int    phase_step;
+    int    refused_max;
+    int    taken_min;
+    int    furthest_refused;
+    int    furthest_taken;
+    string kinds;
+
+    arrivals = '{"none", "reset 0 ps, start 1000 ps", "reset 1000 ps, start 0 ps", "1000 ps at both"};
+    reset_ns = '{0.0, 0.0, 1.0, 1.0};
+    start_ns = '{0.0, 1.0, 0.0, 1.0};
+    arrival_only = -1;
+    coarse_from = -8000;
+    coarse_to = 8000;
+    fine_from = -1000;
+    fine_to = 4000;
+    fine_step = 50;
+    phase_step = 50;
+    kinds = "both";
+    if ($value$plusargs("sweep_arrival=%d", arrival_only)) begin
+    end
+    if ($value$plusargs("sweep_fine_from_ps=%d", fine_from)) begin
+    end
+    if ($value$plusargs("sweep_fine_to_ps=%d", fine_to)) begin
+    end
+    if ($value$plusargs("sweep_fine_step_ps=%d", fine_step)) begin
+    end
+    if ($value$plusargs("sweep_phase_step_ps=%d", phase_step)) begin
+    end
+    if ($value$plusargs("sweep_kind=%s", kinds)) begin
+    end
+    if (!$test$plusargs("watchdog=")) watchdog_cycles = 64'h7FFF_FFFF_FFFF;
+    skew_on();
+    port_margin();
+    sweep_lost = 0;
+    sweep_wrong = 0;
+    sweep_after = 0;
+    sweep_unstarted = 0;
+    sweep_cases = 0;
+
+    for (int arrival = 0; arrival < 4; arrival++) begin
+      if (arrival_only >= 0 && arrival != arrival_only) continue;
+      junco_tb_skew_pkg::fixed = 1'b1;
+      junco_tb_skew_pkg::fixed_ns = 0.0;
+      junco_tb_skew_pkg::fixed_paths.delete();
+      junco_tb_skew_pkg::fixed_delays.delete();
+      junco_tb_skew_pkg::fixed_paths.push_back("u_reset.u_core_sync");
+      junco_tb_skew_pkg::fixed_delays.push_back(reset_ns[arrival]);
+      junco_tb_skew_pkg::fixed_paths.push_back("u_cdc.u_command_sync");
+      junco_tb_skew_pkg::fixed_delays.push_back(start_ns[arrival]);
+      junco_tb_skew_pkg::draw++;
+      repeat (4) @(posedge apb_clk);
+      if (junco_tb_skew_pkg::drawn_at("u_reset.u_core_sync") != reset_ns[arrival]
+          || junco_tb_skew_pkg::drawn_at("u_cdc.u_command_sync") != start_ns[arrival]
+          || junco_tb_skew_pkg::drawn_at("u_cdc.u_snap_sync") != 0.0)
+        report($sformatf("arrivals %s not applied: rst_n %0.3f, command %0.3f, snapshot %0.3f ns", arrivals[arrival],
+                         junco_tb_skew_pkg::drawn_at("u_reset.u_core_sync"),
+                         junco_tb_skew_pkg::drawn_at("u_cdc.u_command_sync"),
+                         junco_tb_skew_pkg::drawn_at("u_cdc.u_snap_sync")));
+      status_idle("sweep");
+
+      for (int kind = 0; kind < 2; kind++) begin
+        string name;
+        name = kind == 1 ? "BIST_START" : "JOB_START";
+        if (kinds == "job" && kind == 1 || kinds == "bist" && kind == 0) continue;
+        sweep_range(kind == 1, 0.375, coarse_from, coarse_to, 250, refused_max, taken_min);
+        $display("SWEEP coarse, arrival %s, %s, write 0.375 ns after a clk edge: refused up to %0.3f ns, taken from %0.3f ns%s",
+                 arrivals[arrival], name, real'(refused_max) / 1000.0, real'(taken_min) / 1000.0,
+                 refused_max > taken_min ? ", MIXED" : "");
+        furthest_refused = -1000000;
+        furthest_taken = 1000000;
+        for (int phase_ps = phase_step / 2; phase_ps < 1000; phase_ps += phase_step) begin
+          sweep_range(kind == 1, real'(phase_ps) / 1000.0, fine_from, fine_to, fine_step, refused_max, taken_min);
+          $display("SWEEP fine, arrival %s, %s, write %0.3f ns after a clk edge: refused up to %0.3f ns, taken from %0.3f ns%s%s",
+                   arrivals[arrival], name, real'(phase_ps) / 1000.0, real'(refused_max) / 1000.0,
+                   real'(taken_min) / 1000.0, refused_max > taken_min ? ", MIXED" : "",
+                   refused_max >= fine_to || taken_min <= fine_from ? ", AT THE RANGE'S END" : "");
+          if (refused_max > furthest_refused) furthest_refused = refused_max;
+          if (taken_min < furthest_taken) furthest_taken = taken_min;
+        end
+        $display("SWEEP all phases, arrival %s, %s: refused with rst_n up to %0.3f ns after the write, taken with rst_n from %0.3f ns",
+                 arrivals[arrival], name, real'(furthest_refused) / 1000.0, real'(furthest_taken) / 1000.0);
+      end
+    end
+
+    junco_tb_skew_pkg::fixed = 1'b0;
+    junco_tb_skew_pkg::draw++;
+    repeat (4) @(posedge apb_clk);
+    status_idle("after the sweep");
+    memory.clear_marks();
+    run_job(surface_job("after_start_reset_sweep", KIND_SMOOTH, 0, 2 * slices, 256, 0, 0, 40'h1A_0000_0000,
+                        40'h1B_0000_0000));
+    $display("FIGURE start_reset_sweep_cases %0d", sweep_cases);
+    $display("FIGURE start_reset_sweep_lost %0d", sweep_lost);
+    $display("FIGURE start_reset_sweep_taken_and_refused %0d", sweep_wrong);
+    $display("FIGURE start_reset_sweep_after_release %0d", sweep_after);
+    $display("FIGURE start_reset_sweep_taken_never_started %0d", sweep_unstarted);
+  endtask
+`endif
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -3592,9 +5043,14 @@ module junco_drw_tb;
       "crossing_job":    test_crossing_end(1'b0);
       "crossing_clear_start": test_crossing_clear_start();
       "crossing_apb_reset":   test_crossing_apb_reset();
+      "status_latency":    test_status_latency();
+      "start_reset_sweep": test_start_reset_sweep();
+      "start_after_reset": test_start_after_reset();
 `else
       "crossing_reset", "crossing_bist", "crossing_job", "crossing_clear_start", "crossing_apb_reset":
         report("the crossing tests need the synchroniser model of tb/junco_tb_sync_skew.sv (tb/bench.f)");
+      "status_latency", "start_reset_sweep", "start_after_reset":
+        report("the STATUS latency tests need the synchroniser model of tb/junco_tb_sync_skew.sv (tb/bench.f)");
 `endif
       default:      report($sformatf("unknown test %s", test_name));
     endcase

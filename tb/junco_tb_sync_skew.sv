@@ -65,6 +65,28 @@ package junco_tb_skew_pkg;
     return path;
   endfunction
 
+  // Fixed arrivals for sweeps. While fixed is set, every bit takes fixed_ns,
+  // or fixed_delays[k] in a stage whose instance path contains
+  // fixed_paths[k]. A change of draw applies them.
+  bit          fixed = 1'b0;
+  real         fixed_ns = 0.0;
+  string       fixed_paths[$];
+  real         fixed_delays[$];
+
+  // Arrival of bit 0 of each stage, by instance path, as last drawn
+  real         drawn[string];
+
+  function automatic bit has_part(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic real drawn_at(string part);
+    foreach (drawn[path]) if (has_part(path, part)) return drawn[path];
+    return -1.0;
+  endfunction
+
   function automatic int unsigned scramble(int unsigned state);
     state ^= state << 13;
     state ^= state >> 17;
@@ -104,6 +126,7 @@ module junco_tb_first_stage #(
 
   int unsigned      state;
   int unsigned      draw_seen;
+  string            path;
   real              delay_ns [WIDTH];
   logic [WIDTH-1:0] current;
   logic [WIDTH-1:0] previous;
@@ -130,10 +153,19 @@ module junco_tb_first_stage #(
       if (junco_tb_skew_pkg::pinned.exists(junco_tb_skew_pkg::bit_name(owner, b)))
         delay_ns[b] = junco_tb_skew_pkg::pinned[junco_tb_skew_pkg::bit_name(owner, b)];
     end
+    if (junco_tb_skew_pkg::fixed) begin
+      real chosen;
+      chosen = junco_tb_skew_pkg::fixed_ns;
+      foreach (junco_tb_skew_pkg::fixed_paths[k])
+        if (junco_tb_skew_pkg::has_part(path, junco_tb_skew_pkg::fixed_paths[k])) chosen = junco_tb_skew_pkg::fixed_delays[k];
+      foreach (delay_ns[b]) delay_ns[b] = chosen;
+    end
+    junco_tb_skew_pkg::drawn[path] = delay_ns[0];
     draw_seen = junco_tb_skew_pkg::draw;
   endfunction
 
   initial begin
+    path = $sformatf("%m");
     state = junco_tb_skew_pkg::seed_of($sformatf("%m"));
     owner = junco_tb_skew_pkg::owner_of($sformatf("%m"));
     junco_tb_skew_pkg::owners[owner] = 1'b1;

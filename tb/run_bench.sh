@@ -9,7 +9,8 @@
 #   TEST    a test of the bench (workload, chunks, packing, eviction,
 #           backtoback, wrport, mdport, apb, reset, bist, bist_fault, backlog,
 #           slots, apb_reset_entry, crossing_reset, crossing_bist,
-#           crossing_job, crossing_clear_start, crossing_apb_reset) or "all"
+#           crossing_job, crossing_clear_start, crossing_apb_reset,
+#           status_latency, start_reset_sweep, start_after_reset) or "all"
 # The build adds the monitors inside the slices (tb/junco_tb_probes.sv) and
 # the synchroniser model (tb/junco_tb_sync_skew.sv), both named in tb/bench.f,
 # which the sign-off bench leaves out.
@@ -20,7 +21,7 @@
 set -euo pipefail
 
 if [ $# -lt 2 ]; then
-  sed -n '6,19p' "$0"
+  sed -n '6,20p' "$0"
   exit 2
 fi
 
