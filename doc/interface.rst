@@ -149,7 +149,11 @@ previous ``DONE``. After a refusal the previous ``DONE`` reads again, with
 ``START_REFUSED``. Otherwise ``JOB_DONE`` and ``BIST_DONE`` stay set until the
 next start of their kind. Every read of ``STATUS`` shows the state that the
 core held in one ``clk`` cycle, so a busy bit that reads 0 comes with the
-final ``DONE``, ``BIST_FAIL`` and ``BIST_RESULT`` of its run. ``WINDOW_ERR``
+final ``DONE``, ``BIST_FAIL`` and ``BIST_RESULT`` of its run. That state
+reaches the APB side through the status crossing, so a change in the core
+shows in every read whose setup phase starts 10 ``apb_clk`` cycles or more
+after it. After ``apb_rst_n`` rises, ``STATUS`` reads 0 for up to 10
+``apb_clk`` cycles, until the first state arrives from the core. ``WINDOW_ERR``
 and ``BEAT_ERR`` are set, at the latest, when ``JOB_DONE`` of the job whose
 beat caused them is set.
 ``START_REFUSED``, ``WINDOW_ERR`` and ``BEAT_ERR`` are sticky until
@@ -217,16 +221,23 @@ same address.
 -----------------------------------------
 
 While ``rst_n`` alone is asserted, APB reads and writes complete as usual.
-``STATUS.CORE_IN_RESET`` reads 1 and ``JOB_BUSY`` reads 0. After ``rst_n``
-rises, ``CORE_IN_RESET`` reads 1 until the core can take a start. A job or
-memory-test start written while ``CORE_IN_RESET`` reads 1 is refused and sets
-``START_REFUSED``. ``rst_n`` aborts a running job or memory test. A start whose
-write completes more than two ``clk`` cycles after ``rst_n`` falls is refused
-and sets ``START_REFUSED``. One whose write completes more than one ``clk``
-cycle before ``rst_n`` falls has been taken, and its job or memory test is
-aborted without ``START_REFUSED``. Between the two, either can happen, because
-the start and the reset pass separate synchronisers, and ``START_REFUSED``
-shows which.
+``STATUS.CORE_IN_RESET`` reads 1 and ``JOB_BUSY`` reads 0 from at most 10
+``apb_clk`` cycles after ``rst_n`` falls. After ``rst_n`` rises,
+``CORE_IN_RESET`` reads 1 until the core can take a start, and reads 0 at the
+latest 200 ns (20 ``apb_clk`` cycles) after ``rst_n`` rises. Software
+therefore polls ``CORE_IN_RESET`` from 10 ``apb_clk`` cycles after either
+reset rises, and writes a start only once a read made then shows it 0. A job
+or memory-test start written while ``CORE_IN_RESET`` reads 1 is refused and
+sets ``START_REFUSED``. ``rst_n`` aborts a running job or memory test. A start
+whose write completes after ``rst_n`` falls is refused and sets
+``START_REFUSED``, except one that completes on the ``apb_clk`` edge at which
+the first state showing the core in reset arrives, which can run although
+``START_REFUSED`` is set (a known defect, given in the Junco-DRW integration
+notes, section 11.2). One whose write completes more than three ``clk`` cycles
+before ``rst_n`` falls has been taken, and its job or memory test is aborted
+without ``START_REFUSED``. Between the two, either can happen, because the
+start and the reset pass separate synchronisers, and ``START_REFUSED`` shows
+which.
 
 3.8 A job start while busy
 --------------------------

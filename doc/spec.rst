@@ -509,15 +509,27 @@ job's.
 
 ``clk`` runs at 1.0 GHz and is timed at SS, 0.63 V, 100 C, with FF as the fast
 corner. ``apb_clk`` runs at 100 MHz and is asynchronous to ``clk``. Job
-commands cross to ``clk`` as toggles through two-stage synchronisers, the job
-registers cross as data held stable while a job runs, and status returns
-with the command acknowledges as one snapshot word. The word is loaded on
+commands cross to ``clk`` as three toggles, which pass two-stage
+synchronisers together with the APB side's ready flag. The paths into the
+first stages are bounded to one core cycle, and a first stage may resolve a
+change one edge late, so bits that change on one ``apb_clk`` edge can arrive
+two ``clk`` cycles apart. The core therefore takes the four bits as one word,
+and only a word that it has read in three successive cycles. Commands
+written together act in their stated order, and an APB reset returns the
+toggles to zero without starting anything. The job registers cross as data
+held stable while a job runs, and status returns with the command
+acknowledges as one snapshot word. The word is loaded on
 ``clk`` with a request toggle and held until the ``apb_clk`` side, having
 synchronised the toggle, has taken it and returned an acknowledge toggle, so
 every ``STATUS`` read shows the state of one ``clk`` cycle. A word is sent
 when the state changes and again after an APB reset. Through a core reset
 the word still carries the starts that the core took before it, so the APB
-side refuses exactly the starts that the core never took.
+side refuses the starts that the core never took. A start written on the
+``apb_clk`` edge at which the first word showing the core in reset is
+taken is the exception. It can run and be refused as well, because that
+word's acknowledge reaches the core on its own synchroniser, ahead of the
+start (a known defect, given in the Junco-DRW integration notes, section
+11.2).
 
 The top's tree enters at the ``clk`` pin on the west edge and runs along the
 south channel. The slice clock pins are its sinks, each with the slice's own
@@ -543,11 +555,12 @@ transfer. The reset of each domain alone is described below.
   ``lz0_ready``, ``lz1_ready``, ``md_rsp_ready``, ``wr_valid`` and
   ``md_req_valid`` low. The APB registers keep their values and stay
   accessible, and ``STATUS.CORE_IN_RESET`` reads 1, after ``rst_n`` rises too,
-  until the core can take a start. A job or memory-test start written while
+  until the core can take a start, with the latencies that the Junco-DRW
+  interface, section 3.7, gives. A job or memory-test start written while
   ``CORE_IN_RESET`` reads 1 is refused and sets ``START_REFUSED``. A start
-  whose write completes more than two ``clk`` cycles after ``rst_n`` falls is
-  refused in the same way, and one whose write completes more than one
-  ``clk`` cycle before ``rst_n`` falls has been taken and is aborted. Between
+  whose write completes after ``rst_n`` falls is refused in the same way, and
+  one whose write completes more than three ``clk`` cycles before ``rst_n``
+  falls has been taken and is aborted. Between
   the two, the order in which the start's and the reset's synchronisers take
   their inputs decides. The metadata read path outside the
   block must be reset with ``rst_n`` too, so that no response to a request
