@@ -16,15 +16,18 @@ ports stand on the west edge, and the write and metadata ports on the east
 edge. The block runs ``clk`` at 1.0 GHz and ``apb_clk`` at 100 MHz, and takes
 one supply pair through 95 bumps.
 
-Both levels are routed to GDS from the RTL in a clean clone of 788290a
-(run ``2026-12-release-2``). The slice's whole sign-off run ends in SIGNOFF
-PASS with 29 checks, and the top's, made in the same build with its new
-figures recorded, in SIGNOFF PASS with 29 checks. The project's own checks
-pass at both levels, and the hand-off views of both read back.
+Both levels are routed to GDS from the RTL in a clean clone of 863cdf7
+(run ``2026-12-command-crossing``). The slice's whole sign-off run ends in
+SIGNOFF PASS with 28 checks. The top's passes its other 28 checks and fails
+the levels check alone, because it was started before the slice's run had
+written its report, so the top is not signed off on these layouts until it
+is run again (section 11.1). The project's own checks pass at both levels,
+and the neighbouring slice clock pins 0 and 1 lie 22.93 ps apart at SS,
+over the 20 ps that the hop budget plans for (section 3.2).
 
 The final timing of each level alone is given in the following table, as
 the worst slack in ps of the flow's own extracted timing on the layouts of
-788290a. Flat timing of the top with every slice is given in section 3.2.
+863cdf7. Flat timing of the top with every slice is given in section 3.2.
 
 =====  ==========  ======  ======
 Level  Check       SS      FF
@@ -32,9 +35,9 @@ Level  Check       SS      FF
 slice  func setup  27.99   167.47
 slice  func hold   19.34   6.14
 slice  shift hold  19.34   6.14
-top    func setup  20.24   223.84
-top    func hold   34.54   10.29
-top    shift hold  30.07   10.29
+top    func setup  16.52   213.59
+top    func hold   32.44   10.14
+top    shift hold  32.44   9.98
 =====  ==========  ======  ======
 
 2. Ports and timing budgets
@@ -106,8 +109,9 @@ The hold budget of a hop is derived in the Junco-DRW specification,
 section 9. Every neighbour keeps its outputs for 50 ps after its clock, and
 an input then changes no earlier than 8 ps after the mean clock, once the
 20 ps neighbour skew and the derates on the unshared clock path are taken
-off. The slice clock pins of the top of 788290a keep within that skew
-(section 3.2).
+off. The slice clock pins of the top of 863cdf7 keep within that skew at
+FF, and exceed it by 2.93 ps between slices 0 and 1 at SS, where flat
+timing still meets hold on every hop (section 3.2).
 
 3. Clocks
 =========
@@ -152,7 +156,7 @@ of a port must be clocked in step with that arrival, or its budget must
 allow for the difference. The slice's figures were measured on the final
 layouts of the release build (run ``2026-12-release-1``), whose slice equals
 the current one but for the names of three scan-out nets. The top's come
-from flat timing on the layouts of 788290a (run ``2026-12-release-2``).
+from flat timing on the layouts of 863cdf7 (run ``2026-12-command-crossing``).
 
 Inside the slice the clock reaches the registers as the following table
 gives, from the slice's sign-off clocks check (ps). The last column is the
@@ -173,46 +177,51 @@ arrival, the same in both modes).
 =====  ========  =======  ========  =======
 Slice  SS early  SS late  FF early  FF late
 =====  ========  =======  ========  =======
-0      407.02    465.63   260.31    296.75
-1      400.66    458.08   252.31    287.62
-2      399.62    457.58   251.72    287.20
-3      408.61    467.26   264.21    301.29
-4      402.63    460.29   263.06    300.17
-5      407.93    466.46   263.07    300.07
+0      407.12    464.11   255.54    291.14
+1      386.43    441.17   240.97    274.58
+2      400.71    457.78   251.61    286.99
+3      402.64    458.82   254.25    289.48
+4      410.48    467.55   258.31    294.04
+5      407.59    465.48   258.80    295.14
 =====  ========  =======  ========  =======
 
-Neighbouring slice clock pins lie at most 9.68 ps apart at SS and 14.09 ps
-at FF (slices 2 and 3), within the 20 ps that the hop budget plans for.
+Neighbouring slice clock pins lie at most 22.93 ps apart at SS and 16.56
+ps at FF, both between slices 0 and 1, whose pin the top's clock tree
+reaches early. At SS this exceeds the 20 ps that the hop budget plans for
+by 2.93 ps, a miss listed in ``signoff/pending``. Flat timing, which times
+every hop with the skew of its own pins, meets hold with +25.59 ps at SS
+and +6.14 ps at FF.
 
 The latencies of the top's port registers are given in the following table,
 from the same flat timing (ps). The mean is taken over the top's own
-registers on that clock, 9,296 on ``clk`` and 146 on ``apb_clk`` in the
-functional mode and all 9,442 on ``clk`` in shift, where the clock mux
+registers on that clock, 9,307 on ``clk`` and 146 on ``apb_clk`` in the
+functional mode and all 9,453 on ``clk`` in shift, where the clock mux
 moves the APB registers onto ``clk``. Port budgets count from the top
 register nearest that mean, at the top alone and in flat timing alike.
 
 =====  ===========  ======  =========  ================  ======  ========
 Mode   Clock        Corner  Registers  Latency           Mean    Farthest
 =====  ===========  ======  =========  ================  ======  ========
-func   ``clk``      SS      2,167      715.57 to 742.39  726.49  15.89
-func   ``clk``      FF      2,167      446.25 to 465.92  455.34  10.58
-func   ``apb_clk``  SS      120        260.64 to 264.77  263.08  2.44
-func   ``apb_clk``  FF      120        159.63 to 166.98  165.11  5.49
-shift  ``clk``      SS      2,287      715.57 to 742.39  726.66  15.73
-shift  ``clk``      FF      2,287      446.25 to 470.20  455.54  14.66
+func   ``clk``      SS      2,167      713.35 to 732.71  720.27  12.44
+func   ``clk``      FF      2,167      438.75 to 455.85  445.58  10.27
+func   ``apb_clk``  SS      120        224.32 to 252.29  230.06  22.23
+func   ``apb_clk``  FF      120        134.53 to 148.74  140.83  7.90
+shift  ``clk``      SS      2,287      713.35 to 749.79  720.38  29.40
+shift  ``clk``      FF      2,287      438.75 to 460.27  445.69  14.58
 =====  ===========  ======  =========  ================  ======  ========
 
-On ``clk`` the farthest port registers are the LZ ports' entry registers
-and, in shift mode at FF, an APB register behind the clock mux. Port
-registers' hold is met by delay cells on their input paths alone. The
-register nearest the mean, from which the port budgets count, lies within
-0.01 ps of it on both clocks at both corners.
+On ``clk`` the farthest port registers are the LZ ports' entry registers,
+and on ``apb_clk`` and in shift mode the APB reset synchroniser's second
+stage. Port registers' hold is met by delay cells on their input paths
+alone. The register nearest the mean, from which the port budgets count,
+lies within 0.9 ps of it on both clocks at both corners.
 
 3.3 Crossings
 -------------
 
 Job commands cross from ``apb_clk`` to ``clk`` as toggles through two-stage
-synchronisers. The surface base, window and metadata base are held stable
+synchronisers, and the core takes the toggles and the APB ready flag as one
+word once it has read that word in three successive cycles. The surface base, window and metadata base are held stable
 from the ``JOB_START`` write to the end of the job and are read by ``clk``
 only after the start toggle has passed its synchroniser, within a bound of
 two core cycles. Acknowledges and status return as one snapshot word, held
@@ -221,7 +230,7 @@ taken on ``apb_clk`` after the request toggle has passed its synchroniser.
 Every crossing path is bounded without clock latency, to one core cycle or
 two for the job registers, and has no hold check. The integration needs no
 relation between the two clocks, other than that ``apb_rst_n`` lasts at
-least three ``clk`` cycles, which its minimum length of four ``apb_clk``
+least five ``clk`` cycles, which its minimum length of four ``apb_clk``
 cycles gives.
 
 4. Resets
@@ -250,10 +259,13 @@ logic at the third rising ``apb_clk`` edge after it falls. An access that
 completes before that edge takes effect and is cleared with the registers,
 and a later one is held with ``apb_pready`` low until the APB logic is out
 of reset and then completes with correct data. The job registers are then
-written and ``JOB_START`` is set in ``CONTROL``. The four-state simulation
+written. ``STATUS`` reads 0 until the core's first state has crossed, and
+the core may still be in reset, so ``STATUS`` is read from 10 ``apb_clk``
+cycles after the later release until ``CORE_IN_RESET`` reads 0, and only
+then is ``JOB_START`` set in ``CONTROL``. The four-state simulation
 passes with both resets at their minimum lengths, and no control output is
-unknown after them (``make check-reset-x`` on 788290a, run
-``2026-12-release-2``).
+unknown after them (``make check-reset-x`` on 863cdf7, run
+``2026-12-command-crossing``).
 
 4.2 Each domain alone
 ---------------------
@@ -271,11 +283,13 @@ Reset alone    Effect
                ``md_rsp_ready``, ``wr_valid`` and ``md_req_valid`` are held
                low within five ``clk`` edges. APB accesses complete as
                usual, the APB registers keep their values,
-               ``STATUS.CORE_IN_RESET`` reads 1 and ``JOB_BUSY`` 0. After
+               ``STATUS.CORE_IN_RESET`` reads 1 and ``JOB_BUSY`` 0 from at
+               most 10 ``apb_clk`` cycles after ``rst_n`` falls. After
                ``rst_n`` rises, ``CORE_IN_RESET`` reads 1 until the core
-               can take a start. A job or memory-test start written while
-               ``CORE_IN_RESET`` reads 1, or more than two ``clk`` cycles
-               after ``rst_n`` falls, is refused and sets
+               can take a start, at the latest 200 ns (20 ``apb_clk`` cycles) after the rise, and is
+               polled from 10 ``apb_clk`` cycles after the rise. A job or
+               memory-test start written while ``CORE_IN_RESET`` reads 1,
+               or after ``rst_n`` falls, is refused and sets
                ``START_REFUSED``.
 ``apb_rst_n``  The APB registers and the APB side of the crossings are
                cleared. A running job or memory test goes on to its end,
@@ -323,16 +337,17 @@ backgrounds, solid and checkerboard, each with its inverse, so it takes
 4 x 256 words x 10 operations x 2 backgrounds = 20,480 cycles of ``clk``
 and a short drain, about 20.5 us. The testbench, which reads ``STATUS``
 every 20 ``apb_clk`` cycles, sees the test finished 20,845 ``clk`` cycles
-after its start write, on the final netlists of 788290a (``make
-bist-netlist``, run ``2026-12-release-2``). The procedure is
+after its start write, on the final netlists of 863cdf7 (``make
+bist-netlist``, run ``2026-12-command-crossing``). The procedure is
 given in the following table. ``test_mode`` and ``scan_en`` are held low
 throughout.
 
 ====  ==========================================  ================================================
 Step  Access                                      Purpose
 ====  ==========================================  ================================================
-1     read ``STATUS`` (0x00C)                     ``CORE_IN_RESET``, ``JOB_BUSY`` and ``BIST_BUSY``
-                                                  must be 0
+1     read ``STATUS`` (0x00C), from 10            until ``CORE_IN_RESET``, ``JOB_BUSY`` and
+      ``apb_clk`` cycles after the later reset    ``BIST_BUSY`` read 0
+      rises
 2     write 0x0000_0002 to ``CONTROL`` (0x008)    ``BIST_START``
 3     read ``STATUS`` until ``BIST_BUSY`` is 0    about 20.5 us at 1.0 GHz
 4     read ``STATUS``                             ``BIST_DONE`` is 1, ``BIST_FAIL`` 1 on a fault
@@ -344,9 +359,9 @@ A ``BIST_START`` while a job runs is refused and sets ``START_REFUSED``, and
 so is a ``JOB_START`` while the test runs. ``BIST_DONE`` stays set until the
 next start of the test. The test overwrites every SRAM, which is harmless,
 because staging and cache contents are never read before a job writes them.
-The test was simulated on the final netlists of 788290a, the top's with the
+The test was simulated on the final netlists of 863cdf7, the top's with the
 six routed slices, from random register values (``make bist-netlist``, run
-``2026-12-release-2``). It passed, and it found a fault injected into every
+``2026-12-command-crossing``). It passed, and it found a fault injected into every
 256x64 SRAM (``BIST_RESULT`` 0x3f), into slice 0's stage A SRAM (0x01) and
 into slice 5's metadata SRAM (0x20). A run with a fault that expects none,
 and one that expects the fault in another slice, fail, as they must.
@@ -392,18 +407,18 @@ APB ports                      both  4,500    0        on ``clk`` through the cl
 8.2 Chains
 ----------
 
-The chains of 788290a are given in the following table, from the shift
-simulation of the final netlists (run ``2026-12-release-2``).
+The chains of 863cdf7 are given in the following table, from the shift
+simulation of the final netlists (run ``2026-12-command-crossing``).
 
 ===========  ======  ==================
 Chains       Count   Length in flops
 ===========  ======  ==================
 each slice   4       4,357 to 4,358
-top logic    4       2,360 to 2,361
-block        28      2,360 to 4,358
+top logic    4       2,363 to 2,364
+block        28      2,363 to 4,358
 ===========  ======  ==================
 
-The top logic synthesizes to 9,442 registers on 02e4279, and its four
+The top logic synthesizes to 9,453 registers on 70bb544, and its four
 chains hold them all in equal parts. The longest chain is a slice chain of
 4,358 flops, a load of 43.6 us at 100 MHz. All 28 chains shift on the final
 top netlist with the routed slices (``make scan-shift-top``), and the
@@ -477,7 +492,7 @@ floorplan of 4de02f3.
 ---------------------
 
 The figures of the following table are estimates, made on the final
-layouts of 788290a (run ``2026-12-release-2``). Power is counted at
+layouts of 863cdf7 (run ``2026-12-command-crossing``). Power is counted at
 the typical corner (0.7 V, 25 C) from the testbench's workload, and the
 SRAMs have a typical-only Liberty model. The sign-off check counts each SRAM
 with its Liberty power, 1.345 pJ a clock edge, and the project's own
@@ -492,18 +507,18 @@ Level, analysis and load           Power mW  VDD %  VSS %  Share
 =================================  ========  =====  =====  =====
 slice, sign-off, workload          35.60     0.16   0.20   0.5
 slice, own analysis, workload      44.6      0.24   0.28   0.5
-slice, own analysis, 1.25 x        56.7      0.30   0.34   0.625
-top, own analysis, workload        301.1     1.16   1.33   1.9
-top, own analysis, 1.25 x          381.8     1.46   1.67   2.375
-both levels, workload                        1.40   1.61   2.4
-both levels, 1.25 x                          1.76   2.01   3.0
+slice, own analysis, 1.25 x        56.6      0.30   0.34   0.625
+top, own analysis, workload        301.5     1.30   1.39   1.9
+top, own analysis, 1.25 x          382.3     1.63   1.74   2.375
+both levels, workload                        1.54   1.67   2.4
+both levels, 1.25 x                          1.93   2.08   3.0
 =================================  ========  =====  =====  =====
 
 The slices are single loads in the top's analysis, which takes its supply at
 the bumps, so the two levels' drops are added worst to worst. The slice's
 sign-off check takes its supply at the slice's M6 pins. The top's worst
-drops lie outside the bump rows near the west end, on VDD at (44.0, 231.9)
-um and on VSS at (43.9, 231.7) um, and the slice's near (21.3, 108) um on both
+drops lie outside the bump rows near the west end, on VDD at (44.2, 231.4)
+um and on VSS at (45.8, 231.7) um, and the slice's near (21.3, 108) um on both
 nets. ``make ir-drop`` also draws a map of each level, load and net. Only
 the typical corner was analysed, and current density was not checked.
 
@@ -540,7 +555,7 @@ apply its own drivers. The bump map (``bumps.csv``) is written by the top's
 floorplan stage (section 9.2).
 
 The hand-offs of both levels and their read-backs pass on the layouts of
-788290a (run ``2026-12-release-2``).
+863cdf7 (run ``2026-12-command-crossing``).
 
 11. Open items and misses
 =========================
@@ -548,12 +563,24 @@ The hand-offs of both levels and their read-backs pass on the layouts of
 11.1 Open items
 ---------------
 
-No item of either level is open in the sign-off configuration. An item
-that the sign-off command does not pass would be listed with its reason in
-``signoff/pending``.
+Two items stand in ``signoff/pending``. The top's levels check failed in
+its run on 863cdf7, which started before the slice's run had written its
+report, so that run's power and IR figures count no slice power, and the
+top must be run again after the slice. The neighbouring slice clock pins 0
+and 1 lie 22.93 ps apart at SS, over the plan's 20 ps (section 3.2).
 
 11.2 Misses of the project's own checks
 ---------------------------------------
+
+The testbench's ``start_after_reset`` run (``tb/run_bench.sh default
+start_after_reset``) fails. After ``rst_n`` falls, with no command pending,
+a start whose write completes on the ``apb_clk`` edge at which the APB side
+takes the first state that shows the core in reset runs and also sets
+``START_REFUSED``, and the core then refuses a second start that nobody
+wrote. The acknowledge of that state reaches the core on its own
+synchroniser, ahead of the start's toggle, so the core leaves reset service
+before it sees the start. Polling ``CORE_IN_RESET`` as section 4.1 gives
+never writes a start in that window (run ``2026-12-command-crossing``).
 
 The testbench's ``chunks`` run misses the ingest target of 64.00 B a cycle
 with no ready-low cycle. It cuts a surface of random tiles into chunks of
@@ -600,7 +627,9 @@ scan data, top             ``scan_in`` is taken by the first flop of each chain 
                            and the functional constraints cut its setup paths.
 command synchronisers      Start, BIST and clear commands as toggles enter the ``clk``
                            synchroniser. The APB ready flag and the snapshot acknowledge enter
-                           their own ``clk`` synchroniser.
+                           their own ``clk`` synchroniser. The core takes the toggles and the
+                           ready flag as one word once it has read it in three successive
+                           cycles.
 job registers              Qualified by the synchronised start toggle and held from the
                            ``JOB_START`` write to the end of the job.
 status snapshot            The snapshot request toggle enters the ``apb_clk`` synchroniser.

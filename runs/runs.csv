@@ -87,3 +87,6 @@ run,level,stage,wns_ps,tns_ns,hold_wns_ps,overflow,drc,area_um2,commit_or_change
 2026-12-release-2,slice,signoff,+29.2,0,+7.0,0,0,30799,788290a make -j2 -k signoff in a clean clone (PASS, 29 checks, record compared; hold is func FF)
 2026-12-release-2,top,final,+20.24,0,+10.29,0,0,,788290a flow final stage; no row on the die's lower edge (hold is func and shift FF)
 2026-12-release-2,top,signoff,+24.8,0,+4.5,0,0,218372,788290a whole sign-off run in the same build with --record (PASS, 29 checks; hold is shift FF)
+2026-12-command-crossing,top,final,+16.52,0,+9.98,0,0,,70bb544 flow final stage; commands cross as one word (hold is shift FF)
+2026-12-command-crossing,slice,signoff,+29.2,0,+7.0,0,0,30799,863cdf7 whole sign-off run with --record in a clean clone (PASS, 28 checks; hold is func FF)
+2026-12-command-crossing,top,signoff,+17.1,0,+6.6,0,0,218372,863cdf7 whole sign-off run with --record after a killed one (FAIL on levels alone: started before the slice's run ended, so no slice power; hold is shift FF)

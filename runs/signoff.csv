@@ -46,14 +46,14 @@ junco_slice,bench_backtoback_tiles_across_jobs,3
 junco_slice,bench_bist_cycles,20844
 junco_slice,bench_cycles,3640
 junco_slice,bench_eviction_raw_tiles_pass0,107
-junco_slice,bench_eviction_raw_tiles_pass1,100
+junco_slice,bench_eviction_raw_tiles_pass1,115
 junco_slice,bench_flat_surface_beats,144
 junco_slice,bench_ingest_bytes_per_cycle,64
 junco_slice,bench_ingest_ready_low_cycles,0
 junco_slice,bench_slots_mirror_rows,6
-junco_slice,bench_workload_end_ns,3432
-junco_slice,bench_workload_job_end_cycles,199
-junco_slice,bench_workload_start_ns,433
+junco_slice,bench_workload_end_ns,3434
+junco_slice,bench_workload_job_end_cycles,197
+junco_slice,bench_workload_start_ns,435
 junco_slice,bench_workload_window_cycles,3000
 junco_slice,bench_workload_write_beats_per_cycle,1
 junco_slice,cell_area_um2,13492.9
@@ -63,7 +63,7 @@ junco_slice,excepted_endpoints,0
 junco_slice,exceptions,2
 junco_slice,hold_slack_ns,0.006994
 junco_slice,period_ns,1
-junco_slice,power_mw,35.6042
+junco_slice,power_mw,35.6019
 junco_slice,setup_slack_ns,0.029183
 junco_slice,synth_cells,66880
 junco_slice,timed_endpoints,73462
