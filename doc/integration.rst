@@ -572,16 +572,6 @@ and 1 lie 22.93 ps apart at SS, over the plan's 20 ps (section 3.2).
 11.2 Misses of the project's own checks
 ---------------------------------------
 
-The testbench's ``start_after_reset`` run (``tb/run_bench.sh default
-start_after_reset``) fails. After ``rst_n`` falls, with no command pending,
-a start whose write completes on the ``apb_clk`` edge at which the APB side
-takes the first state that shows the core in reset runs and also sets
-``START_REFUSED``, and the core then refuses a second start that nobody
-wrote. The acknowledge of that state reaches the core on its own
-synchroniser, ahead of the start's toggle, so the core leaves reset service
-before it sees the start. Polling ``CORE_IN_RESET`` as section 4.1 gives
-never writes a start in that window (run ``2026-12-command-crossing``).
-
 The testbench's ``chunks`` run misses the ingest target of 64.00 B a cycle
 with no ready-low cycle. It cuts a surface of random tiles into chunks of
 320 to 2,911 B in address order and queues each on the decoder with fewer

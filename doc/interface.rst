@@ -230,10 +230,7 @@ reset rises, and writes a start only once a read made then shows it 0. A job
 or memory-test start written while ``CORE_IN_RESET`` reads 1 is refused and
 sets ``START_REFUSED``. ``rst_n`` aborts a running job or memory test. A start
 whose write completes after ``rst_n`` falls is refused and sets
-``START_REFUSED``, except one that completes on the ``apb_clk`` edge at which
-the first state showing the core in reset arrives, which can run although
-``START_REFUSED`` is set (a known defect, given in the Junco-DRW integration
-notes, section 11.2). One whose write completes more than three ``clk`` cycles
+``START_REFUSED``. One whose write completes more than three ``clk`` cycles
 before ``rst_n`` falls has been taken, and its job or memory test is aborted
 without ``START_REFUSED``. Between the two, either can happen, because the
 start and the reset pass separate synchronisers, and ``START_REFUSED`` shows

@@ -510,13 +510,16 @@ job's.
 ``clk`` runs at 1.0 GHz and is timed at SS, 0.63 V, 100 C, with FF as the fast
 corner. ``apb_clk`` runs at 100 MHz and is asynchronous to ``clk``. Job
 commands cross to ``clk`` as three toggles, which pass two-stage
-synchronisers together with the APB side's ready flag. The paths into the
+synchronisers together with the APB side's ready flag and the acknowledge
+of the status word described below. The paths into the
 first stages are bounded to one core cycle, and a first stage may resolve a
 change one edge late, so bits that change on one ``apb_clk`` edge can arrive
-two ``clk`` cycles apart. The core therefore takes the four bits as one word,
+two ``clk`` cycles apart. The core therefore takes these bits as one word,
 and only a word that it has read in three successive cycles. Commands
 written together act in their stated order, and an APB reset returns the
-toggles to zero without starting anything. The job registers cross as data
+toggles to zero without starting anything. A start written on the
+``apb_clk`` edge at which the APB side takes a status word reaches the core
+together with that word's acknowledge. The job registers cross as data
 held stable while a job runs, and status returns with the command
 acknowledges as one snapshot word. The word is loaded on
 ``clk`` with a request toggle and held until the ``apb_clk`` side, having
@@ -524,12 +527,7 @@ synchronised the toggle, has taken it and returned an acknowledge toggle, so
 every ``STATUS`` read shows the state of one ``clk`` cycle. A word is sent
 when the state changes and again after an APB reset. Through a core reset
 the word still carries the starts that the core took before it, so the APB
-side refuses the starts that the core never took. A start written on the
-``apb_clk`` edge at which the first word showing the core in reset is
-taken is the exception. It can run and be refused as well, because that
-word's acknowledge reaches the core on its own synchroniser, ahead of the
-start (a known defect, given in the Junco-DRW integration notes, section
-11.2).
+side refuses the starts that the core never took.
 
 The top's tree enters at the ``clk`` pin on the west edge and runs along the
 south channel. The slice clock pins are its sinks, each with the slice's own

@@ -83,12 +83,16 @@ module drw_cdc (
   // Command toggles into clk
   // ==========================================================================
 
-  // The toggles and the ready flag change together on one apb_clk edge at a
-  // write or an APB reset. Their paths are bounded to 1,000 ps and a first
-  // stage may resolve a change an edge late, so the bits of one edge can
-  // reach the core two clk cycles apart. The core takes them as one word,
-  // and only a word read in three successive cycles, which skips every mix
-  // of two apb_clk edges because those lie 10 ns apart.
+  // The toggles, the ready flag and the snapshot acknowledge change together
+  // on one apb_clk edge at a write, an APB reset or the taking of a
+  // snapshot. Their paths are bounded to 1,000 ps and a first stage may
+  // resolve a change an edge late, so the bits of one edge can reach the
+  // core two clk cycles apart. The core takes them as one word, and only a
+  // word read in three successive cycles, which skips every mix of two
+  // apb_clk edges because those lie 10 ns apart. A start written on the edge
+  // at which the APB side takes the snapshot that first shows a core reset
+  // therefore reaches the core with that acknowledge, and is taken as one of
+  // the toggles returned to zero, not as a start.
   logic [CHANNELS-1:0] toggle_sync;
   logic [CHANNELS-1:0] toggle_seen1;
   logic [CHANNELS-1:0] toggle_seen2;
@@ -96,6 +100,9 @@ module drw_cdc (
   logic                ready_seen1;
   logic                ready_seen2;
   logic                apb_ready_late;
+  logic                ack_seen1;
+  logic                ack_seen2;
+  logic                snap_ack_late;
   logic                command_steady;
   logic [4:0]          settle;
   logic                core_ready;
@@ -117,21 +124,25 @@ module drw_cdc (
     .q     (toggle_sync)
   );
 
-  assign command_steady = {apb_ready_sync, toggle_sync} == {ready_seen1, toggle_seen1}
-                       && {ready_seen1, toggle_seen1} == {ready_seen2, toggle_seen2};
+  assign command_steady =
+      {apb_ready_sync, snap_ack_sync, toggle_sync} == {ready_seen1, ack_seen1, toggle_seen1}
+   && {ready_seen1, ack_seen1, toggle_seen1} == {ready_seen2, ack_seen2, toggle_seen2};
 
-  // Ready flag word, kept through a core reset
+  // Ready flag and acknowledge of the word, kept through a core reset
   always_ff @(posedge clk) begin
     ready_seen1 <= apb_ready_sync;
     ready_seen2 <= ready_seen1;
+    ack_seen1   <= snap_ack_sync;
+    ack_seen2   <= ack_seen1;
     if (command_steady) begin
       apb_ready_late <= apb_ready_sync;
+      snap_ack_late  <= snap_ack_sync;
     end
   end
 
   assign link_clear = !apb_ready_late;
   assign armed      = core_ready && apb_ready_late;
-  assign snap_idle  = (snap_req == snap_ack_sync);
+  assign snap_idle  = (snap_req == snap_ack_late);
 
   // After a core reset the core stays out of service until the APB side has
   // taken a snapshot that shows it, returned its toggles to zero and seen

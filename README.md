@@ -33,14 +33,8 @@ views of both levels pass their read-backs (`make handoff`).
 Open beyond that: the ingest target is missed on chunks of varying size,
 where the testbench's `chunks` run (`make bench-chunks`, a listed miss)
 sees decoder 1 refused in most jobs, up to 59 cycles in the worst of 1,000
-draws of 4,800 tiles (`runs/2026-12-chunks.rst`, targets table below). A
-start written on the `apb_clk` edge at which the first status word showing
-a core reset arrives can run although `START_REFUSED` is set, because that
-word's acknowledge reaches the core on its own synchroniser (the
-testbench's `start_after_reset` run, a listed miss,
-`runs/2026-12-command-crossing.rst`); the documented polling of
-`CORE_IN_RESET` never writes a start then. The top's clock tree is the
-flow's own.
+draws of 4,800 tiles (`runs/2026-12-chunks.rst`, targets table below). The
+top's clock tree is the flow's own.
 
 ## Targets and results
 
@@ -61,7 +55,7 @@ Each figure names the run and the commit that produced it. Runs are recorded in
 | Static IR at most 3% at 1.25 times peak power | estimates on the SRAMs' stated powers, final layouts: slice 0.30% VDD, 0.34% VSS; top 1.63% VDD, 1.74% VSS (share 2.375%); both levels 1.93% VDD, 2.08% VSS (maps `doc/images/ir_*.png`); sign-off ir check passes at the slice at the workload (0.20%); the top's run counted no slice power (0.42%, to be run again) | `make ir-drop` and whole sign-off runs, release run on 863cdf7 |
 | No control output unknown after reset | passes (four-state, resets at 16 and 4 cycles) | `make check-reset-x`, release run on 863cdf7 |
 | Testbench from random start states | reset, workload, mdport and slots pass from 4 random seeds in both simulators | `make bench-random`, release run on 863cdf7 |
-| APB reset entry, status and command crossings with late synchroniser bits | APB accesses at the reset's first three edges, 48 core resets after a start, 12 failing memory tests, 64 jobs with STATUS read back to back, 96 CLEAR_ERRORS writes with a refused start and 64 APB resets with command toggles set, each split by two clk edges, pass at 4 seeds; the last two runs fail on the RTL of e4d5fc9, the first four on 1876baf; STATUS latencies within their documented bounds (`make bench-status-latency`, 8 seeds of 1,000 iterations on 70bb544); the `start_after_reset` run fails (listed miss) | `make bench-crossing`, release run on 863cdf7 (`runs/2026-12-command-crossing.rst`, `runs/2026-12-status-crossing.rst`) |
+| APB reset entry, status and command crossings with late synchroniser bits | APB accesses at the reset's first three edges, 48 core resets after a start, 12 failing memory tests, 64 jobs with STATUS read back to back, 96 CLEAR_ERRORS writes with a refused start and 64 APB resets with command toggles set, each split by two clk edges, pass at 4 seeds; the last two runs fail on the RTL of e4d5fc9, the first four on 1876baf; STATUS latencies within their documented bounds (`make bench-status-latency`, 8 seeds of 1,000 iterations on 70bb544) | `make bench-crossing`, release run on 863cdf7 (`runs/2026-12-command-crossing.rst`, `runs/2026-12-status-crossing.rst`) |
 | Netlists equal to their RTL | final netlists of both levels proved by the sign-off equiv and rtl checks | whole sign-off runs, release run on 863cdf7 |
 | Netlist BIST simulation | the memory test passes on the final netlists (20,845 test cycles, BIST_RESULT 0); a fault in every 256x64 macro reads 0x3f, one in slice 0's stage A SRAM 0x01, one in slice 5's metadata SRAM 0x20; both bad cases fail | `make bist-netlist`, `make bist-netlist-bad`, release run on 863cdf7 |
 | Scan shift through every chain | slice: 4 chains of up to 4,358; top: 28 chains (24 of the slices, 4 of the top), longest 4,358, on the final netlists | `make scan-shift-slice`, `make scan-shift-top`, release run on 863cdf7 |
