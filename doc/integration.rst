@@ -16,18 +16,14 @@ ports stand on the west edge, and the write and metadata ports on the east
 edge. The block runs ``clk`` at 1.0 GHz and ``apb_clk`` at 100 MHz, and takes
 one supply pair through 95 bumps.
 
-Both levels are routed to GDS from the RTL in a clean clone of 863cdf7
-(run ``2026-12-command-crossing``). The slice's whole sign-off run ends in
-SIGNOFF PASS with 28 checks. The top's passes its other 28 checks and fails
-the levels check alone, because it was started before the slice's run had
-written its report, so the top is not signed off on these layouts until it
-is run again (section 11.1). The project's own checks pass at both levels,
-and the neighbouring slice clock pins 0 and 1 lie 22.93 ps apart at SS,
-over the 20 ps that the hop budget plans for (section 3.2).
+Both levels are routed to GDS from the RTL in a clean clone of f03e09c
+(run ``2026-12-ack-crossing``). The slice's whole sign-off run and then the
+top's end in SIGNOFF PASS (28 checks at the slice, 29 at the top). The project's own checks pass at
+both levels.
 
 The final timing of each level alone is given in the following table, as
 the worst slack in ps of the flow's own extracted timing on the layouts of
-863cdf7. Flat timing of the top with every slice is given in section 3.2.
+f03e09c. Flat timing of the top with every slice is given in section 3.2.
 
 =====  ==========  ======  ======
 Level  Check       SS      FF
@@ -35,9 +31,9 @@ Level  Check       SS      FF
 slice  func setup  27.99   167.47
 slice  func hold   19.34   6.14
 slice  shift hold  19.34   6.14
-top    func setup  16.52   213.59
-top    func hold   32.44   10.14
-top    shift hold  32.44   9.98
+top    func setup  13.79   222.28
+top    func hold   43.46   12.56
+top    shift hold  42.58   10.46
 =====  ==========  ======  ======
 
 2. Ports and timing budgets
@@ -109,9 +105,8 @@ The hold budget of a hop is derived in the Junco-DRW specification,
 section 9. Every neighbour keeps its outputs for 50 ps after its clock, and
 an input then changes no earlier than 8 ps after the mean clock, once the
 20 ps neighbour skew and the derates on the unshared clock path are taken
-off. The slice clock pins of the top of 863cdf7 keep within that skew at
-FF, and exceed it by 2.93 ps between slices 0 and 1 at SS, where flat
-timing still meets hold on every hop (section 3.2).
+off. The slice clock pins of the top of f03e09c keep within that skew at
+both corners (section 3.2).
 
 3. Clocks
 =========
@@ -156,7 +151,7 @@ of a port must be clocked in step with that arrival, or its budget must
 allow for the difference. The slice's figures were measured on the final
 layouts of the release build (run ``2026-12-release-1``), whose slice equals
 the current one but for the names of three scan-out nets. The top's come
-from flat timing on the layouts of 863cdf7 (run ``2026-12-command-crossing``).
+from flat timing on the layouts of f03e09c (run ``2026-12-ack-crossing``).
 
 Inside the slice the clock reaches the registers as the following table
 gives, from the slice's sign-off clocks check (ps). The last column is the
@@ -177,51 +172,53 @@ arrival, the same in both modes).
 =====  ========  =======  ========  =======
 Slice  SS early  SS late  FF early  FF late
 =====  ========  =======  ========  =======
-0      407.12    464.11   255.54    291.14
-1      386.43    441.17   240.97    274.58
-2      400.71    457.78   251.61    286.99
-3      402.64    458.82   254.25    289.48
-4      410.48    467.55   258.31    294.04
-5      407.59    465.48   258.80    295.14
+0      383.25    437.83   249.87    284.59
+1      381.01    436.10   246.34    280.88
+2      383.90    438.25   247.51    281.93
+3      385.20    439.87   248.27    282.63
+4      387.87    443.48   250.75    285.87
+5      393.43    449.52   258.06    294.29
 =====  ========  =======  ========  =======
 
-Neighbouring slice clock pins lie at most 22.93 ps apart at SS and 16.56
-ps at FF, both between slices 0 and 1, whose pin the top's clock tree
-reaches early. At SS this exceeds the 20 ps that the hop budget plans for
-by 2.93 ps, a miss listed in ``signoff/pending``. Flat timing, which times
-every hop with the skew of its own pins, meets hold with +25.59 ps at SS
-and +6.14 ps at FF.
+Neighbouring slice clock pins lie at most 6.05 ps apart at SS and 8.42 ps
+at FF, both between slices 4 and 5, within the 20 ps that the hop budget
+plans for. Flat timing, which times every hop with the skew of its own
+pins, meets setup with +13.18 ps at SS and hold with +25.59 ps at SS and
++6.14 ps at FF.
 
 The latencies of the top's port registers are given in the following table,
 from the same flat timing (ps). The mean is taken over the top's own
-registers on that clock, 9,307 on ``clk`` and 146 on ``apb_clk`` in the
-functional mode and all 9,453 on ``clk`` in shift, where the clock mux
+registers on that clock, 9,310 on ``clk`` and 146 on ``apb_clk`` in the
+functional mode and all 9,456 on ``clk`` in shift, where the clock mux
 moves the APB registers onto ``clk``. Port budgets count from the top
 register nearest that mean, at the top alone and in flat timing alike.
 
 =====  ===========  ======  =========  ================  ======  ========
 Mode   Clock        Corner  Registers  Latency           Mean    Farthest
 =====  ===========  ======  =========  ================  ======  ========
-func   ``clk``      SS      2,167      713.35 to 732.71  720.27  12.44
-func   ``clk``      FF      2,167      438.75 to 455.85  445.58  10.27
-func   ``apb_clk``  SS      120        224.32 to 252.29  230.06  22.23
-func   ``apb_clk``  FF      120        134.53 to 148.74  140.83  7.90
-shift  ``clk``      SS      2,287      713.35 to 749.79  720.38  29.40
-shift  ``clk``      FF      2,287      438.75 to 460.27  445.69  14.58
+func   ``clk``      SS      2,167      693.64 to 742.54  718.18  24.54
+func   ``clk``      FF      2,167      435.38 to 474.60  453.58  21.02
+func   ``apb_clk``  SS      120        259.39 to 285.01  261.68  23.33
+func   ``apb_clk``  FF      120        156.51 to 171.73  158.55  13.18
+shift  ``clk``      SS      2,287      693.64 to 743.10  718.20  24.90
+shift  ``clk``      FF      2,287      435.38 to 474.60  453.59  21.01
 =====  ===========  ======  =========  ================  ======  ========
 
-On ``clk`` the farthest port registers are the LZ ports' entry registers,
-and on ``apb_clk`` and in shift mode the APB reset synchroniser's second
-stage. Port registers' hold is met by delay cells on their input paths
-alone. The register nearest the mean, from which the port budgets count,
-lies within 0.9 ps of it on both clocks at both corners.
+The farthest port registers are, at SS, an LZ port's entry register on
+``clk`` and the APB reset synchroniser's second stage on ``apb_clk`` and
+in shift mode, and at FF the write port's output registers on ``clk``.
+Port registers' hold is met by delay cells on their input paths alone.
+The register nearest the mean, from which the port budgets count, lies
+within 0.01 ps of it on both clocks at both corners.
 
 3.3 Crossings
 -------------
 
 Job commands cross from ``apb_clk`` to ``clk`` as toggles through two-stage
-synchronisers, and the core takes the toggles and the APB ready flag as one
-word once it has read that word in three successive cycles. The surface base, window and metadata base are held stable
+synchronisers, and the core takes the toggles, the APB ready flag and the
+status word's acknowledge toggle as one word once it has read that word in
+three successive cycles. The surface base, window and metadata base are
+held stable
 from the ``JOB_START`` write to the end of the job and are read by ``clk``
 only after the start toggle has passed its synchroniser, within a bound of
 two core cycles. Acknowledges and status return as one snapshot word, held
@@ -264,8 +261,8 @@ the core may still be in reset, so ``STATUS`` is read from 10 ``apb_clk``
 cycles after the later release until ``CORE_IN_RESET`` reads 0, and only
 then is ``JOB_START`` set in ``CONTROL``. The four-state simulation
 passes with both resets at their minimum lengths, and no control output is
-unknown after them (``make check-reset-x`` on 863cdf7, run
-``2026-12-command-crossing``).
+unknown after them (``make check-reset-x`` on f03e09c, run
+``2026-12-ack-crossing``).
 
 4.2 Each domain alone
 ---------------------
@@ -337,8 +334,8 @@ backgrounds, solid and checkerboard, each with its inverse, so it takes
 4 x 256 words x 10 operations x 2 backgrounds = 20,480 cycles of ``clk``
 and a short drain, about 20.5 us. The testbench, which reads ``STATUS``
 every 20 ``apb_clk`` cycles, sees the test finished 20,845 ``clk`` cycles
-after its start write, on the final netlists of 863cdf7 (``make
-bist-netlist``, run ``2026-12-command-crossing``). The procedure is
+after its start write, on the final netlists of f03e09c (``make
+bist-netlist``, run ``2026-12-ack-crossing``). The procedure is
 given in the following table. ``test_mode`` and ``scan_en`` are held low
 throughout.
 
@@ -359,9 +356,9 @@ A ``BIST_START`` while a job runs is refused and sets ``START_REFUSED``, and
 so is a ``JOB_START`` while the test runs. ``BIST_DONE`` stays set until the
 next start of the test. The test overwrites every SRAM, which is harmless,
 because staging and cache contents are never read before a job writes them.
-The test was simulated on the final netlists of 863cdf7, the top's with the
+The test was simulated on the final netlists of f03e09c, the top's with the
 six routed slices, from random register values (``make bist-netlist``, run
-``2026-12-command-crossing``). It passed, and it found a fault injected into every
+``2026-12-ack-crossing``). It passed, and it found a fault injected into every
 256x64 SRAM (``BIST_RESULT`` 0x3f), into slice 0's stage A SRAM (0x01) and
 into slice 5's metadata SRAM (0x20). A run with a fault that expects none,
 and one that expects the fault in another slice, fail, as they must.
@@ -407,18 +404,18 @@ APB ports                      both  4,500    0        on ``clk`` through the cl
 8.2 Chains
 ----------
 
-The chains of 863cdf7 are given in the following table, from the shift
-simulation of the final netlists (run ``2026-12-command-crossing``).
+The chains of f03e09c are given in the following table, from the shift
+simulation of the final netlists (run ``2026-12-ack-crossing``).
 
 ===========  ======  ==================
 Chains       Count   Length in flops
 ===========  ======  ==================
 each slice   4       4,357 to 4,358
-top logic    4       2,363 to 2,364
-block        28      2,363 to 4,358
+top logic    4       2,364
+block        28      2,364 to 4,358
 ===========  ======  ==================
 
-The top logic synthesizes to 9,453 registers on 70bb544, and its four
+The top logic synthesizes to 9,456 registers on f03e09c, and its four
 chains hold them all in equal parts. The longest chain is a slice chain of
 4,358 flops, a load of 43.6 us at 100 MHz. All 28 chains shift on the final
 top netlist with the routed slices (``make scan-shift-top``), and the
@@ -492,7 +489,7 @@ floorplan of 4de02f3.
 ---------------------
 
 The figures of the following table are estimates, made on the final
-layouts of 863cdf7 (run ``2026-12-command-crossing``). Power is counted at
+layouts of f03e09c (run ``2026-12-ack-crossing``). Power is counted at
 the typical corner (0.7 V, 25 C) from the testbench's workload, and the
 SRAMs have a typical-only Liberty model. The sign-off check counts each SRAM
 with its Liberty power, 1.345 pJ a clock edge, and the project's own
@@ -508,18 +505,20 @@ Level, analysis and load           Power mW  VDD %  VSS %  Share
 slice, sign-off, workload          35.60     0.16   0.20   0.5
 slice, own analysis, workload      44.6      0.24   0.28   0.5
 slice, own analysis, 1.25 x        56.6      0.30   0.34   0.625
-top, own analysis, workload        301.5     1.30   1.39   1.9
-top, own analysis, 1.25 x          382.3     1.63   1.74   2.375
-both levels, workload                        1.54   1.67   2.4
-both levels, 1.25 x                          1.93   2.08   3.0
+top, sign-off, workload            234.5     0.62   0.60   1.9
+top, own analysis, workload        301.9     1.40   1.41   1.9
+top, own analysis, 1.25 x          382.7     1.76   1.76   2.375
+both levels, workload                        1.64   1.69   2.4
+both levels, 1.25 x                          2.06   2.10   3.0
 =================================  ========  =====  =====  =====
 
 The slices are single loads in the top's analysis, which takes its supply at
 the bumps, so the two levels' drops are added worst to worst. The slice's
-sign-off check takes its supply at the slice's M6 pins. The top's worst
-drops lie outside the bump rows near the west end, on VDD at (44.2, 231.4)
-um and on VSS at (45.8, 231.7) um, and the slice's near (21.3, 108) um on both
-nets. ``make ir-drop`` also draws a map of each level, load and net. Only
+sign-off check takes its supply at the slice's M6 pins, and the top's at
+its bump feed points, with each slice counted at its own run's 35.6 mW. In
+the own analysis the top's worst drops lie outside the bump rows near the
+west end, on VDD at (52.8, 224.9) um and on VSS at (52.4, 224.6) um, and
+the slice's near (21.3, 108) um on both nets. ``make ir-drop`` also draws a map of each level, load and net. Only
 the typical corner was analysed, and current density was not checked.
 
 10. Hand-off views
@@ -555,7 +554,7 @@ apply its own drivers. The bump map (``bumps.csv``) is written by the top's
 floorplan stage (section 9.2).
 
 The hand-offs of both levels and their read-backs pass on the layouts of
-863cdf7 (run ``2026-12-command-crossing``).
+f03e09c (run ``2026-12-ack-crossing``).
 
 11. Open items and misses
 =========================
@@ -563,11 +562,8 @@ The hand-offs of both levels and their read-backs pass on the layouts of
 11.1 Open items
 ---------------
 
-Two items stand in ``signoff/pending``. The top's levels check failed in
-its run on 863cdf7, which started before the slice's run had written its
-report, so that run's power and IR figures count no slice power, and the
-top must be run again after the slice. The neighbouring slice clock pins 0
-and 1 lie 22.93 ps apart at SS, over the plan's 20 ps (section 3.2).
+No item is pending: both levels end in SIGNOFF PASS on the layouts of
+f03e09c (run ``2026-12-ack-crossing``), and the project's own checks pass.
 
 11.2 Misses of the project's own checks
 ---------------------------------------

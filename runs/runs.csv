@@ -90,3 +90,7 @@ run,level,stage,wns_ps,tns_ns,hold_wns_ps,overflow,drc,area_um2,commit_or_change
 2026-12-command-crossing,top,final,+16.52,0,+9.98,0,0,,70bb544 flow final stage; commands cross as one word (hold is shift FF)
 2026-12-command-crossing,slice,signoff,+29.2,0,+7.0,0,0,30799,863cdf7 whole sign-off run with --record in a clean clone (PASS, 28 checks; hold is func FF)
 2026-12-command-crossing,top,signoff,+17.1,0,+6.6,0,0,218372,863cdf7 whole sign-off run with --record after a killed one (FAIL on levels alone: started before the slice's run ended, so no slice power; hold is shift FF)
+2026-12-ack-crossing,top,final,+13.79,0,+10.46,0,0,,f03e09c flow final stage; snapshot acknowledge in the command word (hold is shift FF)
+2026-12-ack-crossing,slice,signoff,+29.2,0,+7.0,0,0,30799,f03e09c whole sign-off run with --record in a clean clone (PASS, 28 checks; figures as on 863cdf7; hold is func FF)
+2026-12-ack-crossing,top,signoff,+20.0,0,+8.2,0,0,218372,f03e09c whole sign-off run with --record after the slice's (FAIL on levels alone: the pending row junco_drw:levels no longer failed; hold is shift FF)
+2026-12-ack-crossing,top,signoff,+20.0,0,+8.2,0,0,218372,66fdc4d whole sign-off run with --record after the pending rows were removed (PASS, 29 checks; hold is shift FF)

@@ -9,26 +9,20 @@ level `junco_drw` holds `NUM_SLICES` = 6 copies of the hardened partition
 `junco_slice` (four SRAMs each, 24 in all) and the top logic, in a 4:1 strip
 under a power grid fed from a 50 um bump checkerboard.
 
-![Top level of 863cdf7 routed: six slices in a row with 6 um gaps, the 12 um channels and end regions around them (the SRAMs inside the slices are not drawn)](doc/images/top_routed.png)
+![Top level of f03e09c routed: six slices in a row with 6 um gaps, the 12 um channels and end regions around them (the SRAMs inside the slices are not drawn)](doc/images/top_routed.png)
 
-The layouts are those of 863cdf7. Both levels route with 0 violations,
+The layouts are those of f03e09c. Both levels route with 0 violations,
 each decoder's lane runs through the slices, and the APB registers sit at the
 north channel's west end. Commands and status cross between `apb_clk` and
 `clk` as whole words, so bits written or changed together are always taken
 together (specification, section 8.1).
 
-The layouts of 863cdf7 are not yet signed off at the top. In a clean clone
-(`runs/2026-12-command-crossing.rst`) make built both levels and ran the
-project's own checks, which all pass (figures below), apart from the
-neighbouring slice clock pins 0 and 1, 22.93 ps apart at SS against the
-plan's 20 ps (listed in `signoff/pending`). The slice's whole sign-off run
-ends in SIGNOFF PASS (28 checks, its new figures recorded). The top's whole
-run passes its other 28 checks, among them routing, DRC, LVS, slack in both
-modes at SS, TT and FF, clocks, crossings, rtl and equiv, and fails levels
-alone, because it was started before the slice's run had written its
-report. Its power and IR figures therefore leave out the slices, and the
-top must be run again after the slice (`signoff/pending`). The hand-off
-views of both levels pass their read-backs (`make handoff`).
+Both levels are signed off on the layouts of f03e09c. In a clean clone
+(`runs/2026-12-ack-crossing.rst`) make built both levels and ran the
+project's own checks, which all pass (figures below). The slice's whole
+sign-off run and then the top's end in SIGNOFF PASS (28 checks at the slice, 29 at the top, levels included), and
+no item is pending. The hand-off views of both levels pass their
+read-backs (`make handoff`).
 
 Open beyond that: the ingest target is missed on chunks of varying size,
 where the testbench's `chunks` run (`make bench-chunks`, a listed miss)
@@ -43,29 +37,29 @@ Each figure names the run and the commit that produced it. Runs are recorded in
 
 | Target (specification) | Result | Run, commit |
 |---|---|---|
-| Ingest 64.00 B a cycle, both inputs saturated | 1 KB chunks 13 B into a row (`workload`): 64.00, no ready-low cycle, 1.00 write beat a cycle; chunks of 320 to 2,911 B to the less loaded decoder (`chunks`): missed; over 1,000 draws of 1,600 tiles (about 6,440 cycles) decoder 0 refused 0 cycles at the median, 2 at the 95th percentile, 6 at worst, decoder 1 3, 12 and 26 at N = 6 (1, 8 and 25 at N = 8), lowest rate 63.87 B a cycle; over 1,000 draws of 4,800 tiles decoder 0 0, 4 and 9, decoder 1 12, 32 and 59 at N = 6, lowest 63.90; the worst draw is not a bound; 0.99 write beats a cycle | sign-off bench, release run on 863cdf7; `tb/run_bench.sh` 6 and 8 `chunks`, seeds 1 to 1,000, 70bb544 (`runs/2026-12-chunks.rst`) |
-| Ready falls within 4 cycles of a slice filling | worst 4 cycles in each of the 6 slices, the farthest included (2 timed fills each); RTL assertions `p_ready_loop`, `p_hold_stops_slot` | `make check-ready-latency`, release run on 863cdf7 |
-| Setup and hold closed, slow and fast corners, both modes | slice: func setup +29.2 ps SS, +122.0 TT, +167.2 FF, hold +19.4 ps SS, +7.0 ps FF; top: func setup +17.1 ps SS, +145.6 TT, +212.6 FF, hold +34.3 ps SS, +9.2 ps FF, shift hold +34.3 ps SS, +6.6 ps FF; the slack check passes at both levels | whole sign-off runs, release run on 863cdf7 |
-| Partition utilization 54% | slice 54.1% placed, 58.2% final; top end regions within their rows at the placement density of 0.8 (west +266.1 and +295.5 um2, east +29.0 um2) | `make check-layout` and the top's floorplan stage, release run on 863cdf7 |
-| Top channels at most 12 um | final top: gaps 5.904 um between slices, 11.904 to 12.000 um at the channels and ends, die 936.48 x 233.18 um | `make check-layout`, release run on 863cdf7 |
-| SLVT at most 25% of cells | slice 9.3%, top 8.6% of cells (6.4% of the top's cell area) | `make check-layout`, release run on 863cdf7 |
-| Uncertainty, port delays, 5% OCV | sign-off clocks, constrained, exceptions and sdc checks pass at both levels, with the hop hold budget (inputs no earlier than 8 ps, outputs kept 50 ps) | whole sign-off runs, release run on 863cdf7 |
-| Coverage 90% of lines and branches | top: lines 99.38%, branches 98.87%; slice: lines 99.83%, branches 99.52% | sign-off coverage check, release run on 863cdf7 |
-| Mutants 26 of 30 (all) and 14 of 20 (control) | top 29 and 17; slice 29 and 18 (survivors and their reasons in `runs/2026-12-status-crossing.rst` and `runs/2026-12-release-1.rst`; the same survivors on 863cdf7) | sign-off mutants check, release run on 863cdf7 |
-| Static IR at most 3% at 1.25 times peak power | estimates on the SRAMs' stated powers, final layouts: slice 0.30% VDD, 0.34% VSS; top 1.63% VDD, 1.74% VSS (share 2.375%); both levels 1.93% VDD, 2.08% VSS (maps `doc/images/ir_*.png`); sign-off ir check passes at the slice at the workload (0.20%); the top's run counted no slice power (0.42%, to be run again) | `make ir-drop` and whole sign-off runs, release run on 863cdf7 |
-| No control output unknown after reset | passes (four-state, resets at 16 and 4 cycles) | `make check-reset-x`, release run on 863cdf7 |
-| Testbench from random start states | reset, workload, mdport and slots pass from 4 random seeds in both simulators | `make bench-random`, release run on 863cdf7 |
-| APB reset entry, status and command crossings with late synchroniser bits | APB accesses at the reset's first three edges, 48 core resets after a start, 12 failing memory tests, 64 jobs with STATUS read back to back, 96 CLEAR_ERRORS writes with a refused start and 64 APB resets with command toggles set, each split by two clk edges, pass at 4 seeds; the last two runs fail on the RTL of e4d5fc9, the first four on 1876baf; STATUS latencies within their documented bounds (`make bench-status-latency`, 8 seeds of 1,000 iterations on 70bb544) | `make bench-crossing`, release run on 863cdf7 (`runs/2026-12-command-crossing.rst`, `runs/2026-12-status-crossing.rst`) |
-| Netlists equal to their RTL | final netlists of both levels proved by the sign-off equiv and rtl checks | whole sign-off runs, release run on 863cdf7 |
-| Netlist BIST simulation | the memory test passes on the final netlists (20,845 test cycles, BIST_RESULT 0); a fault in every 256x64 macro reads 0x3f, one in slice 0's stage A SRAM 0x01, one in slice 5's metadata SRAM 0x20; both bad cases fail | `make bist-netlist`, `make bist-netlist-bad`, release run on 863cdf7 |
-| Scan shift through every chain | slice: 4 chains of up to 4,358; top: 28 chains (24 of the slices, 4 of the top), longest 4,358, on the final netlists | `make scan-shift-slice`, `make scan-shift-top`, release run on 863cdf7 |
-| Flat timing, every slice copy with its own parasitics | setup and hold met in both modes, every driver annotated, the port budgets' reference register within 0.9 ps of the top's mean: func setup +15.83 ps SS, hold +25.59 ps SS, +6.14 ps FF | `make flat-timing`, release run on 863cdf7 |
-| Neighbouring slice clock pins within 20 ps; port registers | missed at SS: slices 0 and 1 lie 22.93 ps apart (16.56 ps at FF), listed in `signoff/pending`; every hop meets hold in flat timing; the top's port registers within 22.2 ps (func, the APB reset synchroniser) and 29.4 ps (shift) of the top's mean at SS | `make flat-timing`, release run on 863cdf7 |
-| Clean route, DRC and LVS | slice: 0 router violations, DRC and LVS pass; top: 0 router violations, DRC (0 violations) and LVS pass | whole sign-off runs, release run on 863cdf7 |
+| Ingest 64.00 B a cycle, both inputs saturated | 1 KB chunks 13 B into a row (`workload`): 64.00, no ready-low cycle, 1.00 write beat a cycle; chunks of 320 to 2,911 B to the less loaded decoder (`chunks`): missed; over 1,000 draws of 1,600 tiles (about 6,440 cycles) decoder 0 refused 0 cycles at the median, 2 at the 95th percentile, 6 at worst, decoder 1 3, 12 and 26 at N = 6 (1, 8 and 25 at N = 8), lowest rate 63.87 B a cycle; over 1,000 draws of 4,800 tiles decoder 0 0, 4 and 9, decoder 1 12, 32 and 59 at N = 6, lowest 63.90; the worst draw is not a bound; 0.99 write beats a cycle | sign-off bench, release run on f03e09c; `tb/run_bench.sh` 6 and 8 `chunks`, seeds 1 to 1,000, 70bb544 (`runs/2026-12-chunks.rst`) |
+| Ready falls within 4 cycles of a slice filling | worst 4 cycles in each of the 6 slices, the farthest included (2 timed fills each); RTL assertions `p_ready_loop`, `p_hold_stops_slot` | `make check-ready-latency`, release run on f03e09c |
+| Setup and hold closed, slow and fast corners, both modes | slice: func setup +29.2 ps SS, +122.0 TT, +167.2 FF, hold +19.4 ps SS, +7.0 ps FF; top: func setup +20.0 ps SS, +152.7 TT, +227.7 FF, hold +41.8 ps SS, +10.3 ps FF, shift hold +40.0 ps SS, +8.2 ps FF; the slack check passes at both levels | whole sign-off runs, release run on f03e09c |
+| Partition utilization 54% | slice 54.1% placed, 58.2% final; top end regions within their rows at the placement density of 0.8 (west +293.3 and +277.0 um2, east +31.1 um2) | `make check-layout` and the top's floorplan stage, release run on f03e09c |
+| Top channels at most 12 um | final top: gaps 5.904 um between slices, 11.904 to 12.000 um at the channels and ends, die 936.48 x 233.18 um | `make check-layout`, release run on f03e09c |
+| SLVT at most 25% of cells | slice 9.3%, top 8.9% of cells (6.7% of the top's cell area) | `make check-layout`, release run on f03e09c |
+| Uncertainty, port delays, 5% OCV | sign-off clocks, constrained, exceptions and sdc checks pass at both levels, with the hop hold budget (inputs no earlier than 8 ps, outputs kept 50 ps) | whole sign-off runs, release run on f03e09c |
+| Coverage 90% of lines and branches | top: lines 99.38%, branches 98.87%; slice: lines 99.83%, branches 99.52% | sign-off coverage check, release run on f03e09c |
+| Mutants 26 of 30 (all) and 14 of 20 (control) | top 29 and 17; slice 29 and 18 (survivors and their reasons in `runs/2026-12-status-crossing.rst` and `runs/2026-12-release-1.rst`; the same survivors on f03e09c) | sign-off mutants check, release run on f03e09c |
+| Static IR at most 3% at 1.25 times peak power | estimates on the SRAMs' stated powers, final layouts: slice 0.30% VDD, 0.34% VSS; top 1.76% VDD, 1.76% VSS (share 2.375%); both levels 2.06% VDD, 2.10% VSS (maps `doc/images/ir_*.png`); sign-off ir check passes at the workload, slice 0.20%, top 0.62% VDD and 0.60% VSS, counting each slice with its own run's 35.6 mW (234.5 mW in all) | `make ir-drop` and whole sign-off runs, release run on f03e09c |
+| No control output unknown after reset | passes (four-state, resets at 16 and 4 cycles) | `make check-reset-x`, release run on f03e09c |
+| Testbench from random start states | reset, workload, mdport and slots pass from 4 random seeds in both simulators | `make bench-random`, release run on f03e09c |
+| APB reset entry, status and command crossings with late synchroniser bits | APB accesses at the reset's first three edges, 48 core resets after a start, 12 failing memory tests, 64 jobs with STATUS read back to back, 96 CLEAR_ERRORS writes with a refused start and 64 APB resets with command toggles set, each split by two clk edges, pass at 4 seeds; the last two runs fail on the RTL of e4d5fc9, the first four on 1876baf; a start written on the edge of the first status word showing a core reset (`start_after_reset`, 16 to 20 such starts a seed) is refused and never run at 4 seeds, and failed on 70bb544; STATUS latencies within their documented bounds (8 seeds of 1,000 iterations) | `make bench-crossing`, release run on f03e09c; `start_after_reset` and `status_latency` on the same build (`runs/2026-12-ack-crossing.rst`, `runs/2026-12-command-crossing.rst`, `runs/2026-12-status-crossing.rst`) |
+| Netlists equal to their RTL | final netlists of both levels proved by the sign-off equiv and rtl checks | whole sign-off runs, release run on f03e09c |
+| Netlist BIST simulation | the memory test passes on the final netlists (20,845 test cycles, BIST_RESULT 0); a fault in every 256x64 macro reads 0x3f, one in slice 0's stage A SRAM 0x01, one in slice 5's metadata SRAM 0x20; both bad cases fail | `make bist-netlist`, `make bist-netlist-bad`, release run on f03e09c |
+| Scan shift through every chain | slice: 4 chains of up to 4,358; top: 28 chains (24 of the slices, 4 of the top), longest 4,358, on the final netlists | `make scan-shift-slice`, `make scan-shift-top`, release run on f03e09c |
+| Flat timing, every slice copy with its own parasitics | setup and hold met in both modes, every driver annotated, the port budgets' reference register within 0.01 ps of the top's mean: func setup +13.18 ps SS, hold +25.59 ps SS, +6.14 ps FF | `make flat-timing`, release run on f03e09c |
+| Neighbouring slice clock pins within 20 ps; port registers | met: at most 6.05 ps apart at SS and 8.42 ps at FF (slices 4 and 5); the top's port registers within 24.54 ps (func, `clk`), 23.33 ps (func, `apb_clk`, the APB reset synchroniser) and 24.90 ps (shift) of the top's mean at SS | `make flat-timing`, release run on f03e09c |
+| Clean route, DRC and LVS | slice: 0 router violations, DRC and LVS pass; top: 0 router violations, DRC (0 violations) and LVS pass | whole sign-off runs, release run on f03e09c |
 
 Cell counts at the first synthesis (slow corner): slice 62,977, top logic
-36,506; at the current RTL: slice 66,880 (4de02f3), top logic 26,076 with
-9,453 registers (70bb544). `NUM_SLICES` = 6 is the count that comes nearest
+36,506; at the current RTL: slice 66,880 (4de02f3), top logic 25,916 with
+9,456 registers (f03e09c). `NUM_SLICES` = 6 is the count that comes nearest
 the planned 225,000 placed cells, as the specification's section 11
 derives.
 
