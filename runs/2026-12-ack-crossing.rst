@@ -208,7 +208,9 @@ changed the tree.
   and was not simulated.
 * The testbench's ``bist`` run still takes a refused BIST_START without
   START_REFUSED as a note, not an error.
-* CI (``.ci/run``) was not run on these commits here.
+* CI's test command, ``make ci``, passed in a clean clone of 42675f0
+  with an empty build folder (25 minutes); ``.ci/run`` itself, which also
+  installs system packages, was not run here.
 * ``start_reset_sweep`` ran only in the quick build, at seeds 1 and 2.
 * The ``chunks`` draws (run ``2026-12-chunks``) were not made again on
   f03e09c, whose change reaches only the status acknowledge.
